@@ -103,3 +103,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_mpix_per_s"           # one pixel per core cycle at 1.125 GHz
 min    = 1124
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 194.40 x 174.96 um
+max    = 34013
