@@ -125,20 +125,71 @@ module dholak_od_tb;
   logic [15:0]  scan_in   = '0;
   logic [15:0]  scan_out;
 
+  // Every input reaches the block INPUT_DELAY_NS after the bench drives it, as
+  // from a register outside with its clock-to-output delay. Without it an input
+  // driven at a clock edge races the block's own sampling of that edge in a
+  // zero-delay netlist simulation, where the order depends on how the netlist's
+  // clock nets are built. Monitors judge the block by the resets that it sees.
+  localparam real INPUT_DELAY_NS = 0.02;
+
+  wire          dut_core_rst_n;
+  wire          dut_pix_in_rst_n;
+  wire          dut_pix_out_rst_n;
+  wire          dut_mem_rst_n;
+  wire          dut_vin_valid;
+  wire [59:0]   dut_vin_data;
+  wire          dut_vin_sof;
+  wire          dut_vin_eol;
+  wire          dut_vin_vblank;
+  wire          dut_m_axi_awready;
+  wire          dut_m_axi_wready;
+  wire [1:0]    dut_m_axi_bresp;
+  wire          dut_m_axi_bvalid;
+  wire          dut_m_axi_arready;
+  wire [127:0]  dut_m_axi_rdata;
+  wire [1:0]    dut_m_axi_rresp;
+  wire          dut_m_axi_rlast;
+  wire          dut_m_axi_rvalid;
+  wire          dut_scan_mode;
+  wire          dut_scan_en;
+  wire [15:0]   dut_scan_in;
+
+  assign #(INPUT_DELAY_NS) dut_core_rst_n = core_rst_n;
+  assign #(INPUT_DELAY_NS) dut_pix_in_rst_n = pix_in_rst_n;
+  assign #(INPUT_DELAY_NS) dut_pix_out_rst_n = pix_out_rst_n;
+  assign #(INPUT_DELAY_NS) dut_mem_rst_n = mem_rst_n;
+  assign #(INPUT_DELAY_NS) dut_vin_valid = vin_valid;
+  assign #(INPUT_DELAY_NS) dut_vin_data = vin_data;
+  assign #(INPUT_DELAY_NS) dut_vin_sof = vin_sof;
+  assign #(INPUT_DELAY_NS) dut_vin_eol = vin_eol;
+  assign #(INPUT_DELAY_NS) dut_vin_vblank = vin_vblank;
+  assign #(INPUT_DELAY_NS) dut_m_axi_awready = m_axi_awready;
+  assign #(INPUT_DELAY_NS) dut_m_axi_wready = m_axi_wready;
+  assign #(INPUT_DELAY_NS) dut_m_axi_bresp = m_axi_bresp;
+  assign #(INPUT_DELAY_NS) dut_m_axi_bvalid = m_axi_bvalid;
+  assign #(INPUT_DELAY_NS) dut_m_axi_arready = m_axi_arready;
+  assign #(INPUT_DELAY_NS) dut_m_axi_rdata = m_axi_rdata;
+  assign #(INPUT_DELAY_NS) dut_m_axi_rresp = m_axi_rresp;
+  assign #(INPUT_DELAY_NS) dut_m_axi_rlast = m_axi_rlast;
+  assign #(INPUT_DELAY_NS) dut_m_axi_rvalid = m_axi_rvalid;
+  assign #(INPUT_DELAY_NS) dut_scan_mode = scan_mode;
+  assign #(INPUT_DELAY_NS) dut_scan_en = scan_en;
+  assign #(INPUT_DELAY_NS) dut_scan_in = scan_in;
+
   dholak_od dut (
     .core_clk           (core_clk),
     .pix_in_clk         (pix_in_clk),
     .pix_out_clk        (pix_out_clk),
     .mem_clk            (mem_clk),
-    .core_rst_n         (core_rst_n),
-    .pix_in_rst_n       (pix_in_rst_n),
-    .pix_out_rst_n      (pix_out_rst_n),
-    .mem_rst_n          (mem_rst_n),
-    .vin_valid          (vin_valid),
-    .vin_data           (vin_data),
-    .vin_sof            (vin_sof),
-    .vin_eol            (vin_eol),
-    .vin_vblank         (vin_vblank),
+    .core_rst_n         (dut_core_rst_n),
+    .pix_in_rst_n       (dut_pix_in_rst_n),
+    .pix_out_rst_n      (dut_pix_out_rst_n),
+    .mem_rst_n          (dut_mem_rst_n),
+    .vin_valid          (dut_vin_valid),
+    .vin_data           (dut_vin_data),
+    .vin_sof            (dut_vin_sof),
+    .vin_eol            (dut_vin_eol),
+    .vin_vblank         (dut_vin_vblank),
     .vout_valid         (vout_valid),
     .vout_data          (vout_data),
     .vout_sof           (vout_sof),
@@ -146,22 +197,22 @@ module dholak_od_tb;
     .m_axi_awaddr       (m_axi_awaddr),
     .m_axi_awlen        (m_axi_awlen),
     .m_axi_awvalid      (m_axi_awvalid),
-    .m_axi_awready      (m_axi_awready),
+    .m_axi_awready      (dut_m_axi_awready),
     .m_axi_wdata        (m_axi_wdata),
     .m_axi_wlast        (m_axi_wlast),
     .m_axi_wvalid       (m_axi_wvalid),
-    .m_axi_wready       (m_axi_wready),
-    .m_axi_bresp        (m_axi_bresp),
-    .m_axi_bvalid       (m_axi_bvalid),
+    .m_axi_wready       (dut_m_axi_wready),
+    .m_axi_bresp        (dut_m_axi_bresp),
+    .m_axi_bvalid       (dut_m_axi_bvalid),
     .m_axi_bready       (m_axi_bready),
     .m_axi_araddr       (m_axi_araddr),
     .m_axi_arlen        (m_axi_arlen),
     .m_axi_arvalid      (m_axi_arvalid),
-    .m_axi_arready      (m_axi_arready),
-    .m_axi_rdata        (m_axi_rdata),
-    .m_axi_rresp        (m_axi_rresp),
-    .m_axi_rlast        (m_axi_rlast),
-    .m_axi_rvalid       (m_axi_rvalid),
+    .m_axi_arready      (dut_m_axi_arready),
+    .m_axi_rdata        (dut_m_axi_rdata),
+    .m_axi_rresp        (dut_m_axi_rresp),
+    .m_axi_rlast        (dut_m_axi_rlast),
+    .m_axi_rvalid       (dut_m_axi_rvalid),
     .m_axi_rready       (m_axi_rready),
     .stat_axi_error     (stat_axi_error),
     .stat_vin_overflow  (stat_vin_overflow),
@@ -172,15 +223,15 @@ module dholak_od_tb;
     .stat_rd_late       (stat_rd_late),
     .stat_size_error    (stat_size_error),
     .stat_in_stall      (stat_in_stall),
-    .scan_mode          (scan_mode),
-    .scan_en            (scan_en),
-    .scan_in            (scan_in),
+    .scan_mode          (dut_scan_mode),
+    .scan_en            (dut_scan_en),
+    .scan_in            (dut_scan_in),
     .scan_out           (scan_out)
   );
 
   od_axi_memory u_memory (
     .clk     (mem_clk),
-    .rst_n   (mem_rst_n),
+    .rst_n   (dut_mem_rst_n),
     .awaddr  (m_axi_awaddr),
     .awlen   (m_axi_awlen),
     .awvalid (m_axi_awvalid),
@@ -283,7 +334,7 @@ module dholak_od_tb;
   bit  sink_line_open = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!dut_core_rst_n) begin
       core_run_edges = 0;
     end else begin
       core_run_edges++;
@@ -298,7 +349,7 @@ module dholak_od_tb;
   always @(posedge pix_out_clk) begin
     string message;
 
-    if (!pix_out_rst_n) begin
+    if (!dut_pix_out_rst_n) begin
       out_run_edges = 0;
       out_reset_edges++;
       sink_line_open = 1'b0;
