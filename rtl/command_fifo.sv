@@ -1,9 +1,10 @@
 // ============================================================================
-// command_fifo.sv  Four-entry two-clock flop FIFO for burst commands
+// command_fifo.sv  Two-clock flop FIFO for burst commands
 // ============================================================================
 
 module command_fifo #(
-  parameter int WIDTH = 28
+  parameter int WIDTH = 28,
+  parameter int DEPTH = 4
 ) (
   // Write side
   input  logic             write_clk,
@@ -25,18 +26,20 @@ module command_fifo #(
   output logic             read_valid
 );
 
-  logic [WIDTH-1:0] entries [4];
-  logic [2:0]       write_pointer;
-  logic [2:0]       write_gray;
-  logic [2:0]       write_view;
-  logic [2:0]       read_pointer;
-  logic [2:0]       read_gray;
-  logic [2:0]       read_view;
-  logic [2:0]       write_next;
-  logic [2:0]       read_next;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]    entries [DEPTH];
+  logic [INDEX_BITS:0] write_pointer;
+  logic [INDEX_BITS:0] write_gray;
+  logic [INDEX_BITS:0] write_view;
+  logic [INDEX_BITS:0] read_pointer;
+  logic [INDEX_BITS:0] read_gray;
+  logic [INDEX_BITS:0] read_view;
+  logic [INDEX_BITS:0] write_next;
+  logic [INDEX_BITS:0] read_next;
 
   // Write pointer
-  assign write_next = write_pointer + 3'(write_enable);
+  assign write_next = write_pointer + (INDEX_BITS + 1)'(write_enable);
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n || write_clear) begin
@@ -50,12 +53,12 @@ module command_fifo #(
 
   always_ff @(posedge write_clk) begin
     if (write_enable) begin
-      entries[write_pointer[1:0]] <= write_data;
+      entries[write_pointer[INDEX_BITS-1:0]] <= write_data;
     end
   end
 
   pointer_sync #(
-    .WIDTH (3)
+    .WIDTH (INDEX_BITS + 1)
   ) u_read_sync (
     .clk   (write_sync_clk),
     .rst_n (write_rst_n),
@@ -64,10 +67,11 @@ module command_fifo #(
     .value (read_view)
   );
 
-  assign write_ready = write_run && !((write_pointer[2] != read_view[2]) && (write_pointer[1:0] == read_view[1:0]));
+  assign write_ready = write_run && !((write_pointer[INDEX_BITS] != read_view[INDEX_BITS]) &&
+                                     (write_pointer[INDEX_BITS-1:0] == read_view[INDEX_BITS-1:0]));
 
   // Read pointer
-  assign read_next = read_pointer + 3'(read_enable);
+  assign read_next = read_pointer + (INDEX_BITS + 1)'(read_enable);
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n || read_clear) begin
@@ -80,7 +84,7 @@ module command_fifo #(
   end
 
   pointer_sync #(
-    .WIDTH (3)
+    .WIDTH (INDEX_BITS + 1)
   ) u_write_sync (
     .clk   (read_clk),
     .rst_n (read_rst_n),
@@ -91,6 +95,6 @@ module command_fifo #(
 
   // An entry is read only after its pointer has crossed, so it is stable
   assign read_valid = read_run && (write_view != read_pointer);
-  assign read_data  = entries[read_pointer[1:0]];
+  assign read_data  = entries[read_pointer[INDEX_BITS-1:0]];
 
 endmodule

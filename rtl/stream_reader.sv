@@ -53,6 +53,7 @@ module stream_reader (
   logic         flush;
   logic         start_epoch;
   logic [1:0]   older_slot;
+  logic [3:0]   slot_table;
 
   // Burst queue, one entry for each issued burst in order
   logic [7:0]   queue_frame;
@@ -124,6 +125,9 @@ module stream_reader (
   assign start_epoch = !active && history_ready && !frame_done && run && (hreq == 2'b00);
   assign older_slot  = (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
+  // Slot 3 does not exist and never holds a frame
+  assign slot_table  = {1'b0, slot_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active     <= 1'b0;
@@ -132,10 +136,10 @@ module stream_reader (
       early_late <= '0;
     end else if (start_epoch) begin
       active       <= 1'b1;
-      use_frame[0] <= slot_valid[newest_slot] && !early_late[0];
-      use_frame[1] <= slot_valid[older_slot] && !early_late[1];
-      hist_ok[0]   <= slot_valid[newest_slot] && !early_late[0];
-      hist_ok[1]   <= slot_valid[older_slot] && !early_late[1];
+      use_frame[0] <= slot_table[newest_slot] && !early_late[0];
+      use_frame[1] <= slot_table[older_slot] && !early_late[1];
+      hist_ok[0]   <= slot_table[newest_slot] && !early_late[0];
+      hist_ok[1]   <= slot_table[older_slot] && !early_late[1];
       early_late   <= '0;
     end else if (!active) begin
       early_late <= early_late | hreq;

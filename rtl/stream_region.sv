@@ -351,8 +351,11 @@ module stream_region (
     .read_count     (fifo_count)
   );
 
+  // Sixteen AW entries hold 48 beats of three-beat bursts, the narrowest
+  // line's, so that a stalled AW channel is never the first limit
   command_fifo #(
-    .WIDTH (28)
+    .WIDTH (28),
+    .DEPTH (16)
   ) u_aw_fifo (
     .write_clk      (clk),
     .write_sync_clk (core_clk),
@@ -372,7 +375,8 @@ module stream_region (
   );
 
   command_fifo #(
-    .WIDTH (28)
+    .WIDTH (28),
+    .DEPTH (4)
   ) u_ar_fifo (
     .write_clk      (clk),
     .write_sync_clk (core_clk),
