@@ -118,7 +118,8 @@ RUN_STREAM = $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def \
              || { tail -20 $(BUILD)/stream.log; exit 1; }
 
 # openroad draws the picture, which the place-and-route tool cannot
-RUN_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+RUN_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def \
+                $(addprefix --lef ,$(STREAM_LEFS)) --out doc/layout.png \
                 > $(BUILD)/picture.log 2>&1 \
               || { tail -20 $(BUILD)/picture.log; exit 1; }
 
