@@ -63,8 +63,53 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -corne
 # Detailed route
 # ============================================================================
 
-detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+set drc_report [file join $report_dir route_drc.rpt]
+detailed_route -output_drc $drc_report \
   -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+
+# Signal nets named in the router's report, supply nets aside
+proc drc_nets {report} {
+  set names {}
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch $names $name] < 0} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+# A pin access that the router's own rounds cannot open, such as a patch
+# into a macro's supply pin, is rerouted from scratch: the nets' wires are
+# removed, their guides kept, and the router runs again.
+set reroute_rounds 2
+for {set round 1} {$round <= $reroute_rounds} {incr round} {
+  set names [drc_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "Reroute round $round: [llength $names] nets ([join $names {, }])"
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+}
+set file [open $drc_report r]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "$violations router violations remain after rerouting, see $drc_report"
+}
 
 # ============================================================================
 # Fillers
