@@ -231,8 +231,8 @@ dict for {gate iterms} $regions {
   set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set offset [expr {hypot($gate_x - $centre_x, $gate_y - $centre_y)}]
   verdict "gate placement" [expr {$offset <= $gate_offset_limit}] \
-    [format "%s at %.1f %.1f um, %.1f um from the centre of its %d pins (limit %.0f)" \
-       [$gate getName] $gate_x $gate_y $offset [llength $iterms] $gate_offset_limit]
+    [format "%s at %.1f %.1f um, %.1f um from %.1f %.1f um, the centre of its %d pins (limit %.0f)" \
+       [$gate getName] $gate_x $gate_y $offset $centre_x $centre_y [llength $iterms] $gate_offset_limit]
 }
 
 # ============================================================================
