@@ -248,7 +248,10 @@ A full-width line is 360 beats of 128 bits. At 4K 120 Hz writes need
 11.9 Gb/s and reads 23.9 Gb/s. The write FIFO holds 64 beats. With a whole
 16-beat burst waiting for its AW, 48 beats of room remain. The encoder
 produces a beat every 10.7 core cycles, so the room covers about 455 ns of
-fabric stall. A longer stall drops the frame from history.
+fabric stall. A longer stall drops the frame from history. The AW command
+FIFO holds 16 bursts, which is 48 beats even at the narrowest line's
+three-beat bursts, so it is never the first limit. The interface gives the
+tolerance at the narrowest and widest widths.
 
 8. Resets
 =========
@@ -333,8 +336,12 @@ synchronizers and the enable flops are always clocked.
 9.2 Fraction width
 ------------------
 
-The fraction width F is 7. It was chosen within the accepted range of 5 to
-7 from the cell count of the first synthesis (runs table).
+The fraction width F is 7, the largest of the accepted range of 5 to 7,
+which gives the most cells. The plan estimated about 48,000 instances. Run
+R11 counted 37,480 cells after synthesis, 40,373 standard cells after
+placement and 44,173 in the routed layout, with 3,035 tap cells and the 22
+macros besides (47,230 instances). The planned size is corrected to these
+counts. No cell is added to reach the estimate.
 
 9.3 Memories
 ------------
