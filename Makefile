@@ -143,7 +143,7 @@ FORCE:
 # Clock tree, routing and hand-off views
 # ============================================================================
 
-.PHONY: cts route final spef gds picture clock_report signoff
+.PHONY: cts route eco final spef gds picture clock_report signoff
 
 cts: $(BUILD)/cts.odb
 
@@ -161,9 +161,18 @@ $(STAMPS)/route.sha: $(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call run_layout,route)
 
+# Repairs what routing left, or copies route.odb where nothing is left
+eco: $(BUILD)/eco.odb
+
+$(STAMPS)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_layout,eco)
+
 final: $(BUILD)/final.def
 
-$(STAMPS)/final.sha: $(BUILD)/route.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/final.sha: $(BUILD)/eco.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(update_stamp)
 
 $(BUILD)/final.def: $(STAMPS)/final.sha
@@ -174,7 +183,7 @@ $(BUILD)/final.v: $(BUILD)/final.def
 
 spef: $(BUILD)/final.spef
 
-$(STAMPS)/extract.sha: $(BUILD)/route.odb flow/extract.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/extract.sha: $(BUILD)/eco.odb flow/extract.tcl $(LAYOUT_INPUTS) FORCE
 	$(update_stamp)
 
 $(BUILD)/final.spef: $(STAMPS)/extract.sha

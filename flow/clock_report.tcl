@@ -22,7 +22,7 @@ foreach lef $cell_lefs {
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-read_db [file join $build_dir route.odb]
+read_db [file join $build_dir eco.odb]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef [file join $build_dir final.spef]
@@ -116,7 +116,7 @@ proc clock_sinks {net levels regional} {
   return $sinks
 }
 
-puts "Clock report of route.odb, $corner corner"
+puts "Clock report of eco.odb, $corner corner"
 
 # ============================================================================
 # Trunk

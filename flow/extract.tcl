@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_corners route
+open_corners eco
 
 # The platform has one set of extraction rules, so every corner reads one SPEF
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_corners route
+open_corners eco
 
 write_def [file join $build_dir final.def]
 
