@@ -6,59 +6,377 @@
 Dholak-OD integration notes
 ==============================
 
-1. Placement in the chip
-========================
+Dholak-OD is one flat hard block of 194.40 x 174.96 um, placed between the
+receiver's video pipeline (west) and the panel-link transmitter (east),
+with the NoC register slice against its south edge. Coordinates in this
+document are in um from the lower-left corner of the die. The core is
+inset 2.16 um from the die edge. The block uses M1 to M7, and the layers
+above M7 are the chip's.
 
-Dholak-OD is placed between the receiver's video pipeline (west) and the
-panel-link transmitter (east), with the NoC register slice adjacent to its
-south edge. ``core_clk`` enters at the centre of the north edge, beside the
-scan and status pins. The block's 24 x 24 um keep-out is reserved for the
-chip's thermal and process monitor and holds no cells and no M1 to M4
-wiring of the block. Routing above it on M5 to M7 is the block's.
+1. Pins
+=======
 
-2. Clocks and resets
-====================
+Every signal pin lies on the die edge, on M5 along the north and south
+edges and on M6 along the west and east edges. An M5 pin is 0.024 um wide
+and 0.084 um deep, and an M6 pin is 0.069 um deep and 0.032 um wide. Pins
+stand on a pitch of 0.096 um on M5 and 0.128 um on M6. Within a group
+the bit order is that of the pin placer, not the bit index, and the LEF
+abstract gives every pin.
+
+The following table gives each port group with its edge, layer and span.
+A span runs along x on the north and south edges and along y on the west
+and east edges.
+
+=================================  ======  =====  ===================  =====
+Group                              Edge    Layer  Span (um)            Pins
+=================================  ======  =====  ===================  =====
+``vin_*``                          west    M6     86.928 to 94.992     64
+``pix_in_rst_n``                   west    M6     95.120               1
+``pix_in_clk``                     west    M6     95.248               1
+``vout_*``                         east    M6     62.864 to 70.928     63
+``pix_out_rst_n``                  east    M6     62.736               1
+``pix_out_clk``                    east    M6     67.344               1
+``m_axi_`` R channel               south   M5     60.204 to 101.388    132
+``m_axi_`` W channel               south   M5     64.812 to 103.404    131
+``m_axi_`` B channel               south   M5     100.620 to 101.484   3
+``m_axi_`` AR channel              south   M5     102.732 to 110.892   42
+``m_axi_`` AW channel              south   M5     104.460 to 112.716   42
+``m_axi_bresp[0]``, ``rresp[0]``   south   M5     42.828, 42.924       2
+``mem_clk``                        south   M5     95.340               1
+``mem_rst_n``                      south   M5     102.348              1
+``scan_in``                        north   M5     50.412 to 51.852     16
+``scan_en``                        north   M5     51.948               1
+``stat_*``                         north   M5     74.412 to 76.812     9
+``scan_out``                       north   M5     74.796 to 76.332     16
+``core_rst_n``                     north   M5     76.236               1
+``scan_mode``                      north   M5     76.908               1
+``core_clk``                       north   M5     97.212               1
+=================================  ======  =====  ===================  =====
+
+Along the west edge, from south to north, the video input comes first and
+is followed by its reset and clock. Along the east edge the panel output
+reset is the southernmost pin, and ``pix_out_clk`` stands among the
+``vout_`` pins. Along the south edge, from west to east, the R and W
+channels' data bits are interleaved from 60.204 um to 95.052 um, with no
+pin between 72.396 um and 82.860 um. Then follow ``m_axi_wlast``,
+``m_axi_rresp[1]`` and ``mem_clk``, the B and R handshakes, ``mem_rst_n``,
+and the AR and AW addresses and lengths, interleaved with the AR, AW and W
+handshakes. The unread response bits (``m_axi_bresp[0]`` and
+``m_axi_rresp[0]``) lie apart at the west end of the AXI span. Along the
+north edge, from west to east, lie the scan inputs and ``scan_en``, then
+the status flags, scan outputs, ``core_rst_n`` and ``scan_mode``
+interleaved, and ``core_clk`` at the centre of the edge.
+
+The supply pins are the block's M7 straps, listed in section 5.
+
+2. Clocks
+=========
 
 The four clocks are asynchronous to each other and need no phase
-relation. ``pix_out_clk`` may carry up to 0.5 % centre spread. Each reset
-may be asserted at any time, in any order, and must be held low for at
-least eight cycles of its own clock. No reset needs any other clock to be
-running while it is asserted, but a FIFO restarts only once both of its
-clocks run (specification, section 8.2).
+relation. Every crossing between them is bounded inside the block to 800 ps
+and has no hold check. The following table gives each clock's entry point
+and its constraint in functional mode. Setup uncertainty is 3 % of the
+period.
 
-3. Memory interface
-===================
+===========  =====  =====  ===============  =========  ======  =====  ====
+Clock        Edge   Layer  Pin x, y (um)    Frequency  Period  Setup  Hold
+                                                       (ps)    unc.   unc.
+                                                               (ps)   (ps)
+===========  =====  =====  ===============  =========  ======  =====  ====
+core_clk     north  M5     97.212, 174.960  1.125 GHz  888.8   26.7   8
+pix_in_clk   west   M6     0, 95.248        594 MHz    1683.5  50.5   8
+pix_out_clk  east   M6     194.400, 67.344  597 MHz    1675.0  50.3   8
+mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
+===========  =====  =====  ===============  =========  ======  =====  ====
+
+``pix_out_clk`` comes from the panel-link PLL at 594 MHz with up to 0.5 %
+centre spread, so it is constrained at its highest frequency. The output
+FIFO is sized for the drain rate at that frequency (Dholak-OD
+specification, section 7.2). In scan shift every clock runs at 200 MHz
+(section 4).
+
+Port budgets count from each clock's mean arrival at the block's
+registers, so the chip's clock to a neighbouring register should be
+balanced to that arrival. The clock latency from the pin to the registers
+on the routed layout, with the 5 % derates, is given in the following
+table.
+
+=============  ===================  ===================
+Clock          Slow corner (ps)     Fast corner (ps)
+=============  ===================  ===================
+core_clk       222 to 283           133 to 169
+pix_in_clk     102 to 121           58 to 70
+pix_out_clk    64 to 79             37 to 45
+mem_clk        89 to 113            52 to 67
+=============  ===================  ===================
+
+3. Resets
+=========
+
+Each clock has an active-low reset. A reset is asserted asynchronously.
+Its synchronizer clears at once, without a clock, and the control flops
+of the domain are cleared on the following edges of its clock. The
+release is taken through the two-flop synchronizer, so the domain leaves
+reset on the second rising edge of its clock after the release. The
+release may come at any phase of that clock. The path from the reset pin
+to its synchronizers is bounded to 800 ps and has no hold check.
+
+A reset must be held low for at least eight cycles of the clock of its
+domain, with that clock running. The other clocks need not run. The
+following table gives the minimum lengths.
+
+===============  ============  ======  ===========  ==================
+Reset            Clock         Edge    Cycles       At nominal rate
+===============  ============  ======  ===========  ==================
+core_rst_n       core_clk      north   8            7.1 ns
+pix_in_rst_n     pix_in_clk    west    8            13.5 ns
+pix_out_rst_n    pix_out_clk   east    8            13.5 ns
+mem_rst_n        mem_clk       south   8            10.0 ns
+===============  ============  ======  ===========  ==================
+
+The resets may be asserted and released in any order, alone or together.
+What a reset of one domain alone does is given in the Dholak-OD
+specification, section 8.1. No port accepts a transfer while the logic
+behind it is in reset. ``vout_valid`` is low during ``pix_out_rst_n``, and
+AWVALID, WVALID, ARVALID, BREADY and RREADY are low from the moment
+``mem_rst_n`` is asserted. Each FIFO between two clocks restarts only once
+both of its sides are out of reset and both clocks run, so an access in
+the first cycles after a reset ends is dropped until that handshake is
+complete.
+
+A core reset during memory traffic completes every burst already on the
+bus before the block restarts, so the bus never sees a burst cut short
+(Dholak-OD interface, section 4.3). A memory reset abandons the bursts in
+progress, so the register slice and the fabric port must be reset with
+``mem_rst_n``. After a core reset the block is in bypass mode and firmware
+must send its configuration again (section 10).
+
+4. Scan
+=======
+
+Every flop except those of the reset synchronizers is a scan flop. The
+flops are stitched after placement into 16 chains that do not mix clocks,
+each ordered by location. The following table gives the chains.
+
+==========  =============  =======  ==============================
+Chains      Clock          Flops    Pattern at ``scan_out``
+==========  =============  =======  ==============================
+0           core_clk       683      Complemented
+1 to 12     core_clk       684      As shifted in
+13          pix_in_clk     102      As shifted in
+14          pix_out_clk    137      Complemented
+15          mem_clk        603      Complemented
+==========  =============  =======  ==============================
+
+The chains hold 9,733 flops. The scan flop has only an inverted output, so
+each flop's QN feeds the next flop's SI and the data inverts at every
+flop. A pattern therefore leaves a chain of odd length complemented.
+
+The test ports are used as follows:
+
+* ``scan_mode`` is high throughout test and opens every clock gate.
+* ``scan_en`` is high while the chains shift. It drives a tree of 17 and
+  then 406 buffers to the scan flops.
+* ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
+* In functional mode ``scan_mode`` and ``scan_en`` must be low.
+
+The constraints hold ``scan_mode`` and ``scan_en`` constant in each mode,
+so their switching is not timed and they must be changed only while the
+clocks are stopped. The resets are held high while the chains shift.
+
+The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
+setup and 8 ps of hold uncertainty. Each scan input and output has an
+input or output delay of 2500 ps on its chain's clock, and the functional
+ports keep their functional budgets. Since no chain mixes clocks, the four
+shift clocks need no phase relation. The longest chain takes 684 cycles,
+3.42 us at 200 MHz, to load. Only shift is constrained in test, and a
+capture cycle (``scan_en`` low) has no separate constraint mode.
+
+5. Power
+========
+
+The block has one supply domain, VDD and VSS, with no power switching.
+VDD is 0.63 V at the slow corner (SS, 100 C) and 0.77 V at the fast corner
+(FF). The grid has rails on M1 and M2 and straps on M5, M6 and M7, which
+are given in the following table. Pitch is that of a VDD and VSS pair.
+
+=====  ==========  ==========  ========  ==========  =====================
+Layer  Direction   Width (um)  Gap (um)  Pitch (um)  Use
+=====  ==========  ==========  ========  ==========  =====================
+M1     horizontal  0.018       \-        0.54        Rails along the rows
+M2     horizontal  0.018       \-        0.54        Rails over M1
+M5     vertical    0.120       0.072     2.7         Straps, macro supply
+M6     horizontal  0.288       0.096     5.4         Straps
+M7     vertical    0.544       0.128     10.8        Straps, supply pins
+=====  ==========  ==========  ========  ==========  =====================
+
+The rails are tied to the M5 straps by stacked vias. The macros' M4 supply
+bars are reached from the M5 straps above them. The M7 straps are the
+block's supply pins. There are 18 of each net, running from y = 2.151 um
+to 172.809 um, with VDD centred at x = 4.832 + 10.8 k um and VSS at
+x = 4.160 + 10.8 k um (k = 0 to 17).
+
+The chip's upper mesh must land on every M7 strap. The block's IR drop is
+judged with the mesh taken as horizontal straps on a 21.6 um pitch, twice
+the M7 pitch, which gives feed points at y = 10.8 + 21.6 k um (k = 0 to 7)
+on each strap, 144 feed points for each net.
+
+The block's share of the chip's static IR drop is 2.5 % per rail, which is
+15.75 mV at 0.63 V, counted from the feed points to the cells and macros.
+The drop in the chip's mesh above the feed points adds to it and must fit
+within the rest of the chip's budget. The static drop at these feed points,
+measured in run R11, is [IR R11].
+
+6. Keep-out
+===========
+
+A 24 x 24 um keep-out is reserved for the chip's thermal and process
+monitor, centred at 40 % of the block's width and 55 % of its height. The
+centre is snapped to the site and row grid, so it lies 12 nm east and
+12 nm north of the exact fractions. The following table gives its place.
+
+====================================  ================  =================
+Area                                  x (um)            y (um)
+====================================  ================  =================
+Keep-out (no cells, no M1 to M4)      65.772 to 89.772  84.240 to 108.240
+Centre                                77.772            96.240
+Area without rows, rails or taps      65.772 to 89.802  83.970 to 108.540
+====================================  ================  =================
+
+The rows along the keep-out's top and bottom edges are removed as well,
+since their rails would lie on the edge. Inside the keep-out the monitor
+may use the placement sites and M1 to M4. The block places no via from M4
+to M5 there. The block's rails and wires on M1 to M4 can run up to the
+keep-out's edge, so the monitor's shapes must keep the spacing rules to
+it.
+
+M5 to M7 above the keep-out are the block's. They carry its VDD and VSS
+straps at the pitches of section 5 and part of its signal wiring. A
+monitor on the block's supply can reach the M5 straps with V4 vias, and
+its current is then not in the block's IR-drop figure. The block reserves
+no routing tracks for the monitor's signals, so a fixed route for them
+needs a change to the block's routing.
+
+7. Memory interface and port budgets
+====================================
+
+7.1 Register slice
+------------------
+
+The AXI4 ports are meant for the NoC register slice placed against the
+south edge, which registers every AXI signal in ``mem_clk``. The block
+drives its AXI outputs from flops. AWVALID, WVALID, ARVALID, BREADY and
+RREADY each pass one gate after their flop, which forces them low during
+a memory reset. BREADY and RREADY are high outside reset, so the block
+never holds back a response.
+
+7.2 Tie-offs
+------------
 
 The AXI4 manager uses fixed values for the signals that are not ports.
 They must be tied at the register slice as follows.
 
-==============  =========  =====================================================
-Signal          Value      Note
-==============  =========  =====================================================
-AWSIZE, ARSIZE  3'b100     16-byte beats
-AWBURST,        2'b01      INCR
-ARBURST
-WSTRB           all ones   Every beat is full
-AWID            0          Writes use one ID, so B responses return in order
-ARID            1          Reads use one ID, so R data returns in order
-AxCACHE, AxPROT 0
-AxLOCK, AxQOS   0
-==============  =========  =====================================================
+================  =========  =================================================
+Signal            Value      Note
+================  =========  =================================================
+AWSIZE, ARSIZE    3'b100     16-byte beats
+AWBURST, ARBURST  2'b01      INCR
+WSTRB             all ones   Every beat is full
+AWID              0          Writes use one ID, so B responses return in order
+ARID              1          Reads use one ID, so R data returns in order
+AxCACHE, AxPROT   0
+AxLOCK, AxQOS     0
+================  =========  =================================================
+
+Bit 0 of ``m_axi_bresp`` and ``m_axi_rresp`` is not read, since bit 1
+alone tells the error responses from OKAY and EXOKAY.
+
+7.3 Traffic
+-----------
 
 The frame buffer takes three slots of 32 MiB from ``BASE``, of which each
-line uses 8 KiB. The fabric must return read data and write responses in
-order for each ID and must not reorder responses between bursts of one ID.
+line uses 8 KiB. Every burst is at most 16 beats of 128 bits and starts on
+a 256-byte boundary. The fabric must return read data and write responses
+in order for each ID. An AW is issued only once its whole burst is in the
+write FIFO, so WVALID never drops inside a burst. Write data may reach the
+bus before its AW is accepted, as AXI4 allows. The following table gives
+the block's limits on outstanding transfers.
 
-4. Firmware sequence
-====================
+===================================  ==========================================
+Transfer                             Limit
+===================================  ==========================================
+Write bursts awaiting B              240
+Write data buffered                  64 beats, four bursts of 16
+Read bursts issued, data not taken   8 bursts and 64 beats together
+===================================  ==========================================
+
+7.4 Port budgets
+----------------
+
+Every input is taken as driven by a BUFx4_ASAP7_75t_R, and every output as
+driving 5 fF. The following table gives the external delays that the
+constraints allow at each port group, counted as in section 2. A budget
+is the time the chip may use outside the block, and the minimum delay is
+0 ps for every group.
+
+============================  ============  ======  ===============  ==========
+Ports                         Clock         Dir     Functional (ps)  Shift (ps)
+============================  ============  ======  ===============  ==========
+``vin_*``                     pix_in_clk    in      760              760
+``vout_*``                    pix_out_clk   out     840              840
+``m_axi_*`` inputs            mem_clk       in      500              500
+``m_axi_*`` outputs           mem_clk       out     500              500
+``stat_*``                    core_clk      out     440              440
+Scan ports, chains 0 to 12    core_clk      both    444              2500
+Scan ports, chain 13          pix_in_clk    both    840              2500
+Scan ports, chain 14          pix_out_clk   both    835              2500
+Scan ports, chain 15          mem_clk       both    625              2500
+============================  ============  ======  ===============  ==========
+
+The scan ports carry no data in functional mode. They keep about half a
+period of their chain's clock there, so that their paths stay timed. The resets
+have no input delay and are bounded as in section 3.
+``scan_mode`` and ``scan_en`` are constant in each mode.
+
+8. Estimates from the SRAM views
+================================
+
+The 22 SRAM macros have typical timing and power views only. Their timing
+arcs are derated by 10 % instead of the 5 % used for the cells. Figures
+that rest on them are estimates: the timing of every path into or out of
+a macro, the macro power, and with it the static IR drop. The macro power
+used for IR drop is 1.5 mW for each 256x32 macro, 3.5 mW for each 256x128
+macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
+
+9. Hand-off views
+=================
+
+``make handoff`` writes the block's views into ``build/handoff/``. They
+are listed in the following table.
+
+=====================  =======================================================
+View                   Content
+=====================  =======================================================
+GDS                    The routed layout
+LEF abstract           Outline, signal and supply pins, obstructions
+Liberty, slow          Timing model at the slow corner, functional mode
+Liberty, fast          Timing model at the fast corner, functional mode
+Netlist                The routed netlist, with the scan chains stitched
+SPEF                   Parasitics for each extracted corner
+SDC, func              Functional mode constraints
+SDC, shift             Scan shift constraints
+=====================  =======================================================
+
+10. Bring-up and status
+=======================
 
 After every core reset the block is in bypass mode and issues no memory
 traffic. Firmware must then send, in vertical blank:
 
-1. ``FRAME_SIZE`` and ``BASE``;
-2. the three tables, 243 LUT packets of eight words;
-3. ``CHANNEL_ENABLE`` and ``BLEND``;
-4. ``MODE`` = 1.
+1. ``FRAME_SIZE`` and ``BASE``
+2. the three tables, 243 LUT packets of eight words
+3. ``CHANNEL_ENABLE`` and ``BLEND``
+4. ``MODE`` = 1
 
 The registers take effect at the next frame start. The first two frames
 in overdrive use the reconstructed current pixel for the missing history,
@@ -66,19 +384,7 @@ so they show the table's diagonal. A whole table is 2,430 configuration
 words, which fits in one vertical blank. A table that is spread over
 several blanks mixes old and new words in the frames between.
 
-5. Status
-=========
-
-The ``stat_`` flags are sticky and are read by the chip's status logic in
-``core_clk``. They are cleared by a register packet that writes
-``STATUS_CLEAR``. ``stat_in_stall`` is a strobe for a performance counter.
-
-6. Test
-=======
-
-In mode ``shift`` ``scan_mode`` and ``scan_en`` are high and every clock
-runs at up to 200 MHz. Chains 0 to 12 are on ``core_clk``, 13 on
-``pix_in_clk``, 14 on ``pix_out_clk`` and 15 on ``mem_clk``. The reset
-synchronizers' flops are not on any chain. The chains invert between
-flops, so a pattern is shifted out complemented by the parity of the
-chain's length, which the chain list gives.
+The ``stat_`` flags are driven by flops in ``core_clk`` and are read by the
+chip's status logic in that clock. The error flags are sticky and are
+cleared by a register packet that writes ``STATUS_CLEAR``.
+``stat_in_stall`` is a strobe for a performance counter.
