@@ -152,8 +152,13 @@ write_reports eco_before
 set reasons [violations $before]
 if {![llength $reasons]} {
   puts "ECO: nothing to repair, so eco.odb is a copy of route.odb"
-  file copy -force [file join $build_dir route.odb] [file join $build_dir eco.odb]
-  file copy -force [file join $build_dir route.def] [file join $build_dir eco.def]
+
+  # The copies take the time of writing, since make judges eco.odb by its date
+  foreach suffix {odb def} {
+    set copy [file join $build_dir eco.$suffix]
+    file copy -force [file join $build_dir route.$suffix] $copy
+    file mtime $copy [clock seconds]
+  }
   exit
 }
 puts "ECO: repairing [join $reasons {, }]"
