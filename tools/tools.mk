@@ -101,6 +101,17 @@ run_clock_report = CLOCK_CORNER=$(1) laypnr -threads $(THREADS) -exit flow/clock
                      | grep -v '^Startpoint'; \
                    tail -1 $(BUILD)/clock_report_$(1).log; test $$status -eq 0
 
+# $(call run_timing_model,CORNER): flow/handoff_model.tcl at one corner
+run_timing_model = HANDOFF_CORNER=$(1) laypnr -threads $(THREADS) -exit flow/handoff_model.tcl \
+                     > $(BUILD)/handoff_model_$(1).log 2>&1 \
+                   || { tail -40 $(BUILD)/handoff_model_$(1).log; exit 1; }
+
+# scripts/check_handoff.tcl in a fresh session: its table, faults and verdict
+RUN_HANDOFF_CHECK = laypnr -threads $(THREADS) -exit scripts/check_handoff.tcl \
+                      > $(BUILD)/handoff_check.log 2>&1; status=$$?; \
+                    grep -v '^\(\[\|read \|generated-by\)' $(BUILD)/handoff_check.log; \
+                    grep -q '^HANDOFF CHECK PASS' $(BUILD)/handoff_check.log && test $$status -eq 0
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE  ?= python3
 
