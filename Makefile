@@ -204,6 +204,32 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow)
 	$(call run_clock_report,fast)
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF_DIR    = $(BUILD)/handoff
+HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
+HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_LIBS   = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+
+# Every view, then the LEF and both models read back against the netlist
+handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LIBS)
+	$(RUN_HANDOFF_CHECK)
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(BUILD)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(BUILD)/eco.odb $(BUILD)/final.spef flow/handoff_views.tcl $(LAYOUT_INPUTS)
+	$(call run_layout,handoff_views)
+
+# One corner a session
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/eco.odb $(BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
+	$(call run_timing_model,$*)
+
 # From a clean build to GDS, then every check, each run even if one before
 # failed, so that a layout that does not extract is still judged
 signoff:
