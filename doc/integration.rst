@@ -222,10 +222,12 @@ the M7 pitch, which gives feed points at y = 10.8 + 21.6 k um (k = 0 to 7)
 on each strap, 144 feed points for each net.
 
 The block's share of the chip's static IR drop is 2.5 % per rail, which is
-15.75 mV at 0.63 V, counted from the feed points to the cells and macros.
-The drop in the chip's mesh above the feed points adds to it and must fit
-within the rest of the chip's budget. The static drop at these feed points,
-measured in run R11, is [IR R11].
+17.5 mV of the 0.7 V typical supply at which it is judged, counted from the
+feed points to the cells and macros. The drop in the chip's mesh above the
+feed points adds to it and must fit within the rest of the chip's budget.
+With these feed points and the workload's activity, run R11 measured
+13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS. The worst point on
+both rails is at the read data FIFO's upper macro, at (73.6, 16.1) um.
 
 6. Keep-out
 ===========
