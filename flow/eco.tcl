@@ -26,11 +26,13 @@ set mode_sdc [dict create func $sdc_file shift [file join $root constraints shif
 # Targets
 # ============================================================================
 
-# The ECO must leave every scene with no setup miss and with hold slack
-# at the routed floor, and repair aims past both by the flow's margins.
-# ECO_HOLD_MARGIN raises the floor for a stricter hand-off, and the repair
-# aim keeps its lead over the floor.
-set eco_hold_floor $routed_hold_floor
+# The ECO must leave every scene with no setup miss and with hold slack of
+# at least 15 ps, and repair aims past both by the flow's margins. The chip
+# reads the block's hold 4 to 6 ps worse than the block alone does (flat
+# timing, and timing views without driving cells), so 15 ps keeps about
+# 9 ps at the top. ECO_HOLD_MARGIN sets another floor for a trial, and the
+# repair aim keeps its lead over the floor.
+set eco_hold_floor 15.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set eco_hold_floor $::env(ECO_HOLD_MARGIN)
 }
