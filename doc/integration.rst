@@ -353,8 +353,9 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the block's views into ``build/handoff/``. They
-are listed in the following table.
+``make handoff`` writes the block's views into ``build/handoff/`` and
+reads the LEF and both Liberty models back against the netlist's ports.
+The views are listed in the following table.
 
 =====================  =======================================================
 View                   Content
@@ -364,7 +365,8 @@ LEF abstract           Outline, signal and supply pins, obstructions
 Liberty, slow          Timing model at the slow corner, functional mode
 Liberty, fast          Timing model at the fast corner, functional mode
 Netlist                The routed netlist, with the scan chains stitched
-SPEF                   Parasitics for each extracted corner
+SPEF                   Parasitics, one file for both corners (one set of
+                       extraction rules)
 SDC, func              Functional mode constraints
 SDC, shift             Scan shift constraints
 =====================  =======================================================
