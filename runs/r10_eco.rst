@@ -176,3 +176,14 @@ The sign-off command was not run on the two repaired layouts, nor on the
 hand-off views. The hand-off SDCs are not read back against the netlist.
 The timing models were not compared with flat timing of the block at a
 chip level.
+
+7. Floor of the released flow
+=============================
+
+After these runs the stage's hold floor became 15 ps in every build
+(commit 98d03a1), since the chip reads the block's hold 4 to
+6 ps worse than the block alone does, and the models above read 4.3 ps
+less at the fast corner. The stage now repairs the present layout on every
+build, with the figures of section 2.2: 75 hold buffers, hold +12.31 ps to
++19.11 ps at the fast corner in both modes, setup unchanged. The views go
+to ``build/handoff/``.
