@@ -108,7 +108,8 @@
       "+test=axi_errors",
       "+test=fifo_limits",
       "+test=power_up",
-      "+test=malformed_video"
+      "+test=malformed_video",
+      "+test=settings_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -571,6 +571,7 @@ module dholak_od_tb;
 
   localparam logic [31:0] BASE_A = 32'h4000_0000;
   localparam logic [31:0] BASE_B = 32'hFC00_2000;
+  localparam logic [31:0] BASE_C = 32'h4800_0000;
 
   task automatic test_workload();
     int     lines;
@@ -933,7 +934,159 @@ module dholak_od_tb;
     if (!model.frames[2].hist1 || !model.frames[2].hist2) fail("axi_stall: frame 2 history");
     if (model.frames[4].hist1 || !model.frames[4].hist2) fail("axi_stall: frame 4 history");
     if (!model.frames[5].hist1 || model.frames[5].hist2) fail("axi_stall: frame 5 history");
+    check_flags("axi_stall full width", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
+    stimulus.add_status_clear();
+    narrow_stalls();
+  endtask
+
+  // Narrowest width, one group of three beats a line, with lines back to back
+  // so that the core codes a pixel every cycle
+  localparam int  NARROW_WIDTH     = 8;
+  localparam int  NARROW_LINES     = 160;
+  localparam real NARROW_TOLERANCE = 100.0;
+
+  task automatic send_narrow_frame(int seed);
+    send_frame(seed, STYLE_MIXED, OdStimulus::lines_of(NARROW_LINES, NARROW_WIDTH), NARROW_WIDTH / 2);
+    put_idle(1, 1'b0);
+  endtask
+
+  // The second AW presented from now on waits wait_ns at the port, with its
+  // whole burst in the FIFO
+  task automatic stall_next_aw(real after_ns, real wait_ns);
+    #(after_ns);
+    @(u_memory.aw_presented);
+    u_memory.aw_hold_until = $realtime + 10000.0;
+    @(u_memory.aw_presented);
+    u_memory.aw_hold_until = $realtime + wait_ns;
+  endtask
+
+  task automatic narrow_stalls();
+    int first;
+
+    // A frame of 480 beats fits the prefetch buffer, which the blank must fill for
+    // both prior frames, since the reads cannot keep up with 3 beats every 8 pixels
+    u_memory.latency_max_ns = 150.0;
+    stimulus.add_frame_size(NARROW_WIDTH, NARROW_LINES);
+    blank(6000.0);
+    first = model.frames.size();
+    send_narrow_frame(1500);
+    blank(6000.0);
+
+    // One AW refused for the stated tolerance
+    u_memory.aw_wait_longest = 0.0;
+    fork
+      send_narrow_frame(1501);
+      stall_next_aw(300.0, NARROW_TOLERANCE);
+    join
+    if (u_memory.aw_wait_longest < NARROW_TOLERANCE) begin
+      fail($sformatf("axi_stall: narrow AW stall of %0.1f ns, short of %0.1f ns", u_memory.aw_wait_longest,
+                     NARROW_TOLERANCE));
+    end
+    check_flags("after the narrow AW stall of the tolerance", 8'h00, ALL_FLAGS);
+
+    // AR held as the prefetch starts, so the reads queue up behind it
+    fork
+      blank(6000.0);
+      begin
+        @(u_memory.ar_presented);
+        u_memory.ar_hold_until = $realtime + 300.0;
+      end
+    join
+    // W refused for the stated tolerance
+    u_memory.w_wait_longest = 0.0;
+    fork
+      send_narrow_frame(1502);
+      begin
+        #(300.0);
+        u_memory.w_hold_until = $realtime + NARROW_TOLERANCE;
+      end
+    join
+    blank(6000.0);
+    if (u_memory.w_wait_longest < NARROW_TOLERANCE - 2.0 * mem_period_ns) begin
+      fail($sformatf("axi_stall: narrow W stall of %0.1f ns, short of %0.1f ns", u_memory.w_wait_longest,
+                     NARROW_TOLERANCE));
+    end
+    check_flags("after the narrow stalls of the tolerance", 8'h00, ALL_FLAGS);
+
+    // An AW stall of two and a half times the tolerance drops the frame
+    model.next_marks = MARK_WR_OVERFLOW;
+    fork
+      send_narrow_frame(1503);
+      stall_next_aw(300.0, 2.5 * NARROW_TOLERANCE);
+    join
+    blank(6000.0);
+    check_flags("after the long narrow stall", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
+    if (model.frames[first + 3].bursts_written >= NARROW_LINES) begin
+      fail("axi_stall: every narrow burst was still written after the long stall");
+    end
+    for (int f = 4; f < 6; f++) begin
+      send_narrow_frame(1500 + f);
+      blank(6000.0);
+    end
+    wait_output(10000.0);
+    wait_memory_idle(5000.0);
+
+    // Frames 1 and 2 kept full history, and the two after the long stall lost frame 3
+    if (model.frames[first].hist1 || model.frames[first].hist2) fail("axi_stall: narrow frame 0 history");
+    if (!model.frames[first + 2].hist1 || !model.frames[first + 2].hist2) fail("axi_stall: narrow frame 2 history");
+    if (model.frames[first + 4].hist1 || !model.frames[first + 4].hist2) fail("axi_stall: narrow frame 4 history");
+    if (!model.frames[first + 5].hist1 || model.frames[first + 5].hist2) fail("axi_stall: narrow frame 5 history");
     check_flags("axi_stall end", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
+  endtask
+
+  // Read requests to the three slots at a base, counted from a reset of the count
+  logic [31:0] watched_base  = 32'h0;
+  int          watched_reads = 0;
+
+  always @(u_memory.ar_presented) begin
+    if (m_axi_araddr - watched_base < 3 * SLOT_BYTES) watched_reads++;
+  end
+
+  // Frames of 1024 pixels and 8 lines are 768 beats, more than the prefetch
+  // buffer holds, so the prior frames are still being read when the next starts
+  localparam int CHANGE_WIDTH = 1024;
+  localparam int CHANGE_LINES = 8;
+
+  task automatic frames_after_change(int width, int lines, int count);
+    for (int f = 0; f < count; f++) begin
+      send_plain_frame(1600 + model.frame_count, width, lines);
+      blank(2500.0);
+      if (f == 0 && (last_frame().hist1 || last_frame().hist2)) fail("settings_change: history kept across the change");
+      if (f == 1 && (!last_frame().hist1 || last_frame().hist2)) fail("settings_change: first frame after the change not used as N-1");
+      if (f == 2 && (!last_frame().hist1 || !last_frame().hist2)) fail("settings_change: history did not return");
+    end
+  endtask
+
+  // BASE, then FRAME_SIZE, changed between frames while the prefetch reads the old
+  // frames. The model fails any read of a frame that the change dropped from history.
+  task automatic test_settings_change();
+    power_up(20.0);
+    stimulus.random_table();
+    stimulus.add_full_lut();
+    stimulus.add_registers(CHANGE_WIDTH, CHANGE_LINES, BASE_A, 1'b1, 3'b111, 24'hFFFFFF);
+    blank(1000.0);
+    frames_after_change(CHANGE_WIDTH, CHANGE_LINES, 3);
+
+    // New BASE after a short blank, so that the prefetch from the old one is
+    // still running when the frame starts
+    watched_base  = BASE_A;
+    watched_reads = 0;
+    stimulus.add_register(REG_BASE, BASE_C);
+    blank(800.0);
+    if (watched_reads == 0) fail("settings_change: no prefetch from the old BASE ahead of the change");
+    frames_after_change(CHANGE_WIDTH, CHANGE_LINES, 3);
+    if (last_frame().base != BASE_C) fail("settings_change: BASE not applied");
+
+    // New FRAME_SIZE at the same BASE
+    watched_base  = BASE_C;
+    watched_reads = 0;
+    stimulus.add_frame_size(CHANGE_WIDTH - 256, CHANGE_LINES + 2);
+    blank(800.0);
+    if (watched_reads == 0) fail("settings_change: no prefetch ahead of the FRAME_SIZE change");
+    frames_after_change(CHANGE_WIDTH - 256, CHANGE_LINES + 2, 3);
+    wait_output(5000.0);
+    wait_memory_idle(5000.0);
+    check_flags("settings_change end", 8'h00, ALL_FLAGS);
   endtask
 
   task automatic test_config_errors();
@@ -1429,6 +1582,7 @@ module dholak_od_tb;
       "fifo_limits":     test_fifo_limits();
       "power_up":        test_power_up();
       "malformed_video": test_malformed_video();
+      "settings_change": test_settings_change();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

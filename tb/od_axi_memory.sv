@@ -43,6 +43,8 @@ module od_axi_memory
   real latency_min_ns   = 100.0;
   real latency_max_ns   = 300.0;
   real aw_hold_until    = 0.0;
+  real w_hold_until     = 0.0;
+  real ar_hold_until    = 0.0;
   real r_hold_until     = 0.0;
   bit  write_error_armed = 1'b0;
   bit  read_error_armed  = 1'b0;
@@ -63,7 +65,10 @@ module od_axi_memory
   int   write_burst_length  = 0;
   int   read_burst_length   = 0;
   int   requests_seen       = 0;
+  real  aw_wait_longest     = 0.0;
+  real  w_wait_longest      = 0.0;
   event aw_presented;
+  event ar_presented;
 
   // ==========================================================================
   // Storage and queues
@@ -207,8 +212,8 @@ module od_axi_memory
 
       // Next cycle
       awready <= now >= aw_hold_until && unstalled(aw_stall_percent);
-      wready  <= write_queue.size() > 0 && unstalled(w_stall_percent);
-      arready <= unstalled(ar_stall_percent);
+      wready  <= write_queue.size() > 0 && now >= w_hold_until && unstalled(w_stall_percent);
+      arready <= now >= ar_hold_until && unstalled(ar_stall_percent);
 
       if (!(bvalid && !bready)) begin
         if (response_queue.size() > 0 && response_queue[0].due <= now) begin
@@ -250,6 +255,8 @@ module od_axi_memory
   logic         w_held_last;
   int           reset_edges = 0;
   int           run_edges   = 0;
+  real          aw_wait_from;
+  real          w_wait_from;
 
   always @(posedge clk) begin
     string message;
@@ -298,6 +305,7 @@ module od_axi_memory
         message = model.write_issue(awaddr, int'(awlen) + 1, $realtime);
         if (message != "") fail(message);
         requests_seen++;
+        aw_wait_from = $realtime;
         -> aw_presented;
       end
       if (arvalid && !ar_waiting) begin
@@ -306,6 +314,16 @@ module od_axi_memory
         message = model.read_issue(araddr, int'(arlen) + 1, $realtime);
         if (message != "") fail(message);
         requests_seen++;
+        -> ar_presented;
+      end
+
+      // Longest wait of one AW and of one W beat for its ready
+      if (wvalid && !w_waiting) w_wait_from = $realtime;
+      if (awvalid && awready && $realtime - aw_wait_from > aw_wait_longest) begin
+        aw_wait_longest = $realtime - aw_wait_from;
+      end
+      if (wvalid && wready && $realtime - w_wait_from > w_wait_longest) begin
+        w_wait_longest = $realtime - w_wait_from;
       end
 
       aw_waiting      = awvalid && !awready;

@@ -26,9 +26,16 @@ package od_model_pkg;
   localparam logic [31:0] LINE_BYTES  = 32'h0000_2000;
   localparam int          BURST_BEATS = 16;
 
+  // Each prior frame's prefetch buffer
+  localparam int PREFETCH_BEATS = 512;
+
   // After a pix_out or mem reset the core learns of it late, so a frame that it
   // interrupts may still show pixels received this long after the reset
   localparam real INTERRUPT_MARGIN_NS = 100.0;
+
+  // After a change of frame settings, read requests already queued may still
+  // reach the port for this long after the new frame's vin_sof
+  localparam real SETTINGS_MARGIN_NS = 100.0;
 
   // Marks that a test places on the next frame, for outcomes that the timing decides
   localparam int MARK_LOOSE          = 1;
@@ -557,6 +564,7 @@ package od_model_pkg;
     logic [23:0] blend;
     logic [31:0] base;
     OdLut        lut;
+    int          generation;
 
     // History at the frame start
     OdFrame      prior1;
@@ -718,12 +726,20 @@ package od_model_pkg;
     bit          measure_frames;
     int          next_marks;
 
+    // Changes of FRAME_SIZE, BASE or MODE so far, and the time of the last
+    int          generation;
+    real         generation_since;
+
     // Memory side
     OdFrame      slot_owner [3];
     int          slot_writes_open [3];
     int          write_next [3];
     int          read_next [3];
     real         traffic_grace_until;
+
+    // Beats requested for each slot since its first burst, and the frame they serve
+    int          requested_beats [3];
+    int          served_index [3];
 
     // Interleave of the two prior frames' reads, counted in AR requests
     int          read_requests;
@@ -838,6 +854,10 @@ package od_model_pkg;
       if (current != null && current.extra_lines) without_history = 1;
 
       changed = config_state.start_of_frame();
+      if (changed) begin
+        generation++;
+        generation_since = now;
+      end
       frame = new();
       frame.id        = frame_count++;
       frame.epoch     = epoch;
@@ -848,6 +868,7 @@ package od_model_pkg;
       frame.enable    = config_state.active_enable;
       frame.blend     = config_state.active_blend;
       frame.base      = config_state.active_base;
+      frame.generation = generation;
       frame.measured  = measure_frames;
       frame.lut       = new();
       frame.lut.copy_from(config_state.lut);
@@ -1257,6 +1278,10 @@ package od_model_pkg;
           end
         end
         if (owner == null) return $sformatf("AW %08h starts a frame with no frame to write", address);
+        if (owner.base != frame.base || owner.width != frame.width || owner.height != frame.height) begin
+          return $sformatf("AW %08h starts frame %0d away from its own BASE %08h", address, owner.id,
+                           owner.base);
+        end
         if (owner.prior1 != null && owner.prior1 == latest_before(owner) && owner.prior1.slot >= 0 &&
             owner.prior1.epoch == owner.epoch) begin
           expected_slot = (owner.prior1.slot + 1) % 3;
@@ -1324,13 +1349,45 @@ package od_model_pkg;
         return $sformatf("AR %08h reads slot %0d with %0d write bursts unanswered", address, slot,
                          slot_writes_open[slot]);
       end
+      if (owner.base != frame.base || owner.width != frame.width || owner.height != frame.height) begin
+        return $sformatf("AR %08h reads slot %0d with other settings than its frame %0d (BASE %08h, width %0d)",
+                         address, slot, owner.id, owner.base, owner.width);
+      end
+      if (owner.generation != generation && now > generation_since + SETTINGS_MARGIN_NS) begin
+        return $sformatf("AR %08h reads frame %0d %0.1f ns after a change of settings dropped it from history",
+                         address, owner.id, now - generation_since);
+      end
       if (!(line == 0 && burst == 0) && line * 64 + burst != read_next[slot]) begin
         return $sformatf("AR %08h: slot %0d line %0d burst %0d out of order (expected line %0d burst %0d)",
                          address, slot, line, burst, read_next[slot] / 64, read_next[slot] % 64);
       end
       read_next[slot] = (burst + 1 < bursts_per_line(owner.width)) ? line * 64 + burst + 1 :
                                                                      (line + 1) * 64;
+
+      // Beats ahead of the served frame's input never exceed the prefetch buffer
+      if (line == 0 && burst == 0) begin
+        requested_beats[slot] = 0;
+        served_index[slot]    = frames.size();
+        if (current != null) begin
+          if (!current.closed && !lines_done(current)) served_index[slot] = frames.size() - 1;
+        end
+      end
+      requested_beats[slot] += length;
+      if (requested_beats[slot] > PREFETCH_BEATS + beats_consumed(served_index[slot], owner.width)) begin
+        return $sformatf("AR %08h: %0d beats of slot %0d requested, more than %0d beats of prefetch ahead of frame %0d",
+                         address, requested_beats[slot], slot, PREFETCH_BEATS, served_index[slot]);
+      end
       return read_interleave(slot, line == 0 && burst == 0);
+    endfunction
+
+    // Beats behind the latest input pixel of a frame, which its history reads may have freed
+    function int beats_consumed(int index, int width);
+      OdFrame frame;
+
+      if (index < 0 || index >= frames.size()) return 0;
+      frame = frames[index];
+      if (frame.closed || lines_done(frame)) return beats_per_line(width) * (frame.y_next + 1);
+      return beats_per_line(width) * frame.y_next + 3 * (frame.x_next / 32);
     endfunction
 
     function bit lines_done(OdFrame frame);
