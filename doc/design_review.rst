@@ -174,3 +174,37 @@ run that produced it.
      - An abort marker is sent while such a line is open (commit 055edbc).
      - Testbench ``malformed_video``.
      - pass (commit 543a27e)
+   * - R17
+     - ``BASE`` or ``FRAME_SIZE`` written in a short blank while the
+       prefetch still reads the two old frames. Every slot becomes invalid
+       at the next frame start, but nothing says that the old slots' reads
+       stop there, so a reader that kept fetching would fill the new
+       frame's buffers from the old base.
+     - low
+     - No RTL change. The reader stops at the frame that carries the
+       change, and the requests already queued reached the port within
+       27 ns of ``vin_sof``. The testbench allows 100 ns, a bound that the
+       specification does not give.
+     - Testbench run ``settings_change``: ``BASE``, then ``FRAME_SIZE``,
+       changed after an 800 ns blank. Every AW and AR is checked against
+       its frame's own settings, no read of a dropped frame is allowed,
+       and the output is checked against the model: no history in the
+       changed frame, N-1 back in the next and N-2 in the one after. Seen
+       to fail on a scratch copy of the RTL whose reader does not stop.
+     - pass: ``settings_change`` (commit 0432c1b)
+   * - R18
+     - The write-stall room of 48 beats (about 455 ns) assumes three
+       16-beat bursts behind the waiting one. With a line's 8-beat burst
+       among them only 40 beats fit, about 340 ns of stall. At the
+       narrowest width the 16 AW entries hold 16 lines of 3 beats, about
+       100 ns.
+     - medium
+     - No RTL change. The interface gives the guaranteed tolerance at
+       both widths (section 4.4).
+     - Testbench run ``axi_stall`` at width 8: AW and W each refused for
+       100 ns pass, and an AW refused for 250 ns sets
+       ``stat_wr_overflow`` and drops the frame. Scratch probes at full
+       width, not kept, passed AW waits up to 350 ns and overflowed from
+       355 ns next to the 8-beat burst, and between 411 and 431 ns away
+       from it.
+     - pass: ``axi_stall`` (commit 0432c1b)

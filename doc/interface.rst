@@ -326,6 +326,36 @@ burst has ended, and issues no new AW or AR. It then reports idle, and
 only then do both sides restart. The bus therefore never sees a burst cut
 short. A write burst whose AW is still waiting is completed as well.
 
+4.4 Write-stall tolerance
+-------------------------
+
+The write FIFO holds 64 beats and the AW command FIFO 16 bursts. A burst is
+started only when the FIFO can take all of it and an AW entry is free. When
+the fabric refuses an AW whose whole burst is in the FIFO, the block can
+still take every later burst that fits. Two beats of the waiting burst sit
+in the memory side's output stage, so 50 beats of the FIFO are free. Beats
+arrive fastest when the core codes a pixel every cycle (1125 Mpix/s), since
+input above that rate waits in the input FIFO. A full-width line gives a beat
+every 9.48 ns, and an 8-pixel line three beats every 7.11 ns.
+
+The table gives the guaranteed tolerance at the narrowest and the widest
+width, counted from the first refusal of the waiting AW. It is the coding
+time of the beats that fit, less the crossings between the clocks, rounded
+down (about 12 ns at the narrowest width and 35 ns at full width).
+
+=====  =======================  ============================  =====  ===========  =========
+Width  Bursts of a line         Limit                         Beats  Coding time  Tolerance
+=====  =======================  ============================  =====  ===========  =========
+8      one of 3 beats           16 AW entries                 48     114 ns       100 ns
+3840   22 of 16 and one of 8    FIFO, with the 8-beat burst   40     379 ns       340 ns
+                                among the next three
+=====  =======================  ============================  =====  ===========  =========
+
+At full width, away from a line's 8-beat burst, three bursts of 16 beats fit
+(48 beats, about 420 ns). A stall of WREADY alone is tolerated at least as
+long, since every AW that the fabric accepts frees its command entry. A
+longer stall drops the frame from history (section 5).
+
 5. Where requests meet
 ======================
 
