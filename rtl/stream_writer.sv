@@ -261,25 +261,30 @@ module stream_writer (
   assign outstanding     = aw_count - b_seen;
   assign beat_go         = beat_valid && writing && !dropped && !flush;
   assign burst_start     = (staged == '0);
-  assign room            = (fifo_space >= 7'(need)) && aw_ready && (outstanding < 8'd240);
-  assign overflow        = beat_go && burst_start && !room;
+  assign room            = aw_ready && (outstanding < 8'd240);
+  assign overflow        = beat_go && ((burst_start && !room) || (fifo_space == 7'd0));
   assign fifo_write      = beat_go && !overflow;
   assign fifo_data       = beat_data;
   assign commit          = fifo_write && ((staged + 5'd1 == need) || beat_last);
   assign fifo_commit     = commit;
-  assign fifo_discard    = abort_now || (start && frame_open);
+  assign fifo_discard    = abort_now || (start && frame_open) || (overflow && !burst_start);
   assign aw_push         = commit;
   assign aw_command      = {line_field, burst_index, staged[3:0]};
   assign remaining_after = line_remaining - 9'd1;
   assign need_line       = (beats_per_line >= 9'd16) ? 5'd16 : 5'(beats_per_line);
   assign need_after      = (remaining_after >= 9'd16) ? 5'd16 : 5'(remaining_after);
 
-  // A burst starts only when the FIFO can take all of it; otherwise the rest
-  // of the frame is dropped from history.
+  // Beats enter while the FIFO has room, and a burst's AW is queued once all
+  // of it is in. A beat that finds the FIFO full, or a burst that finds no
+  // AW entry, drops the rest of the frame from history, and the unfinished
+  // burst's beats are discarded. Room is thus counted in beats, not in whole
+  // bursts, so a line's short last burst wastes none of it.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       staged <= '0;
     end else if (start) begin
+      staged <= '0;
+    end else if (overflow) begin
       staged <= '0;
     end else if (commit) begin
       staged <= '0;
