@@ -887,9 +887,19 @@ module dholak_od_tb;
                                         flag(FLAG_VIN_OVERFLOW));
   endtask
 
-  // AW held off for 400 ns and for 600 ns
+  // AW held off for the full-width tolerance, and for clearly longer
+  localparam real FULL_TOLERANCE = 430.0;
+  localparam real FULL_OVERFLOW  = 800.0;
+
+  // The AW of burst FULL_STALL_BURST of a line waits hold_ns at the port, with
+  // its whole burst in the FIFO. Burst 10 lies inside a full-width line, so
+  // the beats behind it come without a line's gap.
+  localparam int FULL_STALL_BURST = 10;
+
   task automatic hold_aw(real hold_ns, real after_ns);
     #(after_ns);
+    do @(u_memory.aw_presented); while (m_axi_awaddr[12:8] != 5'(FULL_STALL_BURST - 1));
+    u_memory.aw_hold_until = $realtime + 10000.0;
     @(u_memory.aw_presented);
     u_memory.aw_hold_until = $realtime + hold_ns;
   endtask
@@ -912,18 +922,24 @@ module dholak_od_tb;
       if (f == 1 || f == 3) begin
         fork
           send_plain_frame(1000 + f, MAX_WIDTH, lines);
-          hold_aw((f == 1) ? 400.0 : 600.0, 1200.0);
+          hold_aw((f == 1) ? FULL_TOLERANCE : FULL_OVERFLOW, 1200.0);
         join
       end else begin
         send_plain_frame(1000 + f, MAX_WIDTH, lines);
       end
       blank(3000.0);
-      if (f == 1) check_flags("after the 400 ns hold", 8'h00, ALL_FLAGS);
+      if (f == 1) begin
+        check_flags("after the hold of the full-width tolerance", 8'h00, ALL_FLAGS);
+        if (u_memory.aw_wait_longest < FULL_TOLERANCE) begin
+          fail($sformatf("axi_stall: full-width AW stall of %0.1f ns, short of %0.1f ns", u_memory.aw_wait_longest,
+                         FULL_TOLERANCE));
+        end
+      end
       if (f == 3) begin
-        check_flags("after the 600 ns hold", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
+        check_flags("after the long full-width hold", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
         frame = last_frame();
         if (frame.bursts_written >= lines * bursts_per_line(MAX_WIDTH)) begin
-          fail("600 ns hold: every burst of the frame was still written");
+          fail("long full-width hold: every burst of the frame was still written");
         end
       end
     end
