@@ -199,12 +199,13 @@ run that produced it.
        narrowest width the 16 AW entries hold 16 lines of 3 beats, about
        100 ns.
      - medium
-     - No RTL change. The interface gives the guaranteed tolerance at
-       both widths (section 4.4).
-     - Testbench run ``axi_stall`` at width 8: AW and W each refused for
-       100 ns pass, and an AW refused for 250 ns sets
-       ``stat_wr_overflow`` and drops the frame. Scratch probes at full
-       width, not kept, passed AW waits up to 350 ns and overflowed from
-       355 ns next to the 8-beat burst, and between 411 and 431 ns away
-       from it.
+     - Fixed. Room is counted in beats: beats enter while the FIFO has
+       room, and a beat that finds it full drops the frame. Behind a
+       waiting 16-beat burst 50 beats fit at every alignment, and the
+       interface gives the tolerance at both widths (section 4.4).
+     - Testbench run ``axi_stall``: at full width an AW refused for 430 ns
+       inside a line passes (the previous RTL failed it) and one refused
+       for 800 ns drops the frame.
+       At width 8, AW and W each refused for 100 ns pass, and an AW
+       refused for 250 ns sets ``stat_wr_overflow`` and drops the frame.
      - pass: ``axi_stall`` (commit 0432c1b)

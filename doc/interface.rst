@@ -329,32 +329,34 @@ short. A write burst whose AW is still waiting is completed as well.
 4.4 Write-stall tolerance
 -------------------------
 
-The write FIFO holds 64 beats and the AW command FIFO 16 bursts. A burst is
-started only when the FIFO can take all of it and an AW entry is free. When
-the fabric refuses an AW whose whole burst is in the FIFO, the block can
-still take every later burst that fits. Two beats of the waiting burst sit
-in the memory side's output stage, so 50 beats of the FIFO are free. Beats
-arrive fastest when the core codes a pixel every cycle (1125 Mpix/s), since
-input above that rate waits in the input FIFO. A full-width line gives a beat
-every 9.48 ns, and an 8-pixel line three beats every 7.11 ns.
+The write FIFO holds 64 beats and the AW command FIFO 16 bursts. Beats enter
+the FIFO while it has room, and a burst's AW is queued once the whole burst
+is in. A burst is started only when an AW entry is free. When the fabric
+refuses an AW, the block goes on taking beats until the FIFO is full or no
+AW entry is left. Two beats of the waiting burst sit in the memory side's
+output stage, so 50 beats of the FIFO are free behind a waiting 16-beat
+burst. Beats arrive fastest when the core codes a pixel every cycle
+(1125 Mpix/s), since input above that rate waits in the input FIFO. A
+full-width line gives a beat every 9.48 ns, and an 8-pixel line three beats
+every 7.11 ns.
 
 The table gives the guaranteed tolerance at the narrowest and the widest
 width, counted from the first refusal of the waiting AW. It is the coding
 time of the beats that fit, less the crossings between the clocks, rounded
-down (about 12 ns at the narrowest width and 35 ns at full width).
+down (about 12 ns at the narrowest width and 44 ns at full width).
 
-=====  =======================  ============================  =====  ===========  =========
-Width  Bursts of a line         Limit                         Beats  Coding time  Tolerance
-=====  =======================  ============================  =====  ===========  =========
-8      one of 3 beats           16 AW entries                 48     114 ns       100 ns
-3840   22 of 16 and one of 8    FIFO, with the 8-beat burst   40     379 ns       340 ns
-                                among the next three
-=====  =======================  ============================  =====  ===========  =========
+=====  =======================  ==================  =====  ===========  =========
+Width  Bursts of a line         Limit               Beats  Coding time  Tolerance
+=====  =======================  ==================  =====  ===========  =========
+8      one of 3 beats           16 AW entries       48     114 ns       100 ns
+3840   22 of 16 and one of 8    64-beat FIFO        50     474 ns       430 ns
+=====  =======================  ==================  =====  ===========  =========
 
-At full width, away from a line's 8-beat burst, three bursts of 16 beats fit
-(48 beats, about 420 ns). A stall of WREADY alone is tolerated at least as
-long, since every AW that the fabric accepts frees its command entry. A
-longer stall drops the frame from history (section 5).
+The room is counted in beats, so a line's short last burst costs none of
+it. A stall of WREADY alone is tolerated at least as long, since every AW
+that the fabric accepts frees its command entry. A longer stall drops the
+frame from history (section 5), and the beats of the burst that found the
+FIFO full are discarded.
 
 5. Where requests meet
 ======================

@@ -245,13 +245,14 @@ start of each line, one cycle in about 3840.
 -------------------------------------
 
 A full-width line is 360 beats of 128 bits. At 4K 120 Hz writes need
-11.9 Gb/s and reads 23.9 Gb/s. The write FIFO holds 64 beats. With a whole
-16-beat burst waiting for its AW, 48 beats of room remain. The encoder
-produces a beat every 10.7 core cycles, so the room covers about 455 ns of
-fabric stall. A longer stall drops the frame from history. The AW command
-FIFO holds 16 bursts, which is 48 beats even at the narrowest line's
-three-beat bursts, so it is never the first limit. The interface gives the
-tolerance at the narrowest and widest widths.
+11.9 Gb/s and reads 23.9 Gb/s. The write FIFO holds 64 beats, and room in
+it is counted in beats, so a line's short last burst wastes none. With a
+whole 16-beat burst waiting for its AW, 48 beats of room remain. The
+encoder produces a beat every 10.7 core cycles, so the room covers about
+455 ns of coding. A longer stall drops the frame from history. The AW
+command FIFO holds 16 bursts, which is 48 beats even at the narrowest
+line's three-beat bursts. The interface gives the guaranteed tolerance,
+counted from the first refused AW, at the narrowest and widest widths.
 
 8. Resets
 =========
