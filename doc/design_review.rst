@@ -208,4 +208,4 @@ run that produced it.
        for 800 ns drops the frame.
        At width 8, AW and W each refused for 100 ns pass, and an AW
        refused for 250 ns sets ``stat_wr_overflow`` and drops the frame.
-     - pass: ``axi_stall`` (commit 0432c1b)
+     - pass: ``axi_stall`` (commit f04570c)
