@@ -1337,11 +1337,22 @@ package od_model_pkg;
       if (!decode_any(address, frame, slot, line, burst)) begin
         return $sformatf("AR %08h is not a burst of a frame line", address);
       end
+      owner = slot_owner[slot];
+
+      // A read queued before a change of settings may still reach the port
+      // within the margin. It belongs to the dropped frame, whose settings
+      // judge it, and it moves no pointer of the new frames.
+      if (owner != null && owner.generation != generation && now <= generation_since + SETTINGS_MARGIN_NS) begin
+        if (owner.base != frame.base || length != burst_length(owner.width, burst)) begin
+          return $sformatf("AR %08h (slot %0d line %0d burst %0d): %0d beats, expected %0d of dropped frame %0d",
+                           address, slot, line, burst, length, burst_length(owner.width, burst), owner.id);
+        end
+        return "";
+      end
       if (length != burst_length(frame.width, burst)) begin
         return $sformatf("AR %08h (slot %0d line %0d burst %0d): %0d beats, expected %0d", address,
                          slot, line, burst, length, burst_length(frame.width, burst));
       end
-      owner = slot_owner[slot];
       if (owner == null || (owner.epoch != epoch && now >= traffic_grace_until)) begin
         return $sformatf("AR %08h reads slot %0d, which holds no frame since the last reset", address, slot);
       end
