@@ -211,6 +211,7 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 .PHONY: handoff
 
 HANDOFF_DIR    = $(dir $(BUILD))handoff
+export HANDOFF_DIR
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_LIBS   = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib

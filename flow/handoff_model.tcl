@@ -26,6 +26,9 @@ foreach lib [dict get $corner_libs $corner] {
 read_db [file join $build_dir eco.odb]
 
 set handoff_dir [file join $build_dir handoff]
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff_dir [file normalize $::env(HANDOFF_DIR)]
+}
 file mkdir $handoff_dir
 
 # ============================================================================

@@ -8,6 +8,9 @@ open_corners eco
 
 set block       [ord::get_db_block]
 set handoff_dir [file join $build_dir handoff]
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff_dir [file normalize $::env(HANDOFF_DIR)]
+}
 file mkdir $handoff_dir
 
 # ============================================================================
