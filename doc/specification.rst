@@ -350,14 +350,15 @@ counts. No cell is added to reach the estimate.
 The 22 macros are listed in the following table. Their timing views are
 typical only, so figures that rest on them are estimates.
 
-=====  ======================  =============  =================================
-Count  Macro                   Wrapper        Use
-=====  ======================  =============  =================================
-12     fakeram7_256x32         sram_256x32    LUT banks, four per channel
-4      fakeram_256x128         sram_256x128   Prefetch, two per prior frame
-4      fakeregfile_64x64       fifo_ram_64x64   AXI write and read data FIFOs, two each
+=====  ======================  ===============  ===================================
+Count  Macro                   Wrapper          Use
+=====  ======================  ===============  ===================================
+12     fakeram7_256x32         sram_256x32      LUT banks, four per channel
+4      fakeram_256x128         sram_256x128     Prefetch, two per prior frame
+4      fakeregfile_64x64       fifo_ram_64x64   AXI write and read data FIFOs, two
+                                                each
 2      fakeregfile_128x64      fifo_ram_128x64  Input and output pixel FIFOs
-=====  ======================  =============  =================================
+=====  ======================  ===============  ===================================
 
 9.4 Scan
 --------
@@ -374,8 +375,9 @@ macro area at 53 % starting utilization over the core less the keep-out.
 The height is set by the west column, which holds the two stacked
 prefetch pairs (2 x 84 um and a gap), and the width by the area. The core
 is inset 2.16 um from the die edge, so that the power straps stop short of
-the edge pins. The table gives the outline of run R01 (5,536 um2 of cells
-and 11,330 um2 of macros).
+the edge pins. The outline was sized in run R01 (5,536 um2 of cells and
+11,330 um2 of macros) and fixed at RTL freeze. The released netlist fills
+it to 53.5 % at the floorplan and 56.6 % after placement (run R12).
 
 =============================  ==============================================
 Item                           Value
@@ -416,6 +418,11 @@ gated branches, the ungated leaves (the enable flops among them) and the
 SRAM clock pins together, with a skew bound of 40 ps. Flops see one gating
 level. After the tree the SDC is read again, so that port budgets count
 from the built tree, and setup and hold are repaired at both corners.
+After routing, the ECO stage repairs hold to 15 ps at the fast corner in
+both modes, since the chip reads a block's hold 4 to 6 ps worse than the
+block alone. In the released layout the trunk reaches the branch point in
+86 ps at the slow corner, the gates' clocks arrive at 89 to 203 ps, and
+the insertion delay is 291 ps with 21.5 ps of skew (run R12).
 
 The block is flat, so flat timing across a hierarchy does not apply: every
 path is timed by the sign-off command on the whole layout.

@@ -26,6 +26,11 @@ R04    814a2ac    sign-off (full)  +28.7       0         +1.4         0         
 R05    af6171c    route, sign-off  +25.8       0         +1.2         0         22          6,704
 R06    18c382c    sign-off (full)  +31.5       0         +12.7        0         0           6,784
 R07    712c0ce    make signoff     +31.5       0         +12.7        0         0           6,784
+R08    712c0ce    gate simulation  \-          \-        \-           \-        \-          \-
+R09    354ef4d    bench, mutants   \-          \-        \-           \-        \-          \-
+R10    41c7e63    ECO, hand-off    +31.2       0         +19.1        0         0           \-
+R11    41c7e63    sign-off (full)  +35.7       0         +12.4        0         0           7,026
+R12    f76bd1f    sign-off (full)  +32.6       0         +17.2        0         0           7,026
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -44,3 +49,12 @@ The records of the runs are in this folder:
 * ``r06_full_signoff.rst``: the full sign-off run from a clean build on one
   commit, after the layout fixes (R06), and ``make signoff`` on a fresh
   checkout (R07).
+* ``r08_gate_simulation.rst``: the gate simulation failure traced to a
+  race between the bench's drive and the sampling edge, and its fix (R08).
+* ``r09_bench.rst``: bench checks for the mutant survivors, settings
+  changes and narrow write stalls (R09).
+* ``r10_eco.rst``: the post-route ECO stage and the hand-off views (R10).
+* ``r11_signoff_checkpoint.rst``: sign-off after the bench and RTL fixes
+  (R11).
+* ``r12_signoff_pass.rst``: the first SIGNOFF PASS, on the release
+  candidate, with its recorded figures (R12).

@@ -118,8 +118,8 @@ with the gates' clocks at 54.3 to 122.7 ps and enable slack of 650.1 ps
 or more. The sign-off command's own reading over every register is
 262.5 ps of mean latency at SS and 15.2 ps of skew.
 
-5. Not checked
-==============
+5. Notes
+========
 
 The floorplan check on this layout reads 53.5 % utilization at the
 floorplan (target 53 %) and 56.6 % after placement. The SRAM macros have
