@@ -193,3 +193,22 @@ settings_change      99 us   438 write and 603 read bursts
 Not run: coverage and the gate simulation with the new bench. The
 specification gives no bound on when the reads of dropped frames stop
 (review finding R17). The bench's 100 ns is its own.
+
+7. After this run
+=================
+
+The 40-beat figure at full width led to an RTL fix (commit 0603634): room
+in the write FIFO is now counted in beats, so 50 beats fit behind a
+waiting 16-beat burst at every alignment, and the interface gives 430 ns
+at full width. The bench's full-width stall now refuses the AW of a line's
+eleventh burst for 430 ns, which the previous RTL fails and the present
+one passes, and an 800 ns stall must drop the frame (commit f04570c).
+
+settings_change then failed from some starts (seeds 2 and 6, and seed 1 in
+the coverage build): a read queued for the old settings reached the port
+29 ns after the new frame's ``vin_sof``, inside the model's 100 ns margin,
+but was judged against the new frame's settings. The model now judges such
+reads by their own frame (commit f76bd1f). All twelve runs then passed
+from seeds 2 to 5 with random reset values, and settings_change from seeds
+1 to 10. Coverage and the gate simulation with this bench passed in run
+R12.
