@@ -31,6 +31,7 @@ R09    354ef4d    bench, mutants   \-          \-        \-           \-        
 R10    41c7e63    ECO, hand-off    +31.2       0         +19.1        0         0           \-
 R11    41c7e63    sign-off (full)  +35.7       0         +12.4        0         0           7,026
 R12    f76bd1f    sign-off (full)  +32.6       0         +17.2        0         0           7,026
+R13    a8b6390    make signoff     +32.6       0         +17.2        0         0           7,026
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -58,3 +59,5 @@ The records of the runs are in this folder:
   (R11).
 * ``r12_signoff_pass.rst``: the first SIGNOFF PASS, on the release
   candidate, with its recorded figures (R12).
+* ``r13_release.rst``: release 1.0, ``make signoff``, ``make handoff`` and
+  ``signoff run --release`` on a fresh checkout (R13).
