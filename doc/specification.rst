@@ -338,11 +338,11 @@ synchronizers and the enable flops are always clocked.
 ------------------
 
 The fraction width F is 7, the largest of the accepted range of 5 to 7,
-which gives the most cells. The plan estimated about 48,000 instances. Run
-R11 counted 37,480 cells after synthesis, 40,373 standard cells after
-placement and 44,173 in the routed layout, with 3,035 tap cells and the 22
-macros besides (47,230 instances). The planned size is corrected to these
-counts. No cell is added to reach the estimate.
+which gives the most cells. The plan estimated about 48,000 instances. The
+released layout (run R13) has 37,264 cells after synthesis, 40,025
+standard cells after placement and 44,455 in the routed layout, with 3,035
+tap cells and the 22 macros besides (47,512 instances). The planned size
+is corrected to these counts. No cell is added to reach the estimate.
 
 9.3 Memories
 ------------
