@@ -98,16 +98,16 @@ specification, section 7.2). In scan shift every clock runs at 200 MHz
 Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock latency from the pin to the registers
-on the routed layout, with the 5 % derates, is given in the following
-table.
+on the released layout (run R13, rising edges), with the 5 % derates, is
+given in the following table.
 
 =============  ===================  ===================
 Clock          Slow corner (ps)     Fast corner (ps)
 =============  ===================  ===================
-core_clk       222 to 283           133 to 169
-pix_in_clk     102 to 121           58 to 70
-pix_out_clk    64 to 79             37 to 45
-mem_clk        89 to 113            52 to 67
+core_clk       231 to 289           136 to 174
+pix_in_clk     88 to 106            50 to 63
+pix_out_clk    59 to 75             34 to 43
+mem_clk        86 to 111            51 to 66
 =============  ===================  ===================
 
 3. Resets
@@ -225,7 +225,7 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 17.5 mV of the 0.7 V typical supply at which it is judged, counted from the
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
-With these feed points and the workload's activity, run R11 measured
+With these feed points and the workload's activity, runs R11 to R13 measured
 13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS. The worst point on
 both rails is at the read data FIFO's upper macro, at (73.6, 16.1) um.
 
