@@ -147,9 +147,9 @@ complete.
 A core reset during memory traffic completes every burst already on the
 bus before the block restarts, so the bus never sees a burst cut short
 (Dholak-OD interface, section 4.3). A memory reset abandons the bursts in
-progress, so the register slice and the fabric port must be reset with
-``mem_rst_n``. After a core reset the block is in bypass mode and firmware
-must send its configuration again (section 10).
+progress, and the register slice and the fabric port are reset with it
+(Dholak-OD interface, section 4.6). After a core reset the block is in
+bypass mode and firmware must send its configuration again (section 10).
 
 4. Scan
 =======
@@ -180,9 +180,9 @@ The test ports are used as follows:
 * ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 * In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
-The constraints hold ``scan_mode`` and ``scan_en`` constant in each mode,
-so their switching is not timed and they must be changed only while the
-clocks are stopped. The resets are held high while the chains shift.
+``scan_mode`` and ``scan_en`` are changed only while the clocks are
+stopped, and the resets are held high while the chains shift and capture
+(Dholak-OD interface, section 1.6).
 
 The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
 setup and 8 ps of hold uncertainty. Each scan input and output has an
@@ -370,6 +370,49 @@ SPEF                   Parasitics, one file for both corners (one set of
 SDC, func              Functional mode constraints
 SDC, shift             Scan shift constraints
 =====================  =======================================================
+
+The Liberty models are written from the functional constraints without
+``set_driving_cell``, and the timing-model step leaves out, with a warning,
+every path exception given with ``-through`` or ``-to``. A model holds arcs
+at the ports only, so an exception matters to it only on a port path.
+
+Three kinds of constraint are not reproduced. The crossing bounds of
+``crossings.sdc`` (800 ps, no hold check) run to the first synchronizer
+stage in the input, output and AXI FIFOs, and from the AW and AR command
+entries and the read response flags. The reset bounds of the same file run
+from each of the four reset inputs. The functional constraints also take
+every input as driven by a ``BUFx4_ASAP7_75t_R``. The following table
+gives what the models hold in their place and what the chip should do.
+
+=================  ==============================  ============================
+Constraint         In the models                   At the chip
+=================  ==============================  ============================
+Crossing bounds    Left out. Each such path        Nothing with the models.
+                   starts and ends at a register   Flat timing reads the
+                   inside the block, so no arc     hand-off SDC, which holds
+                   depends on them.                them.
+Reset bounds       Setup arcs, from the            Treat the four reset inputs
+                   synchronizers' recovery         as asynchronous and cut
+                   checks, against each clock      these arcs.
+                   that the reset reaches. No
+                   bound and no hold arc.
+Input drivers      Not set. Hold at the inputs is  Time port hold with the
+                   read with an ideal edge.        chip's own drivers.
+=================  ==============================  ============================
+
+``core_rst_n`` has such arcs against all four clocks, and each other reset
+against its own clock and ``core_clk``, since each FIFO side catches the
+other side's reset. The block bounds the path from each reset pin to
+its synchronizers itself, so the chip bounds only its own reset tree.
+
+An ideal edge costs the inputs hold margin. At the fast corner of the
+released layout, the session that writes the fast model reads 13.5 ps at
+``vin_data[56]`` into the input FIFO's capture flop. With the block's
+drivers the same timer reads 20.1 ps on that path, and the sign-off command
+18.6 ps (run R12). The ``m_axi_`` and scan inputs keep at least 19 ps. The
+chip should therefore check hold at ``vin_*`` on the models, with its own
+driver and clock arrival, and count on 13.5 ps behind the 0 ps minimum
+delay of section 7.4 rather than on the block's own figure.
 
 10. Bring-up and status
 =======================

@@ -146,6 +146,17 @@ Chains 0 to 12 are clocked by ``core_clk``, chain 13 by ``pix_in_clk``,
 chain 14 by ``pix_out_clk`` and chain 15 by ``mem_clk``. The chains invert
 between flops, since the scan flop has only an inverted output.
 
+``scan_mode`` and ``scan_en`` must be changed only while all four clocks
+are stopped. The constraints of both modes hold them constant, so no
+path from either port is timed.
+
+The four resets must be held high (deasserted) while the chains shift and
+capture. Shifting itself does not depend on them, since only the reset
+synchronizers, which are in no chain, see the reset inputs. A reset
+asserted during a test pattern clears the registers at the next capture
+edge, so the captured state is not the pattern's. The scan shift test
+holds every reset high.
+
 2. Video stream rules
 =====================
 
@@ -262,7 +273,8 @@ Addr     Name             Bits     Reset       Function
 \                         [27:16]  2160        Height in lines: 1 to 2160
 1        MODE             [0]      0           1 overdrive, 0 bypass
 2        CHANNEL_ENABLE   [2:0]    0           Overdrive enable: [0] red, [1] green, [2] blue
-3        BLEND            [7:0]    0           Red weight, 0 to 255 (256ths)
+3        BLEND            [7:0]    0           Red weight, 0 to 255 (256ths,
+                                               255 taken as 256 from 1.1)
 \                         [15:8]   0           Green weight
 \                         [23:16]  0           Blue weight
 4        BASE             [31:13]  0           Frame buffer base, 8 KiB aligned
@@ -274,6 +286,13 @@ when a payload word holds an invalid width or height, a ``BASE`` with a
 bit of [12:0] set, or ``MODE`` of 1 while ``FRAME_SIZE`` or ``BASE`` has
 been written neither by an accepted packet since core reset nor by the same
 packet.
+
+The ``BLEND`` weights behave differently in the two releases only at 255.
+In release 1.0 a weight w moves the output w/256 of the way from the input
+to the table's value, so 255 stops a few codes short of it. In release
+1.1 a weight of 255 gives the table's value exactly, and the weights 0 to
+254 give the same output as in 1.0. The blend is defined in section 5.3 of
+the specification.
 
 3.5 Dropped packets
 -------------------
@@ -314,6 +333,11 @@ beats and one of 8.
 * Write bursts are issued in address order, and so are the read bursts of
   each prior frame. Read bursts of the two prior frames interleave.
 * A slot is read only after every write burst to it has been answered on B.
+* A change of ``BASE`` or ``FRAME_SIZE`` drops both prior frames from
+  history at the ``vin_sof`` that applies it. No AR of a dropped frame is
+  presented later than 100 ns (80 ``mem_clk`` cycles) after the rising
+  edge of ``pix_in_clk`` that takes that ``vin_sof``. An AR presented
+  before then carries the dropped frame's ``BASE`` and burst length.
 * No AXI traffic is issued in bypass mode.
 
 4.3 Core reset during traffic
@@ -357,6 +381,84 @@ it. A stall of WREADY alone is tolerated at least as long, since every AW
 that the fabric accepts frees its command entry. A longer stall drops the
 frame from history (section 5), and the beats of the burst that found the
 FIFO full are discarded.
+
+4.5 Read bandwidth
+------------------
+
+The reads of the two prior frames must keep pace with the core. A line of
+width W is B = 3 x ceil(W / 32) beats in each frame (section 4.1). While
+the core codes a pixel every cycle, as it does with lines back to back, a
+line takes W ``core_clk`` cycles, so the line period T is at least
+W x 0.889 ns. In each line period the write channel carries B beats of the
+current frame and the read channel 2B beats of N-1 and N-2, each channel
+at most one beat a ``mem_clk`` cycle (1.25 ns). AR and AW are each
+presented at most every second ``mem_clk`` cycle. At width 8 the two ARs of
+a line take 5 ns of it, so the address channels are not the limit.
+
+The reader keeps at most eight read bursts, and at most 64 beats, between
+its AR and the entry of the burst's last beat into the prefetch buffer.
+That time, t_rt, is the fabric's read latency plus the burst's own beats
+and the crossings between the clocks. The reads keep pace when both of
+these conditions hold:
+
+* 2B x 1.25 ns <= T, for the read channel
+* 2B x t_rt <= F x T, for the reads in flight, with F = min(64, 8 x burst
+  length) beats
+
+The following table applies the conditions to the narrowest line with
+lines back to back and to a full-width line at 4K 120 Hz.
+
+=====================================  =================  ==================
+Quantity                               Width 8,           Width 3840,
+                                       back to back       4K 120 Hz
+=====================================  =================  ==================
+Line period T                          7.11 ns            3704 ns
+Beats of a line in each frame (B)      3                  360
+Read bursts of a line in each frame    one of 3 beats     22 of 16, one of 8
+Write channel busy                     3.75 ns (53 %)     450 ns (12 %)
+Read channel busy                      7.50 ns (105 %)    900 ns (24 %)
+Beats in flight (F)                    24                 64
+Longest t_rt that keeps pace           none               329 ns
+Held ahead at the frame start          510 beats          504 beats
+                                       (170 lines)        (1.4 lines)
+=====================================  =================  ==================
+
+The reader fills both prefetch buffers in vertical blank with whole bursts,
+up to 512 beats each (specification, section 4.3). At width 8 the first
+170 lines of each prior frame are therefore held before the frame starts,
+and a frame of up to 170 lines keeps its history at any line period and
+read latency. From line 171 on, the reads keep pace at width 8 only when T
+is at least 7.5 ns and at least t_rt / 4. With lines back to back they
+fall behind, and history is lost near line 510 / (3 - 12 T / t_rt), which
+is line 188 at t_rt = 300 ns and line 238 at 100 ns. The fabric's read
+latency is not bounded, so 170 lines is the figure that holds for every
+fabric.
+
+The 170 lines are held only if the vertical blank leaves time to fill both
+buffers after the previous frame's last write response. That is 340 bursts
+of three beats at eight in flight, about 43 round trips (6.4 us at
+t_rt = 150 ns), and never less than 1.28 us on the read channel.
+
+Beyond this envelope the block does not stall. At the first block of a
+prior frame that is not in its prefetch buffer when the core needs it,
+``stat_rd_late`` is set and the reconstructed current pixel stands in for
+that prior frame until the frame ends (section 5). The reads of that prior
+frame stop and its late beats are discarded. The video still passes with
+one output pixel for each input pixel, and the current frame is still
+written, so the next frame can use it as N-1.
+
+4.6 Memory reset during traffic
+-------------------------------
+
+A memory reset abandons the bursts in progress. AWVALID, WVALID, ARVALID,
+BREADY and RREADY go low as soon as ``mem_rst_n`` is asserted, without a
+clock edge, so a write burst can stop before its last beat, and read data
+and write responses still owed to the block are not taken. The AXI
+manager's counts of outstanding bursts are cleared. The NoC register slice
+and the fabric port must therefore be reset with ``mem_rst_n``, so that no
+beat or response of an abandoned burst reaches the block after the reset.
+The core ends the frame and every slot becomes invalid (specification,
+section 8.1).
 
 5. Where requests meet
 ======================

@@ -168,11 +168,24 @@ Along N          e(a, b) = lerp(P(i+a, j+b, k), P(i+a, j+b, k+1), fk), for a, b 
 Along N-1        g(a) = lerp(e(a, 0), e(a, 1), fj)
 Along N-2        offset = lerp(g(0), g(1), fi)
 Add and clamp    v = min(1023, max(0, raw + offset))
-Blend            out = raw + floor(((v - raw) x w + 128) / 256), w from ``BLEND``
+Blend            out = raw + floor(((v - raw) x w' + 128) / 256)
 ===============  ==============================================================
 
 Here raw is the input pixel's channel value. With zero offsets on the
 table's diagonal, a still picture leaves unchanged.
+
+The blend weight w' comes from the channel's weight w in ``BLEND`` and
+depends on the release. In release 1.0, w' equals w. In release 1.1, w' is
+256 when w is 255 and equals w otherwise, so a weight of 255 gives
+out = v, and every other weight gives the output of release 1.0. Pipeline
+depth, throughput and ports are the same in both releases.
+
+At w = 255 release 1.0 gives out = v - ceil((d - 128) / 256), where
+d = v - raw, and so stops short of the table's value by up to 4 codes. On
+a full transition of 1023 codes the output is 1019 for a rise from 0 and
+4 for a fall from 1023, 4 codes short both ways. The added 128 rounds
+halves up, so the shortfall reaches 4 codes from a rise of 897 codes and
+from a fall of 896 codes.
 
 6. Pipeline
 ===========
@@ -254,6 +267,11 @@ command FIFO holds 16 bursts, which is 48 beats even at the narrowest
 line's three-beat bursts. The interface gives the guaranteed tolerance,
 counted from the first refused AW, at the narrowest and widest widths.
 
+At narrow widths a line costs a whole group of three beats in each frame,
+so the reads of N-1 and N-2 can need more than the read channel carries.
+Section 4.5 of the interface derives this envelope and the outcome beyond
+it.
+
 8. Resets
 =========
 
@@ -276,9 +294,10 @@ core_rst_n       Clears the core side: registers to reset values (bypass, no
 pix_in_rst_n     Clears the input FIFO's write side. The core ends the frame.
 pix_out_rst_n    Clears the output FIFO's read side. The core ends the frame.
                  ``vout_valid`` is low during the reset.
-mem_rst_n        Clears the AXI manager. AWVALID, WVALID and ARVALID are low
-                 during the reset. The core ends the frame and every slot
-                 becomes invalid.
+mem_rst_n        Clears the AXI manager. AWVALID, WVALID, ARVALID, BREADY and
+                 RREADY are low during the reset, and bursts in progress are
+                 abandoned (interface, section 4.6). The core ends the frame
+                 and every slot becomes invalid.
 ===============  ==============================================================
 
 When the core ends a frame it drops active words until the next
