@@ -159,3 +159,54 @@ run_power = CHECK_STAGE=$(1) ACTIVITY_DIR=$(2) BLANK_POWER_PERCENT=$(3) \
             sed -n '/^Window /,$$p' $(2)/power.log; \
             grep -h 'BLANK POWER FAIL' $(2)/power.log; \
             test $$status -eq 0
+
+# ============================================================================
+# Release 1.1 ECO and views of either layout
+# ============================================================================
+
+# Synthesis of the patched copy, run in the copy so that it reads the
+# patched RTL: synth.v, words.v and synth_stages/ in the ECO folder
+RUN_ECO_SYNTH = cd $(ECO_SRC) && gatesyn --run-record $(abspath $(ECO))/synth.run.json \
+                  tools/synth.tcl $(abspath $(ECO)) > $(abspath $(ECO))/synth.log 2>&1 \
+                || { tail -40 $(ECO)/synth.log; exit 1; }
+
+# $(call run_layout_in,DIR,STAGE): flow/STAGE.tcl on the layout in DIR
+run_layout_in = RESULTS_DIR=$(1) laypnr -threads $(THREADS) -exit flow/$(2).tcl \
+                  > $(1)/$(2).log 2>&1 \
+                || { tail -40 $(1)/$(2).log; exit 1; }
+
+# $(call run_clock_report_in,DIR,CORNER)
+run_clock_report_in = RESULTS_DIR=$(1) CLOCK_CORNER=$(2) laypnr -threads $(THREADS) \
+                        -exit flow/clock_report.tcl > $(1)/clock_report_$(2).log 2>&1; status=$$?; \
+                      sed -n '/^Clock report of/,/^Startpoint/p' $(1)/clock_report_$(2).log \
+                        | grep -v '^Startpoint'; \
+                      tail -1 $(1)/clock_report_$(2).log; test $$status -eq 0
+
+# $(call run_path_report,DIR,CORNER): worst paths through the blend stages
+run_path_report = RESULTS_DIR=$(1) PATH_CORNER=$(2) laypnr -threads $(THREADS) \
+                    -exit flow/eco_paths.tcl > $(1)/eco_paths_$(2).log 2>&1; status=$$?; \
+                  sed -n '/^Worst/,/^Startpoint/p' $(1)/eco_paths_$(2).log | grep -v '^Startpoint'; \
+                  test $$status -eq 0
+
+# $(call run_check_floorplan_in,DIR,STAGE)
+run_check_floorplan_in = RESULTS_DIR=$(1) CHECK_STAGE=$(2) laypnr -threads $(THREADS) \
+                           -exit flow/check_floorplan.tcl > $(1)/check_floorplan.log 2>&1 \
+                         || { tail -40 $(1)/check_floorplan.log; exit 1; }
+
+# $(call run_timing_model_in,DIR,CORNER)
+run_timing_model_in = RESULTS_DIR=$(1) HANDOFF_CORNER=$(2) laypnr -threads $(THREADS) \
+                        -exit flow/handoff_model.tcl > $(1)/handoff_model_$(2).log 2>&1 \
+                      || { tail -40 $(1)/handoff_model_$(2).log; exit 1; }
+
+# $(call run_handoff_check_in,DIR)
+run_handoff_check_in = RESULTS_DIR=$(1) laypnr -threads $(THREADS) -exit scripts/check_handoff.tcl \
+                         > $(1)/handoff_check.log 2>&1; status=$$?; \
+                       grep -v '^\(\[\|read \|generated-by\)' $(1)/handoff_check.log; \
+                       grep -q '^HANDOFF CHECK PASS' $(1)/handoff_check.log && test $$status -eq 0
+
+# $(call stream_in,DIR)
+stream_in = $(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def \
+              --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+              $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_CELLS)) \
+              --allow-empty '^fake' --out $(1)/final.gds > $(1)/stream.log 2>&1 \
+            || { tail -20 $(1)/stream.log; exit 1; }
