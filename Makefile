@@ -8,6 +8,13 @@ STAMPS = $(BUILD)/stamps
 CONFIG = signoff/$(TOP).toml
 MACROS = fakeram7_256x32 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
+# Release 1.1, built by a functional ECO on the routed 1.0 layout
+ECO        = build/$(TOP)_eco
+ECO_SRC    = $(ECO)/src
+ECO_STAMPS = $(ECO)/stamps
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_PATCH  = eco/blend_full_weight.patch
+
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc
 
@@ -132,7 +139,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench place check_floorplan equivalence early
+ci: bench eco_bench place check_floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
@@ -210,7 +217,15 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 
 .PHONY: handoff
 
-HANDOFF_DIR    = $(dir $(BUILD))handoff
+# RELEASE=1.1 takes the views of the ECO layout
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+VIEW_BUILD  = $(ECO)
+HANDOFF_DIR = $(dir $(BUILD))handoff_1.1
+else
+VIEW_BUILD  = $(BUILD)
+HANDOFF_DIR = $(dir $(BUILD))handoff
+endif
 export HANDOFF_DIR
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
@@ -218,29 +233,35 @@ HANDOFF_LIBS   = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
 
 # Every view, then the LEF and both models read back against the netlist
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LIBS)
-	$(RUN_HANDOFF_CHECK)
+	$(call run_handoff_check_in,$(VIEW_BUILD))
 
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(BUILD)/final.%
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(VIEW_BUILD)/final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(BUILD)/eco.odb $(BUILD)/final.spef flow/handoff_views.tcl $(LAYOUT_INPUTS)
-	$(call run_layout,handoff_views)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_views.tcl $(LAYOUT_INPUTS)
+	$(call run_layout_in,$(VIEW_BUILD),handoff_views)
 
 # One corner a session
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/eco.odb $(BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
-	$(call run_timing_model,$*)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
+	$(call run_timing_model_in,$(VIEW_BUILD),$*)
 
-# From a clean build to GDS, then every check, each run even if one before
-# failed, so that a layout that does not extract is still judged
+# Both releases from a clean build to GDS, then every check of each, each
+# run even if one before failed, so that a layout that does not extract is
+# still judged
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds
+	rm -rf $(BUILD) $(ECO)
+	$(MAKE) gds eco_gds
 	status=0; \
 	signoff run -j 6 $(CONFIG) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	signoff run -j 6 $(ECO_CONFIG) || status=1; \
+	$(MAKE) eco_clock_report || status=1; \
+	$(MAKE) eco_check_floorplan || status=1; \
+	$(MAKE) eco_checks || status=1; \
+	$(MAKE) eco_paths || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -360,3 +381,126 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 	    $(ACTIVITY_DIR)/windows.txt)
 	rm $(ACTIVITY_DIR)/activity.vcd
 	$(call run_power,$(CHECK_STAGE),$(ACTIVITY_DIR),$(BLANK_POWER_MAX_PERCENT))
+
+# ============================================================================
+# Release 1.1: functional ECO on the routed 1.0 layout
+# ============================================================================
+
+.PHONY: eco_source eco_synth eco_layout eco_gds eco_bench eco_paths eco_clock_report \
+        eco_check_floorplan eco_checks eco_picture
+
+# The copy holds what synthesis, the testbench and the project checks read
+ECO_TREE   = Makefile design.json rtl tb models constraints tools scripts flow
+ECO_INPUTS = $(shell find $(ECO_TREE) -type f | sort)
+
+# ----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ----------------------------------------------------------------------------
+
+eco_source: $(ECO)/design.json
+eco_synth: $(ECO)/synth.v
+
+$(ECO_STAMPS)/source.sha: $(ECO_PATCH) $(ECO_INPUTS) FORCE
+	$(update_stamp)
+
+# The testbench description is rewritten with paths into the copy, for
+# sign-off from the project's root
+$(ECO)/design.json: $(ECO_STAMPS)/source.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -e 's,"\(rtl\|tb\)\([/"]\),"$(ECO_SRC)/\1\2,g' $(ECO_SRC)/design.json > $@
+
+$(ECO)/synth.v: $(ECO)/design.json
+	$(RUN_ECO_SYNTH)
+
+# The changed cones as database edits, from both netlists
+ECO_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+           $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(ECO)/cones.tcl: $(BUILD)/synth.v $(ECO)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(BUILD)/synth.v --new $(ECO)/synth.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(CELL_LIBS)) \
+	  --tcl $@.new --report $(ECO)/cones.txt
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Layout: the routed 1.0 database, patched, repaired and streamed
+# ----------------------------------------------------------------------------
+
+eco_layout: $(ECO)/eco.odb
+eco_gds: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/scan_chains.txt
+
+$(ECO)/start.odb: $(BUILD)/eco.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_STAMPS)/route.sha: $(ECO)/start.odb $(ECO)/cones.tcl flow/functional_eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(ECO)/route.odb: $(ECO_STAMPS)/route.sha
+	$(call run_layout_in,$(ECO),functional_eco)
+
+$(ECO_STAMPS)/eco.sha: $(ECO)/route.odb flow/eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(ECO)/eco.odb: $(ECO_STAMPS)/eco.sha
+	$(call run_layout_in,$(ECO),eco)
+
+$(ECO_STAMPS)/final.sha: $(ECO)/eco.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(ECO)/final.def: $(ECO_STAMPS)/final.sha
+	$(call run_layout_in,$(ECO),final)
+
+$(ECO)/final.v: $(ECO)/final.def
+
+$(ECO_STAMPS)/extract.sha: $(ECO)/eco.odb flow/extract.tcl $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(ECO)/final.spef: $(ECO_STAMPS)/extract.sha
+	$(call run_layout_in,$(ECO),extract)
+
+$(ECO_STAMPS)/gds.sha: $(ECO)/final.def flow/stream_gds.py tools/tools.mk FORCE
+	$(update_stamp)
+
+$(ECO)/final.gds: $(ECO_STAMPS)/gds.sha
+	$(call stream_in,$(ECO))
+
+# The ECO adds no flop and leaves every scan connection as it was, and the
+# ECO script stops on a patch that would add one, so the chains are 1.0's
+$(ECO)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO
+# ----------------------------------------------------------------------------
+
+eco_bench: $(ECO)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# Worst paths through the blend stages, before and after
+eco_paths: $(BUILD)/final.spef $(ECO)/final.spef flow/eco_paths.tcl
+	$(call run_path_report,$(BUILD),slow)
+	$(call run_path_report,$(BUILD),fast)
+	$(call run_path_report,$(ECO),slow)
+	$(call run_path_report,$(ECO),fast)
+
+eco_clock_report: $(ECO)/final.spef flow/clock_report.tcl
+	$(call run_clock_report_in,$(ECO),slow)
+	$(call run_clock_report_in,$(ECO),fast)
+
+eco_check_floorplan: $(ECO)/eco.odb $(ECO)/scan_chains.txt
+	$(call run_check_floorplan_in,$(ECO),eco)
+
+# The project checks of the patched copy, on the ECO's netlist and layout
+eco_checks: $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/scan_chains.txt
+	RESULTS_DIR=$(abspath $(ECO)) $(MAKE) -C $(ECO_SRC) checks CHECK_STAGE=final BUILD=$(abspath $(ECO))
+
+# The layout picture with the ECO's cells marked
+eco_picture: $(ECO)/final.def
+	$(PYTHON_EXE) flow/picture.py --def $(ECO)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --highlight '^eco_' --out doc/layout_eco.png > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	grep 'cells marked' $(ECO)/picture.log

@@ -180,12 +180,13 @@ depends on the release. In release 1.0, w' equals w. In release 1.1, w' is
 out = v, and every other weight gives the output of release 1.0. Pipeline
 depth, throughput and ports are the same in both releases.
 
-At w = 255 release 1.0 gives out = v - ceil((d - 128) / 256), where
-d = v - raw, and so stops short of the table's value by up to 4 codes. On
-a full transition of 1023 codes the output is 1019 for a rise from 0 and
-4 for a fall from 1023, 4 codes short both ways. The added 128 rounds
-halves up, so the shortfall reaches 4 codes from a rise of 897 codes and
-from a fall of 896 codes.
+At w = 255 release 1.0 stops short of the table's value v. The table's
+offsets lie in -512 to 511, so v - raw does too, and the shortfall is at
+most 2 codes. It is 1 code for a rise of 129 to 384 codes or a fall of 128
+to 383 codes, and 2 codes for a rise of 385 codes or more or a fall of 384
+codes or more. On a pixel that steps from 0 in frame N-1 to 1023 in frame
+N, a table that asks for the full offset of -512 gives v = 511, and
+release 1.0 gives 513.
 
 6. Pipeline
 ===========
@@ -445,3 +446,38 @@ the insertion delay is 291 ps with 21.5 ps of skew (run R12).
 
 The block is flat, so flat timing across a hierarchy does not apply: every
 path is timed by the sign-off command on the whole layout.
+
+9.7 Functional ECO
+------------------
+
+A released layout is changed by a functional ECO, so that the chip keeps
+its floorplan, pins, clock tree and every cell already placed. The RTL and
+scripts of the release stay as they are and still rebuild its database.
+The RTL, model and testbench changes are a patch in ``eco/``, which the
+build applies to a copy of the sources, and the copy is synthesized with
+the release's own script.
+
+The changed registers are found by comparing the release's netlist with
+the patched one. Every register data pin, macro input and output port is
+simulated in both netlists on the same 16,384 random patterns of the
+register, macro and port outputs that feed it, and a cone end whose values
+differ is changed. The cones of the changed ends are copied from the
+patched netlist into the routed database under new names, with their
+sources taken from the registers, macros and ports of the same names, and
+the ends are moved to them. A logic cell that then drives nothing is
+removed, and so in turn are the cells that only it read. A new gate never
+loads a flop's output that already drives an inverter: a new inverter on
+it is merged into the old one, and any other gate reads the old inverter
+through an inverter of its own, since one more pin on an x1 flop's output
+cost the paths behind it 6 to 10 ps (run R14). The new cells are placed at
+the centre of what they connect to and legalized with every start cell
+locked, the nets whose pins changed are routed again, and the post-route
+ECO stage of the flow repairs timing and the electrical rules. An ECO that
+adds flops is refused by the script, since the scan chains would need new
+links, and release 1.1 adds none.
+
+The ECO has its own sign-off configuration. It holds the same limits, a
+``[frozen]`` table against the release's routed layout (ports, pins, pin
+order, outline and placement kept), and bounds on the cells added and
+removed and the nets routed again, set from an estimate written before the
+sign-off run.

@@ -25,6 +25,7 @@ CORE_FILL   = 0xF2F2F2
 INK         = 0x202020
 TRUNK       = 0xFFFFFF
 GATE_FILL   = 0xE00000
+CHANGE_FILL = 0x000000
 
 GATE_PATTERN   = "u_clock_ctrl.u_*_gate.u_icg"
 TRUNK_BUFFERS  = re.compile(r"^clock_(trunk_\d+|branch)_buffer$")
@@ -337,7 +338,7 @@ class Canvas:
         view.save_image_with_options(path, IMAGE_WIDTH, height, 0, 2, 0, box, False)
 
 
-def draw(design, sizes, region, trunk, path):
+def draw(design, sizes, region, trunk, path, changed=()):
     dbu = design["dbu"]
     canvas = Canvas(dbu)
     die = db.Box(*design["die"])
@@ -400,6 +401,12 @@ def draw(design, sizes, region, trunk, path):
         centre = footprint(design, sizes, gate).center()
         gate_markers.insert(db.Polygon.ellipse(db.Box(centre, centre).enlarged(3 * dbu), 32))
 
+    # Cells of a functional ECO, as squares large enough to see
+    change_markers = canvas.layer(CHANGE_FILL, CHANGE_FILL, 0, 1)
+    for name in changed:
+        centre = footprint(design, sizes, name).center()
+        change_markers.insert(db.Box(centre, centre).enlarged(round(1.3 * dbu)))
+
     # Gate names on white tags beside their markers
     text_height = round(TEXT_HEIGHT * dbu)
     tags = canvas.layer(0xFFFFFF, INK, 0, 1)
@@ -427,6 +434,8 @@ def draw(design, sizes, region, trunk, path):
     entries.append((None, "core_clk trunk"))
     entries.append((markers, "trunk buffer"))
     entries.append((gate_markers, "regional gate"))
+    if changed:
+        entries.append((change_markers, "ECO cell"))
     for shapes, name in entries:
         if shapes is None:
             points = [db.Point(x, y - swatch // 2), db.Point(x + swatch, y - swatch // 2)]
@@ -448,6 +457,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--highlight", help="instances to mark, by regular expression")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -456,7 +466,13 @@ def main():
     trunk = clock_trunk(design)
     if not trunk[0] or not trunk[1]:
         raise SystemExit("no trunk buffers or regional gates in the layout")
-    macros = draw(design, sizes, region, trunk, args.out)
+    changed = []
+    if args.highlight:
+        changed = sorted(name for name in design["components"]
+                         if re.search(args.highlight, name))
+        if not changed:
+            raise SystemExit(f"no instance matches {args.highlight}")
+    macros = draw(design, sizes, region, trunk, args.out, changed)
 
     counts = [0] * (len(REGIONS) + 1)
     for index in region.values():
@@ -464,6 +480,8 @@ def main():
     for (_, name, _), count in zip(REGIONS + [("", "neutral", 0)], counts):
         print(f"{name:16s} {count:6d} cells")
     buffers, gates, trunk_hops, branch_hops = trunk
+    if changed:
+        print(f"{len(changed)} cells marked")
     print(f"{macros} macros, keep-out {design['keepout']}")
     print(f"trunk buffers {' '.join(buffers)}")
     for net_name, source, load in trunk_hops + branch_hops:
