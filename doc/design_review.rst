@@ -209,3 +209,17 @@ run that produced it.
        At width 8, AW and W each refused for 100 ns pass, and an AW
        refused for 250 ns sets ``stat_wr_overflow`` and drops the frame.
      - pass: ``axi_stall`` (commit f04570c)
+   * - R19
+     - ``BLEND`` at 255 on a 1023-code transition: a pixel that steps from
+       0 in frame N-1 to 1023 in frame N, with a table that asks for the
+       full offset of -512, has the table value 511, and release 1.0
+       outputs 513. A panel's calibration cannot apply its table in full.
+     - medium
+     - Release 1.1: a weight of 255 acts as 256, so the output is the
+       table's value (specification, section 5.3). Made as a functional
+       ECO on the 1.0 layout (patch ``eco/blend_full_weight.patch``).
+     - Testbench run ``test=still,then=blend_full`` of the 1.1 bench:
+       weights 254 and 255 on every channel, at full swings both ways and
+       at both clamp limits, checked against the model and against the
+       rule directly. Seen to fail on the 1.0 RTL.
+     - pass on 1.1 (run R14)

@@ -353,9 +353,15 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the block's views into ``build/handoff/`` and
-reads the LEF and both Liberty models back against the netlist's ports.
-The views are listed in the following table.
+``make handoff`` writes the views of release 1.0 into ``build/handoff/``,
+and ``make handoff RELEASE=1.1`` those of release 1.1 into
+``build/handoff_1.1/``. Each reads the LEF and both Liberty models back
+against the netlist's ports. Release 1.1 is a functional ECO on the 1.0
+layout, so its outline, pins, pin order, keep-out, grid, clock tree and
+every 1.0 cell's place are those of 1.0, and a chip floorplan made for
+1.0 takes it unchanged. Its netlist differs from 1.0's by the 63 cells
+that the ECO added in the blend stages (run R14). The views are listed in
+the following table.
 
 =====================  =======================================================
 View                   Content

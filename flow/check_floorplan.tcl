@@ -347,7 +347,7 @@ proc scan_targets {net} {
   return [list $inputs $outputs]
 }
 
-set chain_stages {scan_stitch place}
+set chain_stages {scan_stitch place cts route eco}
 if {$stage ni $chain_stages} {
   puts "  scan chains                     not stitched before [lindex $chain_stages 0]"
 } else {
