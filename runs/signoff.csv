@@ -17,3 +17,21 @@ dholak_od,setup_slack_ns,0.032612
 dholak_od,synth_cells,37264
 dholak_od,timed_endpoints,42374
 dholak_od,wire_length_um,300031
+dholak_od_eco,bench_active_from_ns,91740.3
+dholak_od_eco,bench_active_to_ns,98642.7
+dholak_od_eco,bench_blank_from_ns,63922.2
+dholak_od_eco,bench_blank_to_ns,72922.2
+dholak_od_eco,bench_mpix_per_s,1124.69
+dholak_od_eco,cell_area_um2,7031.35
+dholak_od_eco,core_area_um2,29191.7
+dholak_od_eco,die_area_um2,34012.2
+dholak_od_eco,excepted_endpoints,880
+dholak_od_eco,exceptions,36
+dholak_od_eco,hold_slack_ns,0.017222
+dholak_od_eco,max_delays_ns,0.8
+dholak_od_eco,period_ns,0.8888
+dholak_od_eco,power_mw,120.204
+dholak_od_eco,setup_slack_ns,0.032612
+dholak_od_eco,synth_cells,37330
+dholak_od_eco,timed_endpoints,42374
+dholak_od_eco,wire_length_um,300350
