@@ -32,6 +32,8 @@ R10    41c7e63    ECO, hand-off    +31.2       0         +19.1        0         
 R11    41c7e63    sign-off (full)  +35.7       0         +12.4        0         0           7,026
 R12    f76bd1f    sign-off (full)  +32.6       0         +17.2        0         0           7,026
 R13    a8b6390    make signoff     +32.6       0         +17.2        0         0           7,026
+R14    ec6c446    1.1 ECO,         +32.6       0         +17.2        0         0           7,031
+                  make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -61,3 +63,6 @@ The records of the runs are in this folder:
   candidate, with its recorded figures (R12).
 * ``r13_release.rst``: release 1.0, ``make signoff``, ``make handoff`` and
   ``signoff run --release`` on a fresh checkout (R13).
+* ``r14_eco_release_1_1.rst``: the functional ECO of release 1.1 on the
+  routed 1.0 layout, its estimate and frozen check, both configurations'
+  sign-off and the release run on a fresh checkout (R14).
