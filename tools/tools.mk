@@ -210,3 +210,10 @@ stream_in = $(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def \
               $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_CELLS)) \
               --allow-empty '^fake' --out $(1)/final.gds > $(1)/stream.log 2>&1 \
             || { tail -20 $(1)/stream.log; exit 1; }
+
+# $(call run_check_spares,LOG,GROUP): flow/check_spares.tcl on the final
+# database, with GROUP's cells removed first where one is named; prints the
+# items and leaves the verdict line last in LOG
+run_check_spares = SPARE_DROP_GROUP=$(2) laypnr -threads $(THREADS) -exit flow/check_spares.tcl \
+                     > $(1) 2>&1; \
+                   sed -n '/^Fault:/p; /^Spare check of/,$$p' $(1)
