@@ -99,7 +99,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=still",
+      "+test=still +then=blend_full",
       "+test=out_rate",
       "+test=reset_axi",
       "+test=reset_min +verilator+rand+reset+2",

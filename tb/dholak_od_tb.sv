@@ -272,6 +272,8 @@ module dholak_od_tb;
   int          gap_cycles      = 0;
   int          config_gap      = 0;
   bit          suppress_sof    = 1'b0;
+  bit          capture_output  = 1'b0;
+  pixel_t      output_pixels[$];
   OdStimulus   stimulus;
 
   task automatic fail(string message);
@@ -365,6 +367,10 @@ module dholak_od_tb;
         message = model.output_word(vout_data, vout_sof, vout_eol, $realtime);
         if (message != "") fail(message);
         sink_line_open = model.line_open;
+        if (capture_output) begin
+          output_pixels.push_back(vout_data[29:0]);
+          output_pixels.push_back(vout_data[59:30]);
+        end
       end else if (sink_line_open) begin
         underrun_gaps++;
         if (!allow_underrun) fail("vout_valid low inside a released line");
@@ -1556,37 +1562,116 @@ module dholak_od_tb;
     check_flags("malformed_video end", flag(FLAG_SIZE_ERROR), ALL_FLAGS);
   endtask
 
-  // ==========================================================================
-  // Main
-  // ==========================================================================
+  // Weights 255 and 254 on 0-to-1023 flickers, full steps and both clamps.
+  // Besides the model, each output from the third frame on is checked against
+  // the blend worked out here from the picture and the table's rule.
+  localparam int BLEND_WIDTH  = 128;
+  localparam int BLEND_LINES  = 2;
+  localparam int BLEND_FRAMES = 6;
 
-  initial begin
-    string period_text;
-    real   watchdog_ns;
+  task automatic test_blend_full();
+    logic [23:0] blend [BLEND_FRAMES];
+    int          frame_pixels;
+    int          x;
+    int          y;
+    int          raw;
+    int          prior1;
+    int          prior2;
+    int          total;
+    int          value;
+    int          weight;
+    int          expected;
+    int          seen;
+    int          kind;
+    int          hits [3][2][3];
+    pixel_t      pixel;
 
-    model          = new();
-    stimulus       = new();
-    u_memory.model = model;
-    if ($value$plusargs("test=%s", test_name)) begin
+    blend = '{24'hFFFFFF, 24'hFFFFFF, 24'hFFFFFF, 24'hFEFEFE, 24'hFEFFFE, 24'hFFFEFF};
+    frame_pixels = BLEND_WIDTH * BLEND_LINES;
+    foreach (hits[c, w, k]) hits[c][w][k] = 0;
+
+    power_up(20.0);
+    stimulus.swing_table();
+    stimulus.add_full_lut();
+    stimulus.add_registers(BLEND_WIDTH, BLEND_LINES, BASE_A, 1'b1, 3'b111, blend[0]);
+    blank(1000.0);
+    capture_output = 1;
+    for (int f = 0; f < BLEND_FRAMES; f++) begin
+      send_frame(f, STYLE_SWING, OdStimulus::lines_of(BLEND_LINES, BLEND_WIDTH),
+                 OdStimulus::line_cycles_for(BLEND_WIDTH));
+      if (f + 1 < BLEND_FRAMES) stimulus.add_mode(1'b1, 3'b111, blend[f + 1]);
+      blank(1500.0);
     end
-    if ($value$plusargs("period_ns=%s", period_text)) core_period_ns = period_text.atoreal();
-    u_memory.verbose = $test$plusargs("verbose");
+    wait_output(5000.0);
+    capture_output = 0;
+    if (output_pixels.size() != BLEND_FRAMES * frame_pixels) begin
+      fail($sformatf("blend_full: %0d pixels captured, expected %0d", output_pixels.size(),
+                     BLEND_FRAMES * frame_pixels));
+    end
 
-    case (test_name)
-      "workload":        watchdog_ns = 200000.0;
-      "axi_errors":      watchdog_ns = 300000.0;
-      "axi_stall":       watchdog_ns = 200000.0;
-      "reset_min":       watchdog_ns = 300000.0;
-      default:           watchdog_ns = 150000.0;
-    endcase
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
+    for (int f = 2; f < BLEND_FRAMES; f++) begin
+      if (!model.frames[f].hist1 || !model.frames[f].hist2) begin
+        fail($sformatf("blend_full: frame %0d did not use both prior frames", f));
       end
-    join_none
+      for (int p = 0; p < frame_pixels; p++) begin
+        x     = p % BLEND_WIDTH;
+        y     = p / BLEND_WIDTH;
+        pixel = output_pixels[f * frame_pixels + p];
+        for (int c = 0; c < 3; c++) begin
+          raw    = OdStimulus::channel_value(STYLE_SWING, f, x, y, c);
+          prior1 = OdStimulus::channel_value(STYLE_SWING, f - 1, x, y, c);
+          prior2 = OdStimulus::channel_value(STYLE_SWING, f - 2, x, y, c);
+          total  = raw + OdStimulus::swing_offset(OdStimulus::class_of_index(prior2 >> 7),
+                                                  OdStimulus::class_of_index(prior1 >> 7),
+                                                  OdStimulus::class_of_index(raw >> 7));
+          value  = OdStimulus::clamp10(total);
+          kind   = -1;
+          if (value - raw >= 511 || value - raw <= -512) kind = 0;
+          if (total < 0 && raw > 0) kind = 1;
+          if (total > 1023 && raw < 1023) kind = 2;
+          weight = int'(blend[f][8 * c +: 8]);
+          if (weight == 255) begin
+            expected = value;
+          end else begin
+            expected = raw + (((value - raw) * weight + 128) >>> 8);
+          end
+          seen = channel_of(pixel, c);
+          if (seen != expected) begin
+            fail($sformatf("blend_full: frame %0d x %0d y %0d channel %0d, weight %0d: seen %0d, expected %0d (raw %0d, N-1 %0d, N-2 %0d, table value %0d)",
+                           f, x, y, c, weight, seen, expected, raw, prior1, prior2, value));
+            return;
+          end
+          if (kind >= 0) hits[c][weight & 1][kind]++;
+        end
+      end
+    end
 
-    case (test_name)
+    // Every channel met each case at both weights
+    foreach (hits[c, w, k]) begin
+      if (hits[c][w][k] == 0) begin
+        fail($sformatf("blend_full: channel %0d at weight %0d never met case %0d (0 full swing, 1 clamp at 0, 2 clamp at 1023)",
+                       c, 254 + w, k));
+      end
+    end
+    check_flags("blend_full end", 8'h00, ALL_FLAGS);
+  endtask
+
+  // ==========================================================================
+  // Chained tests
+  // ==========================================================================
+
+  function automatic real watchdog_of(string name);
+    case (name)
+      "workload":   return 200000.0;
+      "axi_errors": return 300000.0;
+      "axi_stall":  return 200000.0;
+      "reset_min":  return 300000.0;
+      default:      return 150000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":        test_workload();
       "still":           test_still();
       "out_rate":        test_out_rate();
@@ -1599,14 +1684,143 @@ module dholak_od_tb;
       "power_up":        test_power_up();
       "malformed_video": test_malformed_video();
       "settings_change": test_settings_change();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "blend_full":      test_blend_full();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
+  task automatic close_test();
     wait_output(5000.0);
     wait_memory_idle(5000.0);
     if (model.output_words == 0) fail("no output at all");
     $display("run %s: %0d frames, %0d output words, %0d write and %0d read bursts", test_name,
              model.frames.size(), model.output_words, u_memory.write_bursts, u_memory.read_bursts);
+  endtask
+
+  // The DUT is held in reset while the bench state goes back to its values at
+  // time zero, so no monitor can call the model while it is replaced. The next
+  // test's power_up releases the resets.
+  task automatic restart_bench();
+    core_rst_n    = 1'b0;
+    pix_in_rst_n  = 1'b0;
+    pix_out_rst_n = 1'b0;
+    mem_rst_n     = 1'b0;
+
+    // Clocks
+    pix_out_running   = 1;
+    pix_out_period_ns = 1.675;
+    fork
+      hold_reset(CORE, 8);
+      hold_reset(PIX_IN, 8);
+      hold_reset(PIX_OUT, 8);
+      hold_reset(MEM, 8);
+    join
+
+    // Video source
+    vin_valid  <= 1'b0;
+    vin_data   <= '0;
+    vin_sof    <= 1'b0;
+    vin_eol    <= 1'b0;
+    vin_vblank <= 1'b1;
+
+    // Model and stimulus
+    model          = new();
+    stimulus       = new();
+    u_memory.model = model;
+
+    // Run state
+    drop_words     = 1'b0;
+    allow_underrun = 1'b0;
+    measuring      = 1'b0;
+    stall_cycles   = 0;
+    underrun_gaps  = 0;
+    bubble_word    = -1;
+    gap_line       = -1;
+    gap_word       = 0;
+    gap_cycles     = 0;
+    config_gap     = 0;
+    suppress_sof   = 1'b0;
+    capture_output = 1'b0;
+    output_pixels.delete();
+    watched_base   = 32'h0;
+    watched_reads  = 0;
+
+    // Monitors
+    core_run_edges  = 0;
+    out_run_edges   = 0;
+    out_reset_edges = 0;
+    sink_line_open  = 1'b0;
+
+    // Memory settings
+    u_memory.aw_stall_percent  = 20;
+    u_memory.w_stall_percent   = 20;
+    u_memory.ar_stall_percent  = 20;
+    u_memory.r_stall_percent   = 20;
+    u_memory.latency_min_ns    = 100.0;
+    u_memory.latency_max_ns    = 300.0;
+    u_memory.aw_hold_until     = 0.0;
+    u_memory.w_hold_until      = 0.0;
+    u_memory.ar_hold_until     = 0.0;
+    u_memory.r_hold_until      = 0.0;
+    u_memory.write_error_armed = 1'b0;
+    u_memory.read_error_armed  = 1'b0;
+    u_memory.read_error_all    = 1'b0;
+    u_memory.read_error_slot   = -1;
+
+    // Memory traffic and contents
+    u_memory.write_bursts        = 0;
+    u_memory.read_bursts         = 0;
+    u_memory.write_beats         = 0;
+    u_memory.read_beats          = 0;
+    u_memory.write_beat_in_burst = 0;
+    u_memory.read_beat_in_burst  = 0;
+    u_memory.write_burst_length  = 0;
+    u_memory.read_burst_length   = 0;
+    u_memory.requests_seen       = 0;
+    u_memory.aw_wait_longest     = 0.0;
+    u_memory.w_wait_longest      = 0.0;
+    u_memory.storage.delete();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string period_text;
+    string next_test;
+    real   watchdog_ns;
+
+    model          = new();
+    stimulus       = new();
+    u_memory.model = model;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    next_test = "";
+    void'($value$plusargs("then=%s", next_test));
+    if ($value$plusargs("period_ns=%s", period_text)) core_period_ns = period_text.atoreal();
+    u_memory.verbose = $test$plusargs("verbose");
+
+    watchdog_ns = watchdog_of(test_name);
+    if (next_test != "") watchdog_ns += watchdog_of(next_test);
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    run_test(test_name);
+    close_test();
+
+    // A second test from +then= runs on a restarted bench
+    if (next_test != "") begin
+      restart_bench();
+      test_name = next_test;
+      run_test(test_name);
+      close_test();
+    end
+
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -280,6 +280,7 @@ package od_model_pkg;
     int          fraction_i;
     int          fraction_j;
     int          fraction_k;
+    int          scale;
 
     corner     = lut.corners(channel, n2 >> 7, n1 >> 7, n0 >> 7);
     fraction_i = fraction_of(n2);
@@ -298,7 +299,10 @@ package od_model_pkg;
     value = raw + offset;
     if (value < 0) value = 0;
     if (value > 1023) value = 1023;
-    return raw + (((value - raw) * weight + 128) >>> 8);
+
+    // A weight of 255 blends as 256, so the table's value is taken exactly
+    scale = (weight == 255) ? 256 : weight;
+    return raw + (((value - raw) * scale + 128) >>> 8);
   endfunction
 
   // ==========================================================================

@@ -12,6 +12,7 @@ package od_stimulus_pkg;
   localparam int STYLE_MIXED  = 0;
   localparam int STYLE_STILL  = 1;
   localparam int STYLE_SMOOTH = 2;
+  localparam int STYLE_SWING  = 3;
 
   class OdStimulus;
     word_queue_t config_words;
@@ -62,6 +63,9 @@ package od_stimulus_pkg;
         STYLE_SMOOTH: begin
           return (x * 3 + y * 37 + seed * 101 + channel * 211) % 1024;
         end
+        STYLE_SWING: begin
+          return swing_level((block + 3 * y + 5 * channel) % 16, seed);
+        end
         default: begin
           level = hash3(seed + 7, block, y * 3 + channel) % 1024;
           case (hash3(seed, block + 4096 * channel, y) % 6)
@@ -73,6 +77,23 @@ package od_stimulus_pkg;
             default: return (hash3(seed, x, y * 3 + channel) % 2 == 1) ? 1023 : 0;
           endcase
         end
+      endcase
+    endfunction
+
+    // Uniform blocks of 0, 300, 700 or 1023, which the codec keeps in their
+    // table cells, so N-1 and N-2 are known from the frame number alone. Places
+    // 0 to 11 repeat sequences of 2, 4 and 3 frames in every phase, so every
+    // frame from the third on holds each of their transitions.
+    static function int swing_level(int place, int frame);
+      case (place)
+        0, 1:       return ((frame + place) % 2 == 0) ? 1023 : 0;
+        2, 3, 4, 5: return ((frame + place) % 4 < 2) ? 0 : 1023;
+        6, 7, 8:    return ((frame + place) % 3 == 2) ? 700 : 0;
+        9, 10, 11:  return ((frame + place) % 3 == 2) ? 300 : 1023;
+        12:         return 0;
+        13:         return 1023;
+        14:         return 300;
+        default:    return 700;
       endcase
     endfunction
 
@@ -143,6 +164,40 @@ package od_stimulus_pkg;
               if (value > 511) value = 511;
               if (value < -512) value = -512;
               table_point[c][i][j][k] = value;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Level class of a table index (0 low, 1 mid, 2 high). The table is flat
+    // across each class, so levels of 0, 128 to 767 and 896 to 1023
+    // interpolate to their class's offset exactly.
+    static function int class_of_index(int index);
+      if (index == 0) return 0;
+      if (index >= 7) return 2;
+      return 1;
+    endfunction
+
+    // Full-scale offsets in the direction of the step from N-1 to N, reversed
+    // when N returns to N-2, so a flicker between 0 and 1023 lands on 511
+    static function int swing_offset(int class2, int class1, int class0);
+      int direction;
+
+      direction = (class0 > class1) ? 1 : ((class0 < class1) ? -1 : 0);
+      if (class2 == class0) direction = -direction;
+      if (direction > 0) return 511;
+      if (direction < 0) return -512;
+      return 0;
+    endfunction
+
+    function void swing_table();
+      for (int c = 0; c < channel_count; c++) begin
+        for (int i = 0; i < point_count; i++) begin
+          for (int j = 0; j < point_count; j++) begin
+            for (int k = 0; k < point_count; k++) begin
+              table_point[c][i][j][k] = swing_offset(class_of_index(i), class_of_index(j),
+                                                     class_of_index(k));
             end
           end
         end
