@@ -487,4 +487,72 @@ set_io_pin_constraint -pin_names $north_pins \
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
+# ============================================================================
+# Pins of the released frame
+# ============================================================================
+
+# The pin placer follows the netlist, so a new netlist moves pins. The chip's
+# floorplan holds the released block's pins, so those are put back exactly,
+# each port by name, and a port that the frame lacks, or a frame pin with no
+# port, stops the stage.
+proc frame_pins {def_file} {
+  set handle [open $def_file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS [0-9]+ ;\n(.*)\nEND PINS} $text -> section]} {
+    error "$def_file has no PINS section"
+  }
+  set pins [dict create]
+  foreach statement [split [string map {";\n" "\x01"} $section] "\x01"] {
+    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $statement -> name]} {
+      continue
+    }
+    if {[regexp {USE (POWER|GROUND)} $statement]} {
+      continue
+    }
+    set statement [string trimright [string trim $statement] " ;"]
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} \
+            $statement -> layer x0 y0 x1 y1 status px py]} {
+      error "unread frame pin: $statement"
+    }
+    dict set pins [string map {\\ {}} $name] [list $layer [expr {$px + $x0}] [expr {$py + $y0}] \
+      [expr {$px + $x1}] [expr {$py + $y1}] $status]
+  }
+  return $pins
+}
+
+if {$pin_frame ne ""} {
+  set pins [frame_pins [file join $root $pin_frame]]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pins $name]} {
+      error "port $name has no pin in $pin_frame"
+    }
+    lassign [dict get $pins $name] layer_name x0 y0 x1 y1 status
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set old_box ""
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set old_box [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    if {$old_box ne [list $layer_name $x0 $y0 $x1 $y1]} {
+      incr moved
+    }
+    dict unset pins $name
+  }
+  if {[dict size $pins] > 0} {
+    error "frame pins with no port: [dict keys $pins]"
+  }
+  puts "Pins: [llength [$block getBTerms]] ports take the pins of $pin_frame, $moved of them moved from the pin placer's"
+}
+
 save_stage floorplan
