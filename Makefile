@@ -8,19 +8,18 @@ STAMPS = $(BUILD)/stamps
 CONFIG = signoff/$(TOP).toml
 MACROS = fakeram7_256x32 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
-# Release 1.1, built by a functional ECO on the routed 1.0 layout
+# A functional ECO on the routed layout: ECO_PATCH names the change
 ECO        = build/$(TOP)_eco
 ECO_SRC    = $(ECO)/src
 ECO_STAMPS = $(ECO)/stamps
-ECO_CONFIG = signoff/$(TOP)_eco.toml
-ECO_PATCH  = eco/blend_full_weight.patch
+ECO_PATCH ?=
 
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
+.PHONY: all synth floorplan pdn spares scan_swap global_place scan_stitch detail_place place \
         check_floorplan equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -72,9 +71,20 @@ $(STAMPS)/pdn.sha: $(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
 $(BUILD)/pdn.odb: $(STAMPS)/pdn.sha
 	$(call run_layout,pdn)
 
+spares: $(BUILD)/spares.odb
+
+$(STAMPS)/spares.sha: $(BUILD)/pdn.odb flow/spares.tcl scripts/spare_plan.py $(LAYOUT_INPUTS) FORCE
+	$(update_stamp)
+
+$(BUILD)/spares.odb: $(STAMPS)/spares.sha
+	$(call run_layout,spares)
+
+# The stage writes its plan beside the database
+$(BUILD)/spare_plan.txt: $(BUILD)/spares.odb
+
 scan_swap: $(BUILD)/scan_swap.odb
 
-$(STAMPS)/scan_swap.sha: $(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/scan_swap.sha: $(BUILD)/spares.odb flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
 	$(update_stamp)
 
 $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
@@ -139,7 +149,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco_bench place check_floorplan equivalence early
+ci: bench place check_floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
@@ -217,23 +227,22 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 
 .PHONY: handoff
 
-# RELEASE=1.1 takes the views of the ECO layout
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.1)
-VIEW_BUILD  = $(ECO)
-HANDOFF_DIR = $(dir $(BUILD))handoff_1.1
-else
 VIEW_BUILD  = $(BUILD)
 HANDOFF_DIR = $(dir $(BUILD))handoff
-endif
 export HANDOFF_DIR
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_LIBS   = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+HANDOFF_SPARES = $(HANDOFF_DIR)/$(TOP)_spares.txt
 
 # Every view, then the LEF and both models read back against the netlist
-handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LIBS)
+handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_SPARES)
 	$(call run_handoff_check_in,$(VIEW_BUILD))
+
+# The spare-cell map: every spare cell by group, master, place and tie
+$(HANDOFF_SPARES): $(VIEW_BUILD)/spare_plan.txt
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(VIEW_BUILD)/final.%
 	mkdir -p $(@D)
@@ -246,23 +255,51 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
 	$(call run_timing_model_in,$(VIEW_BUILD),$*)
 
-# Both releases from a clean build to GDS, then every check of each, each
-# run even if one before failed, so that a layout that does not extract is
-# still judged
+# A clean build to GDS, then every check, each run even if one before failed,
+# so that a layout that does not extract is still judged. Releases 1.0 and
+# 1.1 are built and judged from their own commits (README.rst).
 signoff:
 	rm -rf $(BUILD) $(ECO)
-	$(MAKE) gds eco_gds
+	$(MAKE) gds
 	status=0; \
 	signoff run -j 6 $(CONFIG) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) check_spares || status=1; \
+	$(MAKE) check_spares_fault || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
-	signoff run -j 6 $(ECO_CONFIG) || status=1; \
-	$(MAKE) eco_clock_report || status=1; \
-	$(MAKE) eco_check_floorplan || status=1; \
-	$(MAKE) eco_checks || status=1; \
-	$(MAKE) eco_paths || status=1; \
 	exit $$status
+
+# ============================================================================
+# Spare cells: as planned on the final database, and their reach
+# ============================================================================
+
+.PHONY: check_spares check_spares_fault spare_map
+
+# The group whose removal the check must catch: the one on the east edge
+# beside the output FIFO, the only group in reach of the output port buffers
+SPARE_FAULT_GROUP = spare_g15
+
+check_spares: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt
+	mkdir -p $(BUILD)/checks
+	$(call run_check_spares,$(BUILD)/checks/check_spares.log,)
+	test "$$(tail -1 $(BUILD)/checks/check_spares.log)" = "SPARE CHECK PASS"
+
+# The same check on the final database with one group removed must fail,
+# on the missing cells and on reach
+# The map of the integration notes, from the plan and the check of a run
+SPARE_MAP_RUN ?= R15
+spare_map: $(BUILD)/checks/check_spares.log
+	python3 scripts/spare_map.py --plan $(BUILD)/spare_plan.txt --check $< \
+	  --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
+
+check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt
+	mkdir -p $(BUILD)/checks
+	$(call run_check_spares,$(BUILD)/checks/check_spares_fault.log,$(SPARE_FAULT_GROUP))
+	grep -q '^SPARE CHECK FAIL' $(BUILD)/checks/check_spares_fault.log
+	grep -q '^  cells missing  *FAIL' $(BUILD)/checks/check_spares_fault.log
+	grep -q '^  reach  *FAIL' $(BUILD)/checks/check_spares_fault.log
+	@echo "check_spares_fault: the check fails with group $(SPARE_FAULT_GROUP) removed, as it must"
 
 # ============================================================================
 # Project checks: scan shift, four-state reset, Vt mix, blank power
@@ -383,10 +420,13 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 	$(call run_power,$(CHECK_STAGE),$(ACTIVITY_DIR),$(BLANK_POWER_MAX_PERCENT))
 
 # ============================================================================
-# Release 1.1: functional ECO on the routed 1.0 layout
+# Functional ECO on the routed layout
 # ============================================================================
 
-.PHONY: eco_source eco_synth eco_layout eco_gds eco_bench eco_paths eco_clock_report \
+# Release 1.1 was made so (commit ec6c446). A change is given as a patch of
+# the sources: make eco_gds ECO_PATCH=FILE. The spare cells stay as they are.
+
+.PHONY: eco_source eco_synth eco_layout eco_gds eco_paths eco_clock_report \
         eco_check_floorplan eco_checks eco_picture
 
 # The copy holds what synthesis, the testbench and the project checks read
@@ -406,6 +446,7 @@ $(ECO_STAMPS)/source.sha: $(ECO_PATCH) $(ECO_INPUTS) FORCE
 # The testbench description is rewritten with paths into the copy, for
 # sign-off from the project's root
 $(ECO)/design.json: $(ECO_STAMPS)/source.sha
+	test -n "$(ECO_PATCH)" || { echo "name the change: ECO_PATCH=FILE"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREE) $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
@@ -425,7 +466,7 @@ $(ECO)/cones.tcl: $(BUILD)/synth.v $(ECO)/synth.v scripts/eco_cones.py
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
-# Layout: the routed 1.0 database, patched, repaired and streamed
+# Layout: the routed database, patched, repaired and streamed
 # ----------------------------------------------------------------------------
 
 eco_layout: $(ECO)/eco.odb
@@ -468,7 +509,7 @@ $(ECO)/final.gds: $(ECO_STAMPS)/gds.sha
 	$(call stream_in,$(ECO))
 
 # The ECO adds no flop and leaves every scan connection as it was, and the
-# ECO script stops on a patch that would add one, so the chains are 1.0's
+# ECO script stops on a patch that would add one, so the chains are the start's
 $(ECO)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
@@ -476,9 +517,6 @@ $(ECO)/scan_chains.txt: $(BUILD)/scan_chains.txt
 # ----------------------------------------------------------------------------
 # Checks of the ECO
 # ----------------------------------------------------------------------------
-
-eco_bench: $(ECO)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench
 
 # Worst paths through the blend stages, before and after
 eco_paths: $(BUILD)/final.spef $(ECO)/final.spef flow/eco_paths.tcl

@@ -158,7 +158,20 @@ foreach name $trunk_nets {
 # the ungated leaves below the branch point
 set_cts_config -skip_nets [concat [$clock_net getName] $trunk_nets]
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+
+# The tree builder cannot reconnect the clock pin of a dont_touch instance,
+# so the spare flops are freed for the build alone
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells {*}$cts_args
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the tree that now stands

@@ -48,6 +48,31 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer on [$bterm getName] for [llength $loads] loads"
 }
 
+# Each port now meets one buffer. Repair may move loads onto a port's net and
+# leave the port without its buffer, so the nets between ports and their
+# buffers are held. Clock ports are left to the tree.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "Port nets held with their buffers: $held_ports"
+
+# The spare flops, wired into the chains and past port buffering, are kept
+# from repair until the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 
 repair_design

@@ -226,10 +226,13 @@ puts "ECO: $merged new inverters merged into old ones, [dict size $isolating] fl
 # ============================================================================
 
 # A logic cell whose outputs drive nothing is removed, and so in turn are the
-# cells that only it read. Registers, macros, the clock tree, taps and ports
-# are never removed.
+# cells that only it read. Registers, macros, the clock tree, taps, ports and
+# the spare cells (open outputs by design, and dont_touch) are never removed.
 proc removable {inst} {
   set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    return 0
+  }
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     return 0
   }

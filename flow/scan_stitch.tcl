@@ -11,6 +11,70 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Spare flops on their region's gated clock
+# ============================================================================
+
+# Each spare flop takes the gated core_clk of the regional gate that clocks
+# most of the scan flops within the spare reach of it, as placed, so that a
+# later change finds a flop on its own region's clock and enable.
+set gated_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq "core_clk"} {
+    dict set gated_nets [[$inst findITerm GCLK] getNet] [$inst getName]
+  }
+}
+if {[dict size $gated_nets] == 0} {
+  error "no gated core_clk net for the spare flops"
+}
+
+set reach [expr {$spare_reach * $dbu}]
+set sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [dict exists $gated_nets $net]} {
+    lappend sinks [list {*}[$inst getLocation] $net]
+  }
+}
+
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set votes [dict create]
+  set nearest ""
+  set nearest_distance ""
+  foreach sink $sinks {
+    lassign $sink sx sy net
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance <= $reach} {
+      dict incr votes [$net getName]
+    }
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$net getName]
+      set nearest_distance $distance
+    }
+  }
+  set chosen $nearest
+  set most 0
+  foreach name [lsort [dict keys $votes]] {
+    if {[dict get $votes $name] > $most} {
+      set chosen $name
+      set most [dict get $votes $name]
+    }
+  }
+  set chosen_net [$block findNet $chosen]
+  [$inst findITerm CLK] connect $chosen_net
+  puts [format "  %-22s behind %-36s %4d flops in reach" [$inst getName] [dict get $gated_nets $chosen_net] $most]
+  incr spare_flops
+}
+puts "Spare flops on gated clocks: $spare_flops"
+
+# ============================================================================
 # Scan flops by clock
 # ============================================================================
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage pdn
+open_stage spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> plain vt]} {
     if {[string match DFFASRHQN* $master_name]} {
       lappend kept "[$inst getName] $master_name"
+    } elseif {[string match spare_* [$inst getName]] && [string match SDFH* $master_name]} {
+      # Spare flops are placed as scan flops
     } elseif {[regexp {^(DFF|ASYNC|SDF|DHL|DLL)} $master_name]} {
       error "register [$inst getName] ($master_name) has no scan twin"
     }

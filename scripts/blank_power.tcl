@@ -65,6 +65,19 @@ foreach window {active blank} {
   set pad_power   [lindex $power 23]
   set cell_power($window) [expr {[lindex $power 3] - $macro_power - $pad_power}]
   set leakage($window)    [expr {[lindex $power 2] - [lindex $power 18] - [lindex $power 22]}]
+
+  # The spare cells' own power: internal (the flops' clock pins included)
+  # and leakage. The switching of the clock nets that their clock pins load
+  # is in the clock group, not here.
+  set spare_power($window)   0.0
+  set spare_leakage($window) 0.0
+  set spare_cells [get_cells -quiet spare_*]
+  foreach inst $spare_cells {
+    set figures [sta::instance_power $inst [sta::cmd_scene]]
+    set spare_power($window)   [expr {$spare_power($window) + [lindex $figures 3]}]
+    set spare_leakage($window) [expr {$spare_leakage($window) + [lindex $figures 2]}]
+  }
+  set spare_count [llength $spare_cells]
 }
 
 # ============================================================================
@@ -82,6 +95,13 @@ puts ""
 puts [format "%-8s %14s %14s" Window "Cells (mW)" "Leakage (mW)"]
 foreach window {active blank} {
   puts [format "%-8s %14.4f %14.4f" $window [expr {$cell_power($window) * 1e3}] [expr {$leakage($window) * 1e3}]]
+}
+if {$spare_count > 0} {
+  foreach window {active blank} {
+    puts [format "spare cells, %-6s %6d cells %10.4f mW, leakage %.4f mW (%.3f %% of the cells' power)" \
+      $window $spare_count [expr {$spare_power($window) * 1e3}] [expr {$spare_leakage($window) * 1e3}] \
+      [expr {100.0 * $spare_power($window) / $cell_power($window)}]]
+  }
 }
 puts [format "blank_power_percent %.2f (limit %g)" $percent $limit]
 if {$percent > $limit} {

@@ -1,0 +1,443 @@
+# ============================================================================
+# check_spares.tcl  Spare cells as planned, and the reach of their groups
+# ============================================================================
+
+# On the final database (eco.odb by default, any stage by CHECK_STAGE):
+#  - every planned spare cell is present, of its planned master (unsized), at
+#    its planned place and orientation (unmoved), fixed and dont_touch;
+#  - every gate input and flop D pin is on its row's tie net, driven by a tie
+#    cell, every gate output is open, and no tie net has another load;
+#  - every spare flop is clocked from core_clk behind a regional gate, takes
+#    scan_en and a scan input, and stands in a chain of scan_chains.txt;
+#  - no spare_* instance is outside the plan;
+#  - every logic cell (taps, fillers, tie cells and the clock trunk aside)
+#    lies within the reach of the centre of a group whose cells all passed.
+# SPARE_DROP_GROUP=NAME removes one group's cells and tie nets first: the
+# check must then fail. The last line is SPARE CHECK PASS or FAIL.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage eco
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+
+set_thread_count $threads
+read_libraries
+read_db [file join $build_dir $stage.odb]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set failures 0
+proc verdict {item passed figure} {
+  global failures
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "  %-28s %-4s %s" $item [expr {$passed ? "ok" : "FAIL"}] $figure]
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# ============================================================================
+# Plan and chains
+# ============================================================================
+
+set plan_file [file join $build_dir spare_plan.txt]
+if {![file exists $plan_file]} {
+  error "no spare plan $plan_file"
+}
+set handle [open $plan_file r]
+set groups [dict create]
+set planned [dict create]
+foreach line [split [read $handle] "\n"] {
+  switch -- [lindex $line 0] {
+    group {
+      dict set groups [lindex $line 1] [lrange $line 2 3]
+    }
+    cell {
+      lassign [lrange $line 1 end] group name master role x y orient tie
+      dict set planned $name [dict create group $group master $master role $role x $x y $y \
+        orient $orient tie $tie]
+    }
+  }
+}
+close $handle
+if {[dict size $groups] == 0 || [dict size $planned] == 0} {
+  error "the spare plan $plan_file holds no group or no cell"
+}
+
+set chain_file [file join $build_dir scan_chains.txt]
+if {![file exists $chain_file]} {
+  error "no chain list $chain_file"
+}
+set handle [open $chain_file r]
+set in_chain [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {$line ne "" && ![string match "#*" $line] && ![string match "chain *" $line]} {
+    dict set in_chain $line 1
+  }
+}
+close $handle
+
+# ============================================================================
+# The fault: one group removed
+# ============================================================================
+
+if {[info exists ::env(SPARE_DROP_GROUP)] && $::env(SPARE_DROP_GROUP) ne ""} {
+  set dropped $::env(SPARE_DROP_GROUP)
+  if {![dict exists $groups $dropped]} {
+    error "no group $dropped in the plan"
+  }
+  set removed {}
+  dict for {name cell} $planned {
+    set inst [$block findInst $name]
+    if {[dict get $cell group] eq $dropped && $inst ne "NULL"} {
+      lappend removed $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach inst $removed {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm L] getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
+  set removed [llength $removed]
+  puts "Fault: group $dropped removed ($removed cells)"
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Follows a clock pin back through buffers, inverters and clock gates,
+# counting the gates on the way
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set gates 0
+  set gate_name ""
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gates $gate_name]
+      }
+    }
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      incr gates
+      set gate_name [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $gates $gate_name]
+}
+
+# Follows an input back through buffers and inverter pairs to a port, and
+# gives the port's name where the inversions pair up
+proc buffered_port {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 ? "" : [$bterm getName]}]
+      }
+    }
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      return ""
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc signal_iterms {inst direction} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+set problems [dict create]
+proc problem {kind text} {
+  global problems
+  dict lappend problems $kind $text
+}
+
+set intact_cells [dict create]
+set flop_gate    [dict create]
+dict for {name cell} $planned {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    problem missing $name
+    continue
+  }
+  set ok 1
+  if {[[$inst getMaster] getName] ne [dict get $cell master]} {
+    problem resized "$name is [[$inst getMaster] getName], planned [dict get $cell master]"
+    set ok 0
+  }
+  lassign [$inst getLocation] x y
+  if {$x != [dict get $cell x] || $y != [dict get $cell y] || [$inst getOrient] ne [dict get $cell orient]} {
+    problem moved "$name at [um $x] [um $y] [$inst getOrient], planned\
+      [um [dict get $cell x]] [um [dict get $cell y]] [dict get $cell orient]"
+    set ok 0
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    problem unfixed "$name is [$inst getPlacementStatus]"
+    set ok 0
+  }
+  if {![$inst isDoNotTouch]} {
+    problem touchable $name
+    set ok 0
+  }
+
+  set tie_inst [$block findInst [dict get $cell tie]]
+  set tie_net  "NULL"
+  if {$tie_inst ne "NULL"} {
+    set tie_net [[$tie_inst findITerm L] getNet]
+  }
+
+  switch -- [dict get $cell role] {
+    tie {
+      if {$tie_net eq "NULL"} {
+        problem untied "$name drives no net"
+        set ok 0
+      } else {
+        foreach iterm [$tie_net getITerms] {
+          set load [[$iterm getInst] getName]
+          if {$load ne $name && (![dict exists $planned $load] || [dict get $planned $load tie] ne $name)} {
+            problem untied "$name drives $load/[[$iterm getMTerm] getName], which is not its row's spare"
+            set ok 0
+          }
+        }
+        if {[llength [$tie_net getBTerms]] > 0} {
+          problem untied "$name drives a port"
+          set ok 0
+        }
+        if {![$tie_net isDoNotTouch]} {
+          problem touchable "net [$tie_net getName]"
+          set ok 0
+        }
+      }
+    }
+    gate {
+      foreach iterm [signal_iterms $inst INPUT] {
+        if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+          problem untied "$name/[[$iterm getMTerm] getName] is not on its tie"
+          set ok 0
+        }
+      }
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        if {[$iterm getNet] ne "NULL"} {
+          problem connected "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+          set ok 0
+        }
+      }
+    }
+    flop {
+      set d [$inst findITerm D]
+      if {$tie_net eq "NULL" || [$d getNet] ne $tie_net} {
+        problem untied "$name/D is not on its tie"
+        set ok 0
+      }
+      lassign [clock_source [$inst findITerm CLK]] source gates gate_name
+      dict set flop_gate [dict get $cell group] [regsub {^u_clock_ctrl\.u_([a-z]+)_gate\.u_icg$} $gate_name {\1}]
+      if {$source ne "core_clk" || $gates != 1} {
+        problem clock "$name is clocked from '$source' through $gates gates"
+        set ok 0
+      }
+      if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
+        problem scan "$name/SE does not come from scan_en"
+        set ok 0
+      }
+      if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm QN] getNet] eq "NULL"} {
+        problem scan "$name is not stitched"
+        set ok 0
+      }
+      if {![dict exists $in_chain $name]} {
+        problem scan "$name is in no chain of scan_chains.txt"
+        set ok 0
+      }
+    }
+  }
+  if {$ok} {
+    dict set intact_cells $name 1
+  }
+}
+
+set strays {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $planned [$inst getName]]} {
+    lappend strays [$inst getName]
+  }
+}
+
+# ============================================================================
+# Groups and reach
+# ============================================================================
+
+# A group counts when every planned cell of it passed; its centre is that of
+# its cells as they stand
+set complete {}
+set incomplete {}
+dict for {group centre} $groups {
+  set x0 ""; set y0 ""; set x1 ""; set y1 ""
+  set whole 1
+  dict for {name cell} $planned {
+    if {[dict get $cell group] ne $group} {
+      continue
+    }
+    if {![dict exists $intact_cells $name]} {
+      set whole 0
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
+    set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
+    set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
+    set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
+  }
+  if {$whole} {
+    lappend complete [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  } else {
+    lappend incomplete $group
+  }
+}
+
+set reach [expr {$spare_reach * $dbu}]
+set logic 0
+set logic_area 0.0
+set spare_count 0
+set spare_area 0.0
+set beyond {}
+set worst 0.0
+set worst_cell ""
+set served [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* $master_name] \
+      || [string match FILLER* $master_name] || [string match DECAP* $master_name]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* $name]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  set logic_area [expr {$logic_area + $area}]
+  incr logic
+  if {[string match TIE* $master_name] || [regexp {^clock_(trunk_[0-9]+|branch)_buffer$} $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  set distance ""
+  foreach group $complete {
+    lassign $group group_name gx gy
+    set d [expr {abs($cx - $gx) + abs($cy - $gy)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set nearest $group_name
+    }
+  }
+  if {$distance eq "" || $distance > $reach} {
+    lappend beyond $name
+  } else {
+    dict incr served $nearest
+  }
+  if {$distance ne "" && $distance > $worst} {
+    set worst $distance
+    set worst_cell $name
+  }
+}
+
+# Row area, for utilization
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# ============================================================================
+# Verdicts
+# ============================================================================
+
+puts "Spare check of $stage.odb against [file tail $plan_file]:"
+foreach kind {missing resized moved unfixed touchable untied connected clock scan} {
+  set list [expr {[dict exists $problems $kind] ? [dict get $problems $kind] : {}}]
+  verdict "cells $kind" [expr {[llength $list] == 0}] \
+    "[llength $list][expr {[llength $list] ? ", first: [lindex $list 0]" : ""}]"
+}
+verdict "cells outside the plan" [expr {[llength $strays] == 0}] \
+  "[llength $strays][expr {[llength $strays] ? ", first: [lindex $strays 0]" : ""}]"
+verdict "groups complete" [expr {[llength $incomplete] == 0}] \
+  "[llength $complete] of [dict size $groups][expr {[llength $incomplete] ? ", not: [join $incomplete { }]" : ""}]"
+verdict "reach" [expr {[llength $beyond] == 0 && [llength $complete] > 0}] \
+  [format "%d logic cells, worst %.2f um (%s), %d beyond %.1f um" \
+    [expr {$logic}] [um $worst] $worst_cell [llength $beyond] $spare_reach]
+
+puts [format "Spare cells: %d in %d groups, %.2f um2; %.2f %% of the %d standard cells by count, %.2f %% by area" \
+  $spare_count [dict size $groups] $spare_area [expr {100.0 * $spare_count / ($spare_count + $logic)}] \
+  [expr {$spare_count + $logic}] [expr {100.0 * $spare_area / ($spare_area + $logic_area)}]]
+puts [format "Utilization of the rows (%.1f um2): %.2f %% with the spares, %.2f %% without" \
+  $row_area [expr {100.0 * ($logic_area + $spare_area) / $row_area}] [expr {100.0 * $logic_area / $row_area}]]
+puts "Groups (centre in um, regional gate of the spare flops, logic cells nearest):"
+foreach group $complete {
+  lassign $group group_name gx gy
+  puts [format "  group %-10s %8.3f %8.3f  %-10s %5d" $group_name [um $gx] [um $gy] \
+    [expr {[dict exists $flop_gate $group_name] ? [dict get $flop_gate $group_name] : "-"}] \
+    [expr {[dict exists $served $group_name] ? [dict get $served $group_name] : 0}]]
+}
+set loads [lsort -integer [dict values $served]]
+if {[llength $loads] > 0} {
+  puts [format "Logic cells nearest each group: %d to %d" [lindex $loads 0] [lindex $loads end]]
+}
+
+if {$failures == 0} {
+  puts "SPARE CHECK PASS"
+} else {
+  puts "SPARE CHECK FAIL: $failures items"
+}
