@@ -217,3 +217,13 @@ stream_in = $(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def \
 run_check_spares = SPARE_DROP_GROUP=$(2) laypnr -threads $(THREADS) -exit flow/check_spares.tcl \
                      > $(1) 2>&1; \
                    sed -n '/^Fault:/p; /^Spare check of/,$$p' $(1)
+
+# $(call drop_spares,IN,OUT): the netlist without the spare cells, their
+# scan links read as 0. eqcheck leaves every point whose cone reaches a
+# register without partner undecided (a spare flop's QN reaches the next
+# flop's SI, which scan_en = 0 masks), and refuses the undriven nets that
+# removing them would leave. Stops if a spare instance is left.
+drop_spares = awk '/^ [A-Za-z0-9_]+ spare_g[0-9]+_[a-z0-9_]+ \(/{skip=1; n++} !skip{print} \
+                   skip && /\);$$/{skip=0} END{if (n == 0) exit 1}' $(1) > $(2).cut \
+              && sed -e 's/(spare_g[0-9]*_[a-z0-9_]*_scan)/(1\x27b0)/g' $(2).cut > $(2) \
+              && rm $(2).cut && ! grep -q '^ [A-Za-z0-9_]* spare_g[0-9]*_[a-z0-9_]* (' $(2)
