@@ -131,10 +131,13 @@ equivalence: $(EQ_DIR)/passed
 $(STAMPS)/equivalence.sha: $(BUILD)/place.v $(BUILD)/synth.v tools/tools.mk FORCE
 	$(update_stamp)
 
+# The spare cells are left out: the sign-off command's equiv compares the
+# netlist with them, and the spare check holds them to their plan
 $(EQ_DIR)/passed: $(STAMPS)/equivalence.sha
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call drop_scan_out,$(BUILD)/words.v,$(EQ_DIR)/in/ref.v)
-	$(call drop_scan_out,$(BUILD)/place.v,$(EQ_DIR)/in/net.v)
+	$(call drop_scan_out,$(BUILD)/place.v,$(EQ_DIR)/in/net_spares.v)
+	$(call drop_spares,$(EQ_DIR)/in/net_spares.v,$(EQ_DIR)/in/net.v)
 	cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/stages
 	$(eq_run)
 	touch $@

@@ -43,7 +43,7 @@ foreach bterm [$block getBTerms] {
   set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
                      [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
-    -buffer_name [$bterm getName]_input]
+    -buffer_name [string map {\[ _ \] {}} [$bterm getName]]_input]
   set_dont_touch $buffer
   puts "Port buffer on [$bterm getName] for [llength $loads] loads"
 }
@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
     incr held_ports
   }
