@@ -128,12 +128,6 @@ RUN_STREAM = $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def \
                --allow-empty '^fake' --out $(BUILD)/final.gds > $(BUILD)/stream.log 2>&1 \
              || { tail -20 $(BUILD)/stream.log; exit 1; }
 
-# KLayout reads the routed DEF for the picture
-RUN_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def \
-                $(addprefix --lef ,$(STREAM_LEFS)) --out doc/layout.png \
-                > $(BUILD)/picture.log 2>&1 \
-              || { tail -20 $(BUILD)/picture.log; exit 1; }
-
 # ----------------------------------------------------------------------------
 # Project checks: simulation and blank power
 # ----------------------------------------------------------------------------
