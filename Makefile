@@ -217,8 +217,12 @@ $(STAMPS)/gds.sha: $(BUILD)/final.def flow/stream_gds.py tools/tools.mk FORCE
 $(BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(RUN_STREAM)
 
+# The layout picture with the spare groups marked
 picture: $(BUILD)/final.def
-	$(RUN_PICTURE)
+	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --highlight '^spare_' --highlight-label 'Spare cells' --out doc/layout.png > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	grep 'cells marked' $(BUILD)/picture.log
 
 clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow)
@@ -430,7 +434,7 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 # the sources: make eco_gds ECO_PATCH=FILE. The spare cells stay as they are.
 
 .PHONY: eco_source eco_synth eco_layout eco_gds eco_paths eco_clock_report \
-        eco_check_floorplan eco_checks eco_picture
+        eco_check_floorplan eco_check_spares eco_checks eco_picture
 
 # The copy holds what synthesis, the testbench and the project checks read
 ECO_TREE   = Makefile design.json rtl tb models constraints tools scripts flow
@@ -534,6 +538,16 @@ eco_clock_report: $(ECO)/final.spef flow/clock_report.tcl
 
 eco_check_floorplan: $(ECO)/eco.odb $(ECO)/scan_chains.txt
 	$(call run_check_floorplan_in,$(ECO),eco)
+
+# The spare cells on the ECO's database, against the start's plan
+$(ECO)/spare_plan.txt: $(BUILD)/spare_plan.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+eco_check_spares: $(ECO)/eco.odb $(ECO)/spare_plan.txt $(ECO)/scan_chains.txt
+	mkdir -p $(ECO)/checks
+	RESULTS_DIR=$(abspath $(ECO)) $(call run_check_spares,$(ECO)/checks/check_spares.log,)
+	test "$$(tail -1 $(ECO)/checks/check_spares.log)" = "SPARE CHECK PASS"
 
 # The project checks of the patched copy, on the ECO's netlist and layout
 eco_checks: $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/scan_chains.txt

@@ -338,7 +338,7 @@ class Canvas:
         view.save_image_with_options(path, IMAGE_WIDTH, height, 0, 2, 0, box, False)
 
 
-def draw(design, sizes, region, trunk, path, changed=()):
+def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell"):
     dbu = design["dbu"]
     canvas = Canvas(dbu)
     die = db.Box(*design["die"])
@@ -401,7 +401,7 @@ def draw(design, sizes, region, trunk, path, changed=()):
         centre = footprint(design, sizes, gate).center()
         gate_markers.insert(db.Polygon.ellipse(db.Box(centre, centre).enlarged(3 * dbu), 32))
 
-    # Cells of a functional ECO, as squares large enough to see
+    # Marked cells (a functional ECO's, or the spares), as squares large enough to see
     change_markers = canvas.layer(CHANGE_FILL, CHANGE_FILL, 0, 1)
     for name in changed:
         centre = footprint(design, sizes, name).center()
@@ -435,7 +435,7 @@ def draw(design, sizes, region, trunk, path, changed=()):
     entries.append((markers, "trunk buffer"))
     entries.append((gate_markers, "regional gate"))
     if changed:
-        entries.append((change_markers, "ECO cell"))
+        entries.append((change_markers, label))
     for shapes, name in entries:
         if shapes is None:
             points = [db.Point(x, y - swatch // 2), db.Point(x + swatch, y - swatch // 2)]
@@ -458,6 +458,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--highlight", help="instances to mark, by regular expression")
+    parser.add_argument("--highlight-label", default="ECO cell", help="legend entry of the marked cells")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -472,7 +473,7 @@ def main():
                          if re.search(args.highlight, name))
         if not changed:
             raise SystemExit(f"no instance matches {args.highlight}")
-    macros = draw(design, sizes, region, trunk, args.out, changed)
+    macros = draw(design, sizes, region, trunk, args.out, changed, args.highlight_label)
 
     counts = [0] * (len(REGIONS) + 1)
     for index in region.values():
