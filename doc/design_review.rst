@@ -217,9 +217,26 @@ run that produced it.
      - medium
      - Release 1.1: a weight of 255 acts as 256, so the output is the
        table's value (specification, section 5.3). Made as a functional
-       ECO on the 1.0 layout (patch ``eco/blend_full_weight.patch``).
-     - Testbench run ``test=still,then=blend_full`` of the 1.1 bench:
-       weights 254 and 255 on every channel, at full swings both ways and
-       at both clamp limits, checked against the model and against the
-       rule directly. Seen to fail on the 1.0 RTL.
-     - pass on 1.1 (run R14)
+       ECO on the 1.0 layout (run R14); in the main line from release 2.0.
+     - Testbench run ``test=still,then=blend_full``: weights 254 and 255
+       on every channel, at full swings both ways and at both clamp
+       limits, checked against the model and against the rule directly.
+       Seen to fail on the 1.0 RTL.
+     - pass on 1.1 (run R14) and 2.0 (run R15)
+   * - R20
+     - The 1.1 fix added 63 cells in filler space, which changes the base
+       layers: on silicon a full mask set for a two-code fix. With no
+       spare cells on the die, the next fix of a few gates costs the same.
+     - medium
+     - Release 2.0 carries 33 groups of 26 spare cells and 4 ties, every
+       logic cell within 25 um of a whole group, the flops scan twins on
+       their region's gated clock and in the chains (specification,
+       section 9.8). Groups, cells and reach are held on the final
+       database by ``make check_spares``.
+     - ``make check_spares`` on the 2.0 layout, and ``make
+       check_spares_fault``, which removes group ``spare_g15`` and must
+       see the check fail on missing cells and on reach (290 logic cells
+       then lie beyond 25 um). The functional ECO of ``make eco_gds`` run
+       on the 2.0 layout with a trial patch leaves every spare cell as
+       planned.
+     - pass (run R15)

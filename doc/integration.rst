@@ -98,16 +98,19 @@ specification, section 7.2). In scan shift every clock runs at 200 MHz
 Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock latency from the pin to the registers
-on the released layout (run R13, rising edges), with the 5 % derates, is
-given in the following table.
+on the 2.0 layout (run R15, rising edges, OpenSTA's report_clock_latency
+with the 5 % derates, one corner a session), is given in the following
+table. The 1.0 and 1.1 layouts read 231 to 289 ps and 136 to 174 ps on
+``core_clk`` and 88 to 106 ps and 50 to 63 ps on ``pix_in_clk`` (run R13):
+a chip balanced to 1.1 must take the 2.0 latencies when it takes 2.0.
 
 =============  ===================  ===================
 Clock          Slow corner (ps)     Fast corner (ps)
 =============  ===================  ===================
-core_clk       231 to 289           136 to 174
-pix_in_clk     88 to 106            50 to 63
-pix_out_clk    59 to 75             34 to 43
-mem_clk        86 to 111            51 to 66
+core_clk       219 to 278           130 to 169
+pix_in_clk     103 to 123           58 to 71
+pix_out_clk    63 to 76             36 to 44
+mem_clk        84 to 108            50 to 65
 =============  ===================  ===================
 
 3. Resets
@@ -161,22 +164,22 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0           core_clk       683      Complemented
-1 to 12     core_clk       684      As shifted in
+0 to 12     core_clk       689      Complemented
 13          pix_in_clk     102      As shifted in
 14          pix_out_clk    137      Complemented
 15          mem_clk        603      Complemented
 ==========  =============  =======  ==============================
 
-The chains hold 9,733 flops. The scan flop has only an inverted output, so
+The chains hold 9,799 flops, the 66 spare flops among them (section 11),
+in release 2.0 (run R15). The scan flop has only an inverted output, so
 each flop's QN feeds the next flop's SI and the data inverts at every
 flop. A pattern therefore leaves a chain of odd length complemented.
 
 The test ports are used as follows:
 
 * ``scan_mode`` is high throughout test and opens every clock gate.
-* ``scan_en`` is high while the chains shift. It drives a tree of 17 and
-  then 406 buffers to the scan flops.
+* ``scan_en`` is high while the chains shift. It drives a tree of 18 and
+  then 409 buffers to the scan flops.
 * ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 * In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
@@ -188,8 +191,8 @@ The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
 setup and 8 ps of hold uncertainty. Each scan input and output has an
 input or output delay of 2500 ps on its chain's clock, and the functional
 ports keep their functional budgets. Since no chain mixes clocks, the four
-shift clocks need no phase relation. The longest chain takes 684 cycles,
-3.42 us at 200 MHz, to load. Only shift is constrained in test, and a
+shift clocks need no phase relation. The longest chain takes 689 cycles,
+3.45 us at 200 MHz, to load. Only shift is constrained in test, and a
 capture cycle (``scan_en`` low) has no separate constraint mode.
 
 5. Power
@@ -225,8 +228,8 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 17.5 mV of the 0.7 V typical supply at which it is judged, counted from the
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
-With these feed points and the workload's activity, runs R11 to R13 measured
-13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS. The worst point on
+With these feed points and the workload's activity, runs R11 to R13 and R15
+measured 13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS. The worst point on
 both rails is at the read data FIFO's upper macro, at (73.6, 16.1) um.
 
 6. Keep-out
@@ -353,15 +356,16 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff/``,
-and ``make handoff RELEASE=1.1`` those of release 1.1 into
-``build/handoff_1.1/``. Each reads the LEF and both Liberty models back
-against the netlist's ports. Release 1.1 is a functional ECO on the 1.0
-layout, so its outline, pins, pin order, keep-out, grid, clock tree and
-every 1.0 cell's place are those of 1.0, and a chip floorplan made for
-1.0 takes it unchanged. Its netlist differs from 1.0's by the 63 cells
-that the ECO added in the blend stages (run R14). The views are listed in
-the following table.
+``make handoff`` writes the views of release 2.0 into ``build/handoff/``
+and reads the LEF and both Liberty models back against the netlist's
+ports. Release 2.0 is a new layout of the 1.1 function with spare cells
+(section 11). Its outline, pins, pin shapes, pin order, keep-out, macro
+places and grid are those of 1.1 and 1.0, as the sign-off command's
+``frozen`` check shows against the frame of 1.1, so a chip floorplan made
+for 1.1 takes it in 1.1's place. Its standard cells, clock tree and
+routing are new, so its timing views replace 1.1's. The views of 1.0 and
+1.1 are built at those releases' commits (README.rst). The views are
+listed in the following table.
 
 =====================  =======================================================
 View                   Content
@@ -375,6 +379,8 @@ SPEF                   Parasitics, one file for both corners (one set of
                        extraction rules)
 SDC, func              Functional mode constraints
 SDC, shift             Scan shift constraints
+Spare-cell map         Every spare cell by group, name, master, place,
+                       orientation and tie (``dholak_od_spares.txt``)
 =====================  =======================================================
 
 The Liberty models are written from the functional constraints without
@@ -412,13 +418,14 @@ other side's reset. The block bounds the path from each reset pin to
 its synchronizers itself, so the chip bounds only its own reset tree.
 
 An ideal edge costs the inputs hold margin. At the fast corner of the
-released layout, the session that writes the fast model reads 13.5 ps at
-``vin_data[56]`` into the input FIFO's capture flop. With the block's
-drivers the same timer reads 20.1 ps on that path, and the sign-off command
-18.6 ps (run R12). The ``m_axi_`` and scan inputs keep at least 19 ps. The
-chip should therefore check hold at ``vin_*`` on the models, with its own
-driver and clock arrival, and count on 13.5 ps behind the 0 ps minimum
-delay of section 7.4 rather than on the block's own figure.
+2.0 layout, the session that writes the fast model reads 13.5 ps at
+``vin_data[12]`` into the input FIFO's capture flop. With the block's
+drivers the same timer reads 20.6 ps on that path, and 19.1 ps at worst
+over the ``vin_data`` inputs (run R15; in 1.0 the figures were 13.5 ps and
+20.1 ps at ``vin_data[56]``, run R12). The chip should therefore check hold
+at ``vin_*`` on the models, with its own driver and clock arrival, and
+count on 13.5 ps behind the 0 ps minimum delay of section 7.4 rather than
+on the block's own figure.
 
 10. Bring-up and status
 =======================
@@ -441,3 +448,26 @@ The ``stat_`` flags are driven by flops in ``core_clk`` and are read by the
 chip's status logic in that clock. The error flags are sticky and are
 cleared by a register packet that writes ``STATUS_CLEAR``.
 ``stat_in_stall`` is a strobe for a performance counter.
+
+11. Spare cells
+===============
+
+From release 2.0 the block carries 33 groups of spare cells for metal-only
+changes (Dholak-OD specification, section 9.8). The chip sees them only as
+cells in the netlist and the layout: their outputs are open, their inputs
+are tied low through tie cells, and the spare flops sit in the scan chains
+of section 4 on the regional clocks. A later metal-only release of the
+block keeps every base layer of 2.0, so the chip's masks below the block's
+metal change only in the block's metal and via layers.
+
+Every logic cell of the block lies within 25 um (Manhattan, cell centre to
+group centre) of a whole group. In run R15 the 990 spare cells take 2.18 %
+of the 45,365 standard cells by count and 1.47 % by area (104.9 um2), and
+raise the rows' utilization from 50.11 % to 50.86 %. The groups are named
+``spare_g00`` to ``spare_g32``, south to north; the map below gives their
+centres, the regional gate that clocks their flops, and the number of
+logic cells that have the group as their nearest. The hand-off map
+``dholak_od_spares.txt`` lists every cell.
+
+.. include:: spare_map.rst
+

@@ -274,7 +274,7 @@ Addr     Name             Bits     Reset       Function
 1        MODE             [0]      0           1 overdrive, 0 bypass
 2        CHANNEL_ENABLE   [2:0]    0           Overdrive enable: [0] red, [1] green, [2] blue
 3        BLEND            [7:0]    0           Red weight, 0 to 255 (256ths,
-                                               255 taken as 256 from 1.1)
+                                               255 taken as 256)
 \                         [15:8]   0           Green weight
 \                         [23:16]  0           Blue weight
 4        BASE             [31:13]  0           Frame buffer base, 8 KiB aligned
@@ -287,12 +287,12 @@ bit of [12:0] set, or ``MODE`` of 1 while ``FRAME_SIZE`` or ``BASE`` has
 been written neither by an accepted packet since core reset nor by the same
 packet.
 
-The ``BLEND`` weights behave differently in the two releases only at 255.
-In release 1.0 a weight w moves the output w/256 of the way from the input
-to the table's value, so 255 stops a few codes short of it. In release
-1.1 a weight of 255 gives the table's value exactly, and the weights 0 to
-254 give the same output as in 1.0. The blend is defined in section 5.3 of
-the specification.
+A weight w of 0 to 254 moves the output w/256 of the way from the input to
+the table's value, and a weight of 255 gives the table's value exactly.
+Release 1.0 took 255 as 255/256 and stopped up to 2 codes short; releases
+1.1 and 2.0 take it as 256, and the weights 0 to 254 give the same output
+in every release. The blend is defined in section 5.3 of the
+specification.
 
 3.5 Dropped packets
 -------------------

@@ -34,6 +34,8 @@ R12    f76bd1f    sign-off (full)  +32.6       0         +17.2        0         
 R13    a8b6390    make signoff     +32.6       0         +17.2        0         0           7,026
 R14    ec6c446    1.1 ECO,         +32.6       0         +17.2        0         0           7,031
                   make signoff
+R15    2.0        2.0 with spares, +37.8       0         +17.0        0         0           7,134
+                  make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -66,3 +68,7 @@ The records of the runs are in this folder:
 * ``r14_eco_release_1_1.rst``: the functional ECO of release 1.1 on the
   routed 1.0 layout, its estimate and frozen check, both configurations'
   sign-off and the release run on a fresh checkout (R14).
+* ``r15_release_2_0.rst``: release 2.0, the 1.1 function in the main line
+  and a new layout with spare cells: the plan against the layout, timing
+  against 1.0, the clock report, the spares' power, and the sign-off on a
+  fresh checkout (R15).
