@@ -34,8 +34,9 @@ R12    f76bd1f    sign-off (full)  +32.6       0         +17.2        0         
 R13    a8b6390    make signoff     +32.6       0         +17.2        0         0           7,026
 R14    ec6c446    1.1 ECO,         +32.6       0         +17.2        0         0           7,031
                   make signoff
-R15    2.0        2.0 with spares, +37.8       0         +17.0        0         0           7,134
-                  make signoff
+R15    520b3ab    2.0 with         +37.8       0         +17.0        0         0           7,134
+                  spares, make
+                  signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's

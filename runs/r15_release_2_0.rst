@@ -2,9 +2,9 @@
 .. r15_release_2_0.rst  Run R15, release 2.0 with spare cells
 .. ============================================================================
 
-==============================================
+===============================================
 R15: release 2.0, a new layout with spare cells
-==============================================
+===============================================
 
 1. Change
 =========
@@ -155,4 +155,22 @@ On the layout built from the release's scripts, in the project tree:
   area 7,134 um2, wire length 308,706 um, power 120.35 mW, IR drop 1.90 %
   and 1.92 %, mutants 27 of 30 and 18 of 20, coverage 99.56 % and
   99.47 %, ``frozen`` 5 of 5 against the frame of 1.1.
+
+Release 2.0 is commit 520b3ab. A fresh clone of it, placed beside the
+locked limits with an empty build folder:
+
+* ``make signoff`` (33 minutes, exit 0): SIGNOFF PASS, 30 checks passed
+  (record 20 of 20 against the recorded figures, ``frozen`` 5 of 5),
+  clock report 0 misses at both corners, the floorplan check, SPARE CHECK
+  PASS, the fault run failing as it must with ``spare_g15`` removed, SCAN
+  PASS, the four-state reset, SLVT 3.50 % and blank power 9.06 %. The
+  final DEF is byte-identical to the project tree's.
+* ``make handoff``: HANDOFF CHECK PASS, 50 ports in the netlist, LEF and
+  both Liberty models, keep-out open, with ``dholak_od_spares.txt`` among
+  the views.
+* ``signoff run signoff/dholak_od.toml --release``: SIGNOFF PASS, 30
+  checks passed, nothing pending.
+* CI, ``.ci/run`` with an empty HOME on the same commit: passed in 5
+  minutes (bench, coverage, mutants, placement, floorplan check,
+  equivalence EQUIVALENT, early sign-off).
 
