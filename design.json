@@ -104,7 +104,7 @@
       "+test=reset_axi",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=axi_stall",
-      "+test=config_errors",
+      "+test=config_errors +then=status_clear",
       "+test=axi_errors",
       "+test=fifo_limits",
       "+test=power_up",

@@ -35,6 +35,7 @@ module cfg_decoder
   // Events
   output logic         cfg_error,
   output logic         status_clear,
+  output logic [7:0]   status_clear_mask,
 
   output logic         busy
 );
@@ -364,6 +365,12 @@ module cfg_decoder
 
   assign cfg_error    = error_toggle ^ error_seen;
   assign status_clear = clear_toggle ^ clear_seen;
+
+  // The mask is read from the payload slot while the clear acts. The slot is
+  // written only by a payload word, and the first word after the accepted
+  // checksum is a header, so the slot holds the accepted packet's value for
+  // the core_clk cycle in which status_clear is high.
+  assign status_clear_mask = payload[REG_STATUS_CLEAR][7:0];
 
   // An open packet needs no clock until its next word, which the FIFO wakes
   assign busy = (state == WRITE) | lw_valid;

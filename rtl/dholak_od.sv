@@ -194,6 +194,7 @@ module dholak_od
   logic                  size_error;
   logic                  vin_overflow;
   logic                  status_clear;
+  logic [7:0]            status_clear_mask;
   logic                  in_stall;
 
   // A LUT write waits until the codec region holds no pixel either
@@ -235,6 +236,7 @@ module dholak_od
     .size_error     (size_error),
     .vin_overflow   (vin_overflow),
     .status_clear   (status_clear),
+    .status_clear_mask (status_clear_mask),
     .in_stall       (in_stall),
     .busy           (input_busy)
   );
@@ -477,6 +479,7 @@ module dholak_od
     .core_clk             (core_clk),
     .rst_n                (core_rst_sync_n),
     .status_clear         (status_clear),
+    .status_clear_mask    (status_clear_mask),
     .axi_error            (axi_error),
     .vin_overflow         (vin_overflow),
     .vout_underrun_toggle (vout_underrun_toggle),

@@ -54,6 +54,7 @@ module input_region
   output logic                  size_error,
   output logic                  vin_overflow,
   output logic                  status_clear,
+  output logic [7:0]            status_clear_mask,
   output logic                  in_stall,
 
   output logic                  busy
@@ -141,6 +142,7 @@ module input_region
     .shadow_base      (shadow_base),
     .cfg_error        (cfg_error),
     .status_clear     (status_clear),
+    .status_clear_mask (status_clear_mask),
     .busy             (decoder_busy)
   );
 

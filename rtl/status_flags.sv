@@ -5,7 +5,8 @@
 module status_flags (
   input  logic core_clk,
   input  logic rst_n,
-  input  logic status_clear,
+  input  logic       status_clear,
+  input  logic [7:0] status_clear_mask,
 
   // Events
   input  logic axi_error,
@@ -40,8 +41,13 @@ module status_flags (
 
   assign underrun = vout_underrun_toggle ^ underrun_last;
 
-  // Sticky flags. An event in the cycle of a clear still sets its flag, so
-  // no error is lost.
+  // Sticky flags, cleared one by one: a clear acts on the flags whose mask
+  // bit is set, in the order of the status table. An event in the cycle of a
+  // clear still sets its flag, so no error is lost.
+  logic [7:0] clear;
+
+  assign clear = {8{status_clear}} & status_clear_mask;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stat_axi_error     <= 1'b0;
@@ -54,14 +60,14 @@ module status_flags (
       stat_size_error    <= 1'b0;
       stat_in_stall      <= 1'b0;
     end else begin
-      stat_axi_error     <= (stat_axi_error && !status_clear) || axi_error;
-      stat_vin_overflow  <= (stat_vin_overflow && !status_clear) || vin_overflow;
-      stat_vout_underrun <= (stat_vout_underrun && !status_clear) || underrun;
-      stat_vout_overflow <= (stat_vout_overflow && !status_clear) || vout_overflow;
-      stat_cfg_error     <= (stat_cfg_error && !status_clear) || cfg_error;
-      stat_wr_overflow   <= (stat_wr_overflow && !status_clear) || wr_overflow;
-      stat_rd_late       <= (stat_rd_late && !status_clear) || rd_late;
-      stat_size_error    <= (stat_size_error && !status_clear) || size_error;
+      stat_axi_error     <= (stat_axi_error && !clear[0]) || axi_error;
+      stat_vin_overflow  <= (stat_vin_overflow && !clear[1]) || vin_overflow;
+      stat_vout_underrun <= (stat_vout_underrun && !clear[2]) || underrun;
+      stat_vout_overflow <= (stat_vout_overflow && !clear[3]) || vout_overflow;
+      stat_cfg_error     <= (stat_cfg_error && !clear[4]) || cfg_error;
+      stat_wr_overflow   <= (stat_wr_overflow && !clear[5]) || wr_overflow;
+      stat_rd_late       <= (stat_rd_late && !clear[6]) || rd_late;
+      stat_size_error    <= (stat_size_error && !clear[7]) || size_error;
       stat_in_stall      <= in_stall;
     end
   end

@@ -22,6 +22,16 @@ package od_model_pkg;
   localparam int REG_BASE           = 4;
   localparam int REG_STATUS_CLEAR   = 5;
 
+  // Sticky status flags, by their bit in STATUS_CLEAR
+  localparam int FLAG_AXI_ERROR     = 0;
+  localparam int FLAG_VIN_OVERFLOW  = 1;
+  localparam int FLAG_VOUT_UNDERRUN = 2;
+  localparam int FLAG_VOUT_OVERFLOW = 3;
+  localparam int FLAG_CFG_ERROR     = 4;
+  localparam int FLAG_WR_OVERFLOW   = 5;
+  localparam int FLAG_RD_LATE       = 6;
+  localparam int FLAG_SIZE_ERROR    = 7;
+
   localparam logic [31:0] SLOT_BYTES  = 32'h0200_0000;
   localparam logic [31:0] LINE_BYTES  = 32'h0000_2000;
   localparam int          BURST_BEATS = 16;
@@ -363,11 +373,11 @@ package od_model_pkg;
     logic [31:0] packet[$];
     int          payload_left;
 
-    // Results
-    bit          error_flag;
+    // Results. The configuration error is predicted here, and a test notes
+    // the other events that it causes with note_events.
+    logic [7:0]  flags;
     int          accepted;
     int          dropped;
-    int          status_clears;
 
     function new();
       lut = new();
@@ -391,11 +401,19 @@ package od_model_pkg;
       base_written     = 0;
       state            = 0;
       packet.delete();
-      error_flag       = 0;
+      flags            = '0;
+    endfunction
+
+    function void note_events(logic [7:0] events);
+      flags = flags | events;
+    endfunction
+
+    function bit error_flag();
+      return flags[FLAG_CFG_ERROR];
     endfunction
 
     function void drop();
-      error_flag = 1;
+      flags[FLAG_CFG_ERROR] = 1'b1;
       dropped++;
       state = 0;
       packet.delete();
@@ -473,10 +491,8 @@ package od_model_pkg;
             shadow_base  = {packet[n][31:13], 13'h0};
             base_written = 1;
           end
-          default: begin
-            error_flag = 0;
-            status_clears++;
-          end
+          // Payload bits [7:0] select the flags to clear
+          default: flags = flags & ~packet[n][7:0];
         endcase
       end
     endfunction

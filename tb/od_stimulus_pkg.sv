@@ -245,8 +245,13 @@ package od_stimulus_pkg;
       add_mode(overdrive, enable, blend);
     endfunction
 
+    // Every flag, with junk in the ignored bits
     function void add_status_clear();
-      add_register(REG_STATUS_CLEAR, $urandom);
+      add_status_clear_mask(8'hFF);
+    endfunction
+
+    function void add_status_clear_mask(logic [7:0] mask);
+      add_register(REG_STATUS_CLEAR, {24'($urandom), mask});
     endfunction
 
     function word_queue_t lut_row(int channel, int i, int j, int k, int count);
