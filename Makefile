@@ -14,25 +14,9 @@ ECO_SRC    = $(ECO)/src
 ECO_STAMPS = $(ECO)/stamps
 ECO_PATCH ?=
 
-# Release 2.1: a metal-only change on the routed 2.0 layout
-R21        = build/$(TOP)_2_1
-R21_SRC    = $(R21)/src
-R21_STAMPS = $(R21)/stamps
-R21_CHANGE = eco/status_clear_w1c.toml
-R21_PATCH  = eco/status_clear_w1c.patch
-CONFIG_2_1 = signoff/$(TOP)_2_1.toml
-
-# The release that hand-off views and the spare check are made for
-RELEASE ?= 2.0
-ifeq ($(RELEASE),2.0)
-  VIEW_BUILD  = $(BUILD)
-  SPARE_EDITS =
-else ifeq ($(RELEASE),2.1)
-  VIEW_BUILD  = $(R21)
-  SPARE_EDITS = $(R21)/spare_edits.tcl
-else
-  $(error RELEASE is 2.0 or 2.1; older releases are built from their own commits)
-endif
+# Hand-off views and the spare check are made from the main line's build
+VIEW_BUILD  = $(BUILD)
+SPARE_EDITS =
 
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc
@@ -254,7 +238,7 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 
 .PHONY: handoff
 
-HANDOFF_DIR = $(dir $(BUILD))handoff$(if $(filter 2.0,$(RELEASE)),,_$(subst .,_,$(RELEASE)))
+HANDOFF_DIR = $(dir $(BUILD))handoff
 export HANDOFF_DIR
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
@@ -282,30 +266,23 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
 	$(call run_timing_model_in,$(VIEW_BUILD),$*)
 
-# A clean build of 2.0 to GDS and of the 2.1 change on it, then every check
-# of both, each run even if one before failed, so that a layout that does not
-# extract is still judged. Releases 1.0 and 1.1 are built and judged from
-# their own commits (README.rst).
+# A clean build to GDS, then every check, each run even if one before
+# failed, so that a layout that does not extract is still judged. Earlier
+# releases are built and judged from their own commits (README.rst).
 signoff:
-	rm -rf $(BUILD) $(ECO) $(R21)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
-	$(MAKE) release_2_1
 	status=0; \
 	signoff run -j 6 $(CONFIG) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_spares_fault || status=1; \
+	$(MAKE) check_spares_branch_fault || status=1; \
+	$(MAKE) status_proof || status=1; \
+	$(MAKE) status_proof_fault || status=1; \
+	$(MAKE) status_meet || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
-	signoff run -j 6 $(CONFIG_2_1) || status=1; \
-	$(MAKE) clock_report_2_1 || status=1; \
-	$(MAKE) check_spares RELEASE=2.1 || status=1; \
-	$(MAKE) check_spares_2_1_fault || status=1; \
-	$(MAKE) equivalence_2_1 || status=1; \
-	$(MAKE) equivalence_2_1_fault || status=1; \
-	$(MAKE) checks_2_1 || status=1; \
-	$(MAKE) paths_2_1 || status=1; \
-	$(MAKE) masks_2_1 || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -468,6 +445,49 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 	$(call run_power,$(CHECK_STAGE),$(ACTIVITY_DIR),$(BLANK_POWER_MAX_PERCENT))
 
 # ============================================================================
+# Status-flag proof
+# ============================================================================
+
+.PHONY: status_proof status_proof_fault status_meet
+
+FORMAL       = $(abspath $(BUILD))/formal
+FORMAL_FAULT = $(abspath $(BUILD))/formal_fault
+
+# SBY finds its files from the directory that it runs in, and exits
+# non-zero on a failed proof, so the status file gives the verdict.
+status_proof: rtl/status_flags.sv formal/status_flags.sby formal/status_flags_props.sv formal/sticky_flag_props.sv
+	mkdir -p $(FORMAL)
+	cd formal && sby -f -d $(FORMAL)/status_flags status_flags.sby rtl > /dev/null || true
+	grep 'summary: \(successful\|failed\)\|DONE' $(FORMAL)/status_flags/logfile.txt
+	grep -q '^PASS' $(FORMAL)/status_flags/status
+
+# The same proof on a copy in which a clear beats the event must fail on a
+# counterexample, not on an error
+status_proof_fault: rtl/status_flags.sv formal/clear_wins.sed formal/status_flags.sby formal/status_flags_props.sv \
+                    formal/sticky_flag_props.sv
+	mkdir -p $(FORMAL_FAULT)
+	sed -f formal/clear_wins.sed rtl/status_flags.sv > $(FORMAL_FAULT)/status_flags.sv
+	test "$$(grep -c ') && !clear\[[0-7]\];' $(FORMAL_FAULT)/status_flags.sv)" = 8
+	cd formal && sby -f -d $(FORMAL_FAULT)/status_flags status_flags.sby fault > /dev/null || true
+	grep 'summary: \(counterexample\|  failed\)\|DONE' $(FORMAL_FAULT)/status_flags/logfile.txt
+	grep -q '^FAIL' $(FORMAL_FAULT)/status_flags/status
+	test -s $(FORMAL_FAULT)/status_flags/engine_0/trace.vcd
+	grep -q 'summary: *failed assertion .*event_beats_clear' $(FORMAL_FAULT)/status_flags/logfile.txt
+	@echo "status_proof_fault: the proof fails with the clear beating the event, as it must"
+
+# Which events of the input region can meet a clear: the configuration
+# error never, a size error and an input overflow by a reached trace
+status_meet: rtl/dholak_pkg.sv rtl/input_ctrl.sv rtl/cfg_decoder.sv rtl/input_region.sv formal/status_meet.sby \
+             formal/status_meet.sv
+	mkdir -p $(FORMAL)
+	cd formal && sby -f -d $(FORMAL)/status_meet_prove status_meet.sby prove > /dev/null || true
+	cd formal && sby -f -d $(FORMAL)/status_meet_cover status_meet.sby cover > /dev/null || true
+	grep 'summary: *\(reached\|unreached\|failed\)\|DONE' $(FORMAL)/status_meet_prove/logfile.txt \
+	  $(FORMAL)/status_meet_cover/logfile.txt
+	grep -q '^PASS' $(FORMAL)/status_meet_prove/status
+	grep -q '^PASS' $(FORMAL)/status_meet_cover/status
+
+# ============================================================================
 # Functional ECO on the routed layout
 # ============================================================================
 
@@ -600,214 +620,3 @@ eco_picture: $(ECO)/final.def
 	  --highlight '^eco_' --out doc/layout_eco.png > $(ECO)/picture.log 2>&1 \
 	  || { tail -20 $(ECO)/picture.log; exit 1; }
 	grep 'cells marked' $(ECO)/picture.log
-
-# ============================================================================
-# Release 2.1: metal-only change on the routed 2.0 layout
-# ============================================================================
-
-# The change (R21_CHANGE) is mapped onto 2.0's spare cells by script, and
-# only the nets whose pins change are routed, below V4, around the held
-# wiring of every other net. Cells, places and upper masks stay as in 2.0.
-
-.PHONY: release_2_1 check_spares_2_1_fault equivalence_2_1 equivalence_2_1_fault spare_map_2_1 checks_2_1 \
-        clock_report_2_1 paths_2_1 masks_2_1 picture_2_1
-
-release_2_1: $(R21)/final.gds $(R21)/final.v $(R21)/final.spef $(R21)/scan_chains.txt $(R21)/spare_plan.txt
-
-# ----------------------------------------------------------------------------
-# Patched sources, their synthesis and the changed cones
-# ----------------------------------------------------------------------------
-
-$(R21_STAMPS)/source.sha: $(R21_PATCH) $(ECO_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/design.json: $(R21_STAMPS)/source.sha
-	rm -rf $(R21_SRC) && mkdir -p $(R21_SRC)
-	cp -r $(ECO_TREE) $(R21_SRC)/
-	patch -d $(R21_SRC) -p1 --forward --no-backup-if-mismatch < $(R21_PATCH)
-	sed -e 's,"\(rtl\|tb\)\([/"]\),"$(R21_SRC)/\1\2,g' $(R21_SRC)/design.json > $@
-
-$(R21)/synth.v: $(R21)/design.json
-	$(call synth_in,$(R21_SRC),$(R21))
-
-$(R21)/cones.txt: $(BUILD)/synth.v $(R21)/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(BUILD)/synth.v --new $(R21)/synth.v \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(CELL_LIBS)) \
-	  --tcl $(R21)/cones.tcl --report $@.new
-	mv $@.new $@
-
-# ----------------------------------------------------------------------------
-# Spare assignment and layout stages
-# ----------------------------------------------------------------------------
-
-# Reach of a spare gate from the logic that it feeds, in um, and the lowest
-# layer held as in 2.0 (above eco_top_layer of flow/settings.tcl)
-R21_REACH       = 25
-R21_LOWEST_HELD = V4
-
-# A mask register's QN carried over about 100 um broke the slew limit at the
-# slow corner, so masks going further than this are repeated near the register
-R21_REPEAT_BEYOND = 80
-
-$(R21)/spare_edits.tcl: $(R21_CHANGE) $(R21)/cones.txt $(BUILD)/final.v $(BUILD)/final.def \
-                        $(BUILD)/spare_plan.txt scripts/spare_eco.py
-	python3 scripts/spare_eco.py --change $(R21_CHANGE) --netlist $(BUILD)/final.v \
-	  --def $(BUILD)/final.def $(addprefix --lef ,$(ECO_LEFS)) --plan $(BUILD)/spare_plan.txt \
-	  --cones $(R21)/cones.txt --reach $(R21_REACH) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --lowest-held $(R21_LOWEST_HELD) --repeat-beyond $(R21_REPEAT_BEYOND) \
-	  --tcl $@.new --report $(R21)/spare_edits.txt
-	mv $@.new $@
-
-$(R21)/start.odb: $(BUILD)/eco.odb
-	mkdir -p $(@D)
-	cp $< $@
-
-# A metal-only change moves no flop and rewires no scan pin
-$(R21)/spare_plan.txt $(R21)/scan_chains.txt: $(R21)/%: $(BUILD)/%
-	mkdir -p $(@D)
-	cp $< $@
-
-$(R21_STAMPS)/patch.sha: $(R21)/start.odb $(R21)/spare_edits.tcl flow/metal_eco.tcl $(LAYOUT_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/patched.odb: $(R21_STAMPS)/patch.sha
-	$(call run_layout_in,$(R21),metal_eco)
-
-$(R21)/patched.def $(R21)/changed_nets.txt: $(R21)/patched.odb
-
-$(R21_STAMPS)/route.sha: $(R21)/patched.def $(R21)/changed_nets.txt flow/metal_eco_route.tcl $(LAYOUT_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/scratch_routed.def: $(R21_STAMPS)/route.sha
-	mkdir -p $(R21)/reports
-	$(call run_layout_in,$(R21),metal_eco_route)
-
-$(R21)/branch_nets.txt: $(R21)/scratch_routed.def
-
-$(R21)/routes.tcl: $(R21)/scratch_routed.def $(R21)/changed_nets.txt $(R21)/branch_nets.txt $(BUILD)/final.def \
-                   scripts/def_routes.py
-	python3 scripts/def_routes.py --def $< --start $(BUILD)/final.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --nets $(R21)/changed_nets.txt \
-	  --branches $(R21)/branch_nets.txt --tcl $@.new
-	mv $@.new $@
-
-$(R21_STAMPS)/merge.sha: $(R21)/patched.odb $(R21)/routes.tcl flow/metal_eco_merge.tcl $(LAYOUT_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/eco.odb: $(R21_STAMPS)/merge.sha
-	mkdir -p $(R21)/reports
-	$(call run_layout_in,$(R21),metal_eco_merge)
-	grep 'DRT-0199\|^Wiring faults' $(R21)/metal_eco_merge.log | tail -2 > $(R21)/route_counts.txt
-	cat $(R21)/route_counts.txt
-	grep -q 'Number of violations = 0\.$$' $(R21)/route_counts.txt && grep -q '^Wiring faults: 0$$' $(R21)/route_counts.txt \
-	  || { rm -f $@; exit 1; }
-
-$(R21_STAMPS)/final.sha: $(R21)/eco.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/final.def: $(R21_STAMPS)/final.sha
-	$(call run_layout_in,$(R21),final)
-
-$(R21)/final.v: $(R21)/final.def
-
-$(R21_STAMPS)/extract.sha: $(R21)/eco.odb flow/extract.tcl $(LAYOUT_INPUTS) FORCE
-	$(update_stamp)
-
-$(R21)/final.spef: $(R21_STAMPS)/extract.sha
-	$(call run_layout_in,$(R21),extract)
-
-$(R21_STAMPS)/gds.sha: $(R21)/final.def flow/stream_gds.py tools/tools.mk FORCE
-	$(update_stamp)
-
-$(R21)/final.gds: $(R21_STAMPS)/gds.sha
-	$(call stream_in,$(R21))
-
-# ----------------------------------------------------------------------------
-# Checks of release 2.1
-# ----------------------------------------------------------------------------
-
-# The spare cells that the change used
-$(R21)/used_spares.txt: $(R21)/spare_edits.tcl
-	grep -o '{spare_g[0-9]*_[a-z0-9_]*}' $< | tr -d '{}' | sort -u > $@
-	test -s $@
-
-# The 2.0 database read with the 2.1 edits must fail on the rewired spares
-check_spares_2_1_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(R21)/spare_edits.tcl
-	mkdir -p $(BUILD)/checks
-	RESULTS_DIR=$(abspath $(BUILD)) \
-	  $(call run_check_spares,$(BUILD)/checks/check_spares_2_1_fault.log,,$(abspath $(R21)/spare_edits.tcl))
-	grep -q '^SPARE CHECK FAIL' $(BUILD)/checks/check_spares_2_1_fault.log
-	grep -q '^  cells rewired  *FAIL' $(BUILD)/checks/check_spares_2_1_fault.log
-	@echo "check_spares_2_1_fault: the check fails on the unchanged 2.0 database, as it must"
-
-# Equivalence of the routed 2.1 netlist, used spares in, with the patched RTL
-equivalence_2_1: EQ_DIR = $(R21)/equivalence
-equivalence_2_1: $(R21)/final.v $(R21)/synth.v $(R21)/used_spares.txt
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call drop_scan_out,$(R21)/words.v,$(EQ_DIR)/in/ref.v)
-	$(call drop_scan_out,$(R21)/final.v,$(EQ_DIR)/in/net_spares.v)
-	$(call drop_spares,$(EQ_DIR)/in/net_spares.v,$(EQ_DIR)/in/net.v,$$(cat $(R21)/used_spares.txt))
-	cp -r $(R21)/synth_stages $(EQ_DIR)/in/stages
-	$(eq_run)
-
-# The same comparison with the 2.0 netlist must fail: the flags' next state
-# differs
-equivalence_2_1_fault: EQ_DIR = $(R21)/equivalence_fault
-equivalence_2_1_fault: $(BUILD)/final.v $(R21)/synth.v
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call drop_scan_out,$(R21)/words.v,$(EQ_DIR)/in/ref.v)
-	$(call drop_scan_out,$(BUILD)/final.v,$(EQ_DIR)/in/net_spares.v)
-	$(call drop_spares,$(EQ_DIR)/in/net_spares.v,$(EQ_DIR)/in/net.v,)
-	cp -r $(R21)/synth_stages $(EQ_DIR)/in/stages
-	! { $(eq_run); }
-	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_DIR)/eqcheck.log
-	@echo "equivalence_2_1_fault: the 2.0 netlist differs from the 2.1 RTL, as it must"
-
-# Project checks of the patched copy on the 2.1 netlist and layout
-checks_2_1: $(R21)/final.def $(R21)/final.v $(R21)/final.spef $(R21)/scan_chains.txt
-	RESULTS_DIR=$(abspath $(R21)) $(MAKE) -C $(R21_SRC) checks reset_x_netlist CHECK_STAGE=final BUILD=$(abspath $(R21))
-
-clock_report_2_1: $(R21)/final.spef flow/clock_report.tcl
-	$(call run_clock_report_in,$(R21),slow)
-	$(call run_clock_report_in,$(R21),fast)
-
-# Status-flag paths of both releases, and every endpoint that moved
-paths_2_1: $(BUILD)/final.spef $(R21)/final.spef flow/status_paths.tcl flow/path_nets.tcl \
-           scripts/slack_compare.py scripts/slack_causes.py
-	$(call run_status_paths,$(BUILD),slow)
-	$(call run_status_paths,$(BUILD),fast)
-	$(call run_status_paths,$(R21),slow)
-	$(call run_status_paths,$(R21),fast)
-	python3 scripts/slack_compare.py --before $(BUILD)/endpoints_slow.txt --after $(R21)/endpoints_slow.txt \
-	  --title "Setup, slow corner" > $(R21)/slack_moves.txt
-	python3 scripts/slack_compare.py --before $(BUILD)/endpoints_fast.txt --after $(R21)/endpoints_fast.txt \
-	  --title "Hold, fast corner" >> $(R21)/slack_moves.txt
-	grep -v '^  ' $(R21)/slack_moves.txt
-	awk '/^  /{print $$NF}' $(R21)/slack_moves.txt | sort -u > $(R21)/moved_endpoints.txt
-	$(call run_path_nets,$(BUILD),slow,$(R21)/moved_endpoints.txt,$(R21)/path_nets_2_0_slow.txt)
-	$(call run_path_nets,$(BUILD),fast,$(R21)/moved_endpoints.txt,$(R21)/path_nets_2_0_fast.txt)
-	$(call run_path_nets,$(R21),slow,$(R21)/moved_endpoints.txt,$(R21)/path_nets_2_1_slow.txt)
-	$(call run_path_nets,$(R21),fast,$(R21)/moved_endpoints.txt,$(R21)/path_nets_2_1_fast.txt)
-	python3 scripts/slack_causes.py --moves $(R21)/slack_moves.txt \
-	  --paths $(addprefix $(R21)/path_nets_,2_0_slow.txt 2_0_fast.txt 2_1_slow.txt 2_1_fast.txt) \
-	  --spef $(BUILD)/final.spef $(R21)/final.spef --changed $(R21)/changed_nets.txt \
-	  --flags '^u_status_flags\.stat_.*/D$$|^stat_' | tee $(R21)/slack_causes.txt
-
-# The layers whose wiring the change touched
-masks_2_1: $(BUILD)/final.def $(R21)/final.def scripts/layer_changes.py
-	python3 scripts/layer_changes.py --before $(BUILD)/final.def --after $(R21)/final.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(R21)/masks.txt
-
-# The layout picture of the change, with the used spares and changed nets
-picture_2_1: $(R21)/final.def $(R21)/used_spares.txt $(R21)/changed_nets.txt
-	$(PYTHON_EXE) flow/picture.py --def $(R21)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
-	  --highlight "^($$(paste -sd'|' $(R21)/used_spares.txt))$$" --highlight-label 'Spares used, 2.1' \
-	  --highlight-nets "^($$(awk '{print $$1}' $(R21)/changed_nets.txt | sed 's/[][]/\\&/g' | paste -sd'|'))$$" \
-	  --highlight-nets-label 'Nets changed, 2.1' \
-	  --out doc/layout_2_1.png > $(R21)/picture.log 2>&1 || { tail -20 $(R21)/picture.log; exit 1; }
-	grep 'cells marked\|nets drawn' $(R21)/picture.log
-
-# The spare map of the integration notes, used cells marked
-spare_map_2_1: $(R21)/checks/check_spares.log $(R21)/spare_edits.tcl
-	python3 scripts/spare_map.py --plan $(R21)/spare_plan.txt --check $< --edits $(R21)/spare_edits.tcl \
-	  --run R16 --out doc/spare_map.rst

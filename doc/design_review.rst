@@ -277,7 +277,7 @@ run that produced it.
        the slot holds the accepted mask in the cycle where the clear acts
        (specification, section 2.3). The compatibility case is stated for
        firmware in the integration notes, section 10.
-     - Test ``status_clear`` of the patched bench (run after
+     - Test ``status_clear`` of the testbench (run after
        ``config_errors``): single, several, 0x00 and 0xFF masks; a clear
        dropped for its checksum; ``STATUS_CLEAR`` with other registers in
        one packet; a second ``STATUS_CLEAR`` and a LUT packet right behind
@@ -287,6 +287,16 @@ run that produced it.
        ``stat_axi_error``, ``stat_vout_overflow`` and
        ``stat_vout_underrun``; core reset. Equivalence of the 2.1 netlist
        with the patched RTL (sign-off equiv and ``make equivalence_2_1``).
-     - pass (run R16); events in the clear's cycle are not made for
-       ``stat_vin_overflow``, ``stat_wr_overflow`` and ``stat_rd_late``,
-       and cannot occur for ``stat_cfg_error`` and ``stat_size_error``
+       ``make status_proof``: unbounded proof (k-induction) on
+       ``status_flags`` that each of the eight flags is set by its event,
+       also in the cycle of a clear that selects it, is cleared by a
+       selecting clear without an event, holds under a clear whose mask
+       bit is 0, and is cleared by core reset. ``make status_proof_fault``
+       runs the same proof on a copy in which the clear beats the event.
+       ``make status_meet`` on the input region (specification, section
+       2.3).
+     - pass (run R16). ``status_proof`` passes and ``status_proof_fault``
+       fails with a counterexample, as it must. ``status_meet`` passes. A
+       configuration error never meets a clear, and a size error and an
+       input overflow can, so the proof stands for ``stat_vin_overflow``,
+       ``stat_wr_overflow``, ``stat_rd_late`` and ``stat_size_error``

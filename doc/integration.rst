@@ -475,15 +475,15 @@ several blanks mixes old and new words in the frames between.
 
 The ``stat_`` flags are driven by flops in ``core_clk`` and are read by the
 chip's status logic in that clock. The error flags are sticky.
-``stat_in_stall`` is a strobe for a performance counter. From release 2.1
-a register packet that writes ``STATUS_CLEAR`` clears only the flags whose
-bits of the payload [7:0] are 1, in the order of the status table
-(Dholak-OD interface, sections 1.5 and 3.4). Release 2.0 cleared every
-flag, whatever the payload. The following table gives what 2.0 firmware
-sees on 2.1.
+``stat_in_stall`` is a strobe for a performance counter. A register
+packet that writes ``STATUS_CLEAR`` clears only the flags whose bits of
+the payload [7:0] are 1, in the order of the status table (Dholak-OD
+interface, sections 1.5 and 3.4). Release 2.0 cleared every flag, whatever
+the payload. The following table gives what 2.0 firmware sees on release
+2.1 and later.
 
 ==========================  ====================  ============================
-``STATUS_CLEAR`` [7:0]      Release 2.0           Release 2.1
+``STATUS_CLEAR`` [7:0]      Release 2.0           Release 2.1 and later
 ==========================  ====================  ============================
 0xFF                        Clears every flag     Clears every flag
 Any other non-zero value    Clears every flag     Clears the flags whose bits

@@ -107,8 +107,7 @@ m_axi_rready      out    1       Read data ready
 Every status output is driven by a flop in ``core_clk``. The eight error
 flags are sticky. Core reset clears all of them. An accepted register
 packet that writes ``STATUS_CLEAR`` clears the flags whose bits are 1 in
-its payload and leaves the others as they are (section 3.4). In release
-2.0 such a packet cleared every flag, whatever its payload. A dropped
+its payload and leaves the others as they are (section 3.4). A dropped
 packet clears nothing. An event in the cycle of a clear still sets its
 flag, so no error is lost.
 
@@ -294,8 +293,7 @@ packet.
 The bits of ``STATUS_CLEAR`` follow the order of the status table in
 section 1.5, from bit 0 (``stat_axi_error``) to bit 7
 (``stat_size_error``). A payload with [7:0] all ones therefore clears
-every flag, as release 2.0 did, and a payload with [7:0] of 0 clears
-nothing.
+every flag, and a payload with [7:0] of 0 clears nothing.
 
 A weight w of 0 to 254 moves the output w/256 of the way from the input to
 the table's value, and a weight of 255 gives the table's value exactly.
@@ -509,5 +507,7 @@ Any other reset inside a frame       The frame ends. The core drops active
                                      words until the next ``vin_sof``, and
                                      history restarts.
 Two register packets in one blank    Applied in order; the later value wins.
+Event and a clear of its flag in     The event wins, so the flag stays set
+one cycle                            (section 1.5).
 Order of status flags                Free. Each flag is independent.
 ===================================  ==========================================

@@ -61,11 +61,12 @@ leave unchanged in both modes.
 
 The eight sticky flags of the interface (section 1.5) are flops in
 ``status_flags`` on the ungated ``core_clk``. Each flag is set by its
-event and keeps its value until a clear selects it. The event wins, so an
-event in the cycle of a clear still sets the flag. From release 2.1 a
-register packet that writes ``STATUS_CLEAR`` clears only the flags whose
-bits of its payload [7:0] are 1 (interface, section 3.4). Release 2.0
-cleared every flag on such a packet.
+event and keeps its value until a clear selects it. A register packet that
+writes ``STATUS_CLEAR`` selects the flags whose bits of its payload [7:0]
+are 1 (interface, section 3.4) and leaves the others as they are. The
+event wins, so an event in the cycle of a clear still sets the flag. Core
+reset clears every flag. The next value of a flag depends only on its own
+event, its own mask bit and the clear, so no flag affects another.
 
 ``cfg_decoder`` runs on the input region's gated clock, a gated branch of
 ``core_clk`` (section 9.1). It keeps each register packet's payload words
@@ -82,9 +83,34 @@ Slot 5 is written only by a payload word. The word after an accepted
 checksum is at the earliest the next packet's header, which writes no
 slot, so slot 5 still holds the accepted packet's mask in the cycle where
 the clear acts. This holds with a second packet, register or LUT, right
-behind at the highest word rate. Release 2.1 adds no register. The mask is
-read from the slot register that 2.0 already has, and the term that it
-adds to each flag's next state is built from spare cells (section 9.8).
+behind at the highest word rate. The clear therefore needs no mask
+register of its own.
+
+The events of ``stat_axi_error``, ``stat_vout_underrun``,
+``stat_vout_overflow``, ``stat_wr_overflow`` and ``stat_rd_late`` come
+from the memory, stream and output sides, whose timing does not depend on
+the configuration words, and can fall in the cycle of a clear. The other
+three events come from the input region, where one word a cycle leaves the
+input FIFO, either active or configuration. The event of
+``stat_cfg_error`` never meets a clear. A clear starts only on an accepted
+checksum word, and a configuration error only on a rejected header, a
+rejected checksum or a packet open at a frame start. A frame start comes
+from an active word, so it reaches the decoder in a cycle without a
+configuration word. The events of ``stat_vin_overflow`` and
+``stat_size_error`` can meet a clear. A word that carries the lost flag
+can leave the FIFO in the cycle where the decoder takes the checksum. An
+active word that arrives between a packet's payload and its checksum
+(``vin_vblank`` low for one word inside the packet) gives its second pixel
+to ``input_ctrl`` in the cycle where the checksum is accepted, when the
+checksum follows it at once. A size error on that pixel (the last word of
+a short line, or a pixel beyond the width or height) then meets the clear.
+
+The testbench makes an event in the cycle of a clear for
+``stat_axi_error``, ``stat_vout_overflow`` and ``stat_vout_underrun``. The
+other flags rest on the unbounded proof of ``status_flags`` (``make
+status_proof``), which covers every flag and every input sequence.
+``make status_meet`` proves that no configuration error meets a clear and
+reaches a clear together with a size error and with an input overflow.
 
 3. Frame codec
 ==============
