@@ -67,31 +67,71 @@ set drc_report [file join $report_dir route_drc.rpt]
 detailed_route -output_drc $drc_report \
   -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
 
-# Signal nets named in the router's report, supply nets aside
-proc drc_nets {report} {
+# Signal nets named in the router's report, supply nets aside, and with a
+# window given, the signal nets of every standard cell within it of a marker
+proc drc_nets {report {window 0}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set names {}
+  set boxes {}
   set file [open $report r]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:} $line]} {
       foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [[ord::get_db_block] findNet $name]
+        set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && [lsearch $names $name] < 0} {
           lappend names $name
         }
       }
     }
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line all x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $window) * $dbu)}] [expr {round(($y0 - $window) * $dbu)}] \
+                          [expr {round(($x1 + $window) * $dbu)}] [expr {round(($y1 + $window) * $dbu)}]]
+    }
   }
   close $file
+  if {$window <= 0} {
+    return $names
+  }
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] \
+              && [lsearch $names [$net getName]] < 0} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
   return $names
 }
 
 # A pin access that the router's own rounds cannot open, such as a patch
 # into a macro's supply pin, is rerouted from scratch: the nets' wires are
-# removed, their guides kept, and the router runs again.
-set reroute_rounds 2
+# removed, their guides kept, and the router runs again. From the second
+# round the nets of the cells around each marker are taken up as well,
+# since a pin beside a macro edge can stay hemmed in by its neighbours.
+set reroute_rounds 3
+set reroute_window 3.0
 for {set round 1} {$round <= $reroute_rounds} {incr round} {
-  set names [drc_nets $drc_report]
+  set names [drc_nets $drc_report [expr {$round > 1 ? $reroute_window : 0}]]
   if {[llength $names] == 0} {
+    break
+  }
+  set file [open $drc_report r]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$markers == 0} {
     break
   }
   puts "Reroute round $round: [llength $names] nets ([join $names {, }])"
