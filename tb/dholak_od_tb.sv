@@ -13,9 +13,14 @@ module dholak_od_tb;
   // Clocks
   // ==========================================================================
 
-  real  core_period_ns    = 0.8888;
-  real  pix_in_period_ns  = 1.6835;
-  real  pix_out_period_ns = 1.675;
+  // Periods of design.json. core_clk takes +period_ns where it is given.
+  localparam real DESIGN_CORE_PERIOD_NS = 0.8888;
+  localparam real PIX_IN_PERIOD_NS      = 1.6835;
+  localparam real PIX_OUT_PERIOD_NS     = 1.675;
+
+  real  core_period_ns    = DESIGN_CORE_PERIOD_NS;
+  real  pix_in_period_ns  = PIX_IN_PERIOD_NS;
+  real  pix_out_period_ns = PIX_OUT_PERIOD_NS;
   real  mem_period_ns     = 1.25;
   bit   pix_out_running   = 1;
 
@@ -532,6 +537,37 @@ module dholak_od_tb;
                OdStimulus::line_cycles_for(width));
   endtask
 
+  // Input overflow and word backlogs need lines that outrun the core. At the
+  // design period two pixels a pix_in_clk cycle do (1188 against 1125
+  // Mpix/s), and the output drains faster than the core fills it (1194
+  // Mpix/s). Against a faster core both pixel clocks are sped up for such a
+  // frame, so that the three rates keep their order. The output clock goes
+  // back 1 us after the last input word, once the frame has drained.
+  real ahead_out_period_ns  = 0.0;
+  real ahead_out_restore_ns = 0.0;
+
+  task automatic send_frame_ahead(int seed, int style, int_queue_t lengths, int line_cycles);
+    real speed;
+
+    speed = (core_period_ns < DESIGN_CORE_PERIOD_NS) ? core_period_ns / DESIGN_CORE_PERIOD_NS : 1.0;
+    if (speed < 1.0) begin
+      if (pix_out_period_ns != ahead_out_period_ns) ahead_out_restore_ns = pix_out_period_ns;
+      ahead_out_period_ns = ahead_out_restore_ns * speed;
+      pix_in_period_ns    = PIX_IN_PERIOD_NS * speed;
+      pix_out_period_ns   = ahead_out_period_ns;
+    end
+    send_frame(seed, style, lengths, line_cycles);
+    pix_in_period_ns = PIX_IN_PERIOD_NS;
+    if (speed < 1.0) begin
+      fork
+        begin
+          #(1000.0);
+          if (pix_out_period_ns == ahead_out_period_ns) pix_out_period_ns = ahead_out_restore_ns;
+        end
+      join_none
+    end
+  endtask
+
   // ==========================================================================
   // Waits
   // ==========================================================================
@@ -628,7 +664,7 @@ module dholak_od_tb;
       fail($sformatf("workload: %0d pixels counted at the output, expected %0d", model.measured_pixels,
                      6 * lines * MAX_WIDTH));
     end
-    figure = 1125.0 * model.measured_pixels / (model.measured_pixels + stall_cycles);
+    figure = 1000.0 / core_period_ns * model.measured_pixels / (model.measured_pixels + stall_cycles);
     $display("stall cycles %0d over %0d pixels", stall_cycles, model.measured_pixels);
     $display("FIGURE mpix_per_s %0.2f", figure);
     $display("FIGURE active_from_ns %0.1f", active_from);
@@ -885,9 +921,25 @@ module dholak_od_tb;
                                         flag(FLAG_VIN_OVERFLOW));
   endtask
 
+  // Write-stall tolerance: the coding time of the beats that fit behind a
+  // waiting burst, less the crossings between the clocks, rounded down to
+  // 10 ns. At the design period this gives 100 ns at width 8 and 430 ns at
+  // full width. Beats come at the core's rate, or at the input's where a
+  // faster core waits for it.
+  function automatic real stall_tolerance(real beats, real pixels_per_beat, real pixel_ns, real crossing_ns);
+    return 10.0 * $floor((beats * pixels_per_beat * pixel_ns - crossing_ns) / 10.0);
+  endfunction
+
   // AW held off for the full-width tolerance, and for clearly longer
-  localparam real FULL_TOLERANCE = 430.0;
-  localparam real FULL_OVERFLOW  = 800.0;
+  localparam real FULL_OVERFLOW = 800.0;
+
+  // Full-width lines come at the 4K 120 Hz rate
+  function automatic real full_tolerance();
+    real pixel_ns;
+
+    pixel_ns = (core_period_ns > PIX_IN_PERIOD_NS / 2.0) ? core_period_ns : PIX_IN_PERIOD_NS / 2.0;
+    return stall_tolerance(50.0, 32.0 / 3.0, pixel_ns, 44.0);
+  endfunction
 
   // The AW of burst FULL_STALL_BURST of a line waits hold_ns at the port, with
   // its whole burst in the FIFO. Burst 10 lies inside a full-width line, so
@@ -909,6 +961,7 @@ module dholak_od_tb;
     lines = 3;
     u_memory.aw_stall_percent = 0;
     u_memory.w_stall_percent  = 0;
+    $display("axi_stall: AW tolerance %0.0f ns at full width", full_tolerance());
     power_up(20.0);
     stimulus.random_table();
     stimulus.add_full_lut();
@@ -920,7 +973,7 @@ module dholak_od_tb;
       if (f == 1 || f == 3) begin
         fork
           send_plain_frame(1000 + f, MAX_WIDTH, lines);
-          hold_aw((f == 1) ? FULL_TOLERANCE : FULL_OVERFLOW, 1200.0);
+          hold_aw((f == 1) ? full_tolerance() : FULL_OVERFLOW, 1200.0);
         join
       end else begin
         send_plain_frame(1000 + f, MAX_WIDTH, lines);
@@ -928,9 +981,9 @@ module dholak_od_tb;
       blank(3000.0);
       if (f == 1) begin
         check_flags("after the hold of the full-width tolerance", 8'h00, ALL_FLAGS);
-        if (u_memory.aw_wait_longest < FULL_TOLERANCE) begin
+        if (u_memory.aw_wait_longest < full_tolerance()) begin
           fail($sformatf("axi_stall: full-width AW stall of %0.1f ns, short of %0.1f ns", u_memory.aw_wait_longest,
-                         FULL_TOLERANCE));
+                         full_tolerance()));
         end
       end
       if (f == 3) begin
@@ -955,12 +1008,16 @@ module dholak_od_tb;
 
   // Narrowest width, one group of three beats a line, with lines back to back
   // so that the core codes a pixel every cycle
-  localparam int  NARROW_WIDTH     = 8;
-  localparam int  NARROW_LINES     = 160;
-  localparam real NARROW_TOLERANCE = 100.0;
+  localparam int NARROW_WIDTH = 8;
+  localparam int NARROW_LINES = 160;
+
+  // Narrow frames are sent ahead of the core, so the core sets the rate
+  function automatic real narrow_tolerance();
+    return stall_tolerance(48.0, 8.0 / 3.0, core_period_ns, 12.0);
+  endfunction
 
   task automatic send_narrow_frame(int seed);
-    send_frame(seed, STYLE_MIXED, OdStimulus::lines_of(NARROW_LINES, NARROW_WIDTH), NARROW_WIDTH / 2);
+    send_frame_ahead(seed, STYLE_MIXED, OdStimulus::lines_of(NARROW_LINES, NARROW_WIDTH), NARROW_WIDTH / 2);
     put_idle(1, 1'b0);
   endtask
 
@@ -977,6 +1034,8 @@ module dholak_od_tb;
   task automatic narrow_stalls();
     int first;
 
+    $display("axi_stall: AW tolerance %0.0f ns at width %0d", narrow_tolerance(), NARROW_WIDTH);
+
     // A frame of 480 beats fits the prefetch buffer, which the blank must fill for
     // both prior frames, since the reads cannot keep up with 3 beats every 8 pixels
     u_memory.latency_max_ns = 150.0;
@@ -990,11 +1049,11 @@ module dholak_od_tb;
     u_memory.aw_wait_longest = 0.0;
     fork
       send_narrow_frame(1501);
-      stall_next_aw(300.0, NARROW_TOLERANCE);
+      stall_next_aw(300.0, narrow_tolerance());
     join
-    if (u_memory.aw_wait_longest < NARROW_TOLERANCE) begin
+    if (u_memory.aw_wait_longest < narrow_tolerance()) begin
       fail($sformatf("axi_stall: narrow AW stall of %0.1f ns, short of %0.1f ns", u_memory.aw_wait_longest,
-                     NARROW_TOLERANCE));
+                     narrow_tolerance()));
     end
     check_flags("after the narrow AW stall of the tolerance", 8'h00, ALL_FLAGS);
 
@@ -1012,13 +1071,13 @@ module dholak_od_tb;
       send_narrow_frame(1502);
       begin
         #(300.0);
-        u_memory.w_hold_until = $realtime + NARROW_TOLERANCE;
+        u_memory.w_hold_until = $realtime + narrow_tolerance();
       end
     join
     blank(6000.0);
-    if (u_memory.w_wait_longest < NARROW_TOLERANCE - 2.0 * mem_period_ns) begin
+    if (u_memory.w_wait_longest < narrow_tolerance() - 2.0 * mem_period_ns) begin
       fail($sformatf("axi_stall: narrow W stall of %0.1f ns, short of %0.1f ns", u_memory.w_wait_longest,
-                     NARROW_TOLERANCE));
+                     narrow_tolerance()));
     end
     check_flags("after the narrow stalls of the tolerance", 8'h00, ALL_FLAGS);
 
@@ -1026,7 +1085,7 @@ module dholak_od_tb;
     model.next_marks = MARK_WR_OVERFLOW;
     fork
       send_narrow_frame(1503);
-      stall_next_aw(300.0, 2.5 * NARROW_TOLERANCE);
+      stall_next_aw(300.0, 2.5 * narrow_tolerance());
     join
     blank(6000.0);
     check_flags("after the long narrow stall", flag(FLAG_WR_OVERFLOW), ALL_FLAGS);
@@ -1367,7 +1426,7 @@ module dholak_od_tb;
 
     // Lines with no horizontal blank overflow the input FIFO
     model.next_marks = MARK_UNCHECKED | MARK_VIN_OVERFLOW;
-    send_frame(1202, STYLE_MIXED, OdStimulus::lines_of(2, width), width / 2);
+    send_frame_ahead(1202, STYLE_MIXED, OdStimulus::lines_of(2, width), width / 2);
     blank(3000.0);
     check_flags("after the input overflow", flag(FLAG_VIN_OVERFLOW),
                 flag(FLAG_VIN_OVERFLOW) | flag(FLAG_AXI_ERROR) | flag(FLAG_VOUT_OVERFLOW));
@@ -1695,7 +1754,7 @@ module dholak_od_tb;
   // A frame with no horizontal blank leaves a backlog of words in the input
   // FIFO, so the configuration words behind it reach the decoder one a cycle.
   task automatic send_backlog_frame();
-    send_frame(1700 + model.frame_count, STYLE_MIXED, OdStimulus::lines_of(CLEAR_LINES, CLEAR_WIDTH), 0);
+    send_frame_ahead(1700 + model.frame_count, STYLE_MIXED, OdStimulus::lines_of(CLEAR_LINES, CLEAR_WIDTH), 0);
   endtask
 
   task automatic check_model_flags(string where);
@@ -1752,7 +1811,7 @@ module dholak_od_tb;
     lengths = OdStimulus::lines_of(CLEAR_LINES, CLEAR_WIDTH);
     lengths[0] = 6144;
     model.next_marks = MARK_UNCHECKED | MARK_VIN_OVERFLOW;
-    send_frame(1700 + model.frame_count, STYLE_MIXED, lengths, 0);
+    send_frame_ahead(1700 + model.frame_count, STYLE_MIXED, lengths, 0);
     blank(1500.0);
 
     // Input gap inside a released line
@@ -1928,12 +1987,12 @@ module dholak_od_tb;
     start_trials(FLAG_VOUT_UNDERRUN);
     for (int f = 0; f < 3; f++) begin
       queue_trials(FLAG_VOUT_UNDERRUN, 8, 1);
-      send_frame(1700 + model.frame_count, STYLE_MIXED, OdStimulus::lines_of(2, 1024), 0);
+      send_frame_ahead(1700 + model.frame_count, STYLE_MIXED, OdStimulus::lines_of(2, 1024), 0);
       blank(1500.0);
     end
     wait_output(5000.0);
     end_trials(3 * 8, "output FIFO underrun");
-    pix_out_period_ns = 1.675;
+    pix_out_period_ns = PIX_OUT_PERIOD_NS;
     allow_underrun    = 0;
     stimulus.add_frame_size(CLEAR_WIDTH, CLEAR_LINES);
     stimulus.add_status_clear();
@@ -2083,7 +2142,8 @@ module dholak_od_tb;
 
     // Clocks
     pix_out_running   = 1;
-    pix_out_period_ns = 1.675;
+    pix_out_period_ns = PIX_OUT_PERIOD_NS;
+    pix_in_period_ns  = PIX_IN_PERIOD_NS;
     fork
       hold_reset(CORE, 8);
       hold_reset(PIX_IN, 8);
