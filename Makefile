@@ -104,11 +104,14 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place.sha
 
 scan_stitch: $(BUILD)/scan_stitch.odb
 
-$(STAMPS)/scan_stitch.sha: $(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/scan_stitch.sha: $(BUILD)/global_place.odb flow/scan_stitch.tcl scripts/spare_branches.py $(LAYOUT_INPUTS) FORCE
 	$(update_stamp)
 
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call run_layout,scan_stitch)
+
+# The stage writes the spare flops' clock branches beside the database
+$(BUILD)/spare_branches.txt: $(BUILD)/scan_stitch.odb
 
 detail_place place: $(BUILD)/place.odb
 
@@ -289,13 +292,14 @@ signoff:
 # Spare cells: as planned on the final database, and their reach
 # ============================================================================
 
-.PHONY: check_spares check_spares_fault spare_map
+.PHONY: check_spares check_spares_fault check_spares_branch_fault spare_map
 
-# The group whose removal the check must catch: the one on the east edge
-# beside the output FIFO, the only group in reach of the output port buffers
+# The group whose removal the check must catch: the one beside the codec
+# gate, without which codec cells and flops fall out of reach
 SPARE_FAULT_GROUP = spare_g15
 
-check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/scan_chains.txt $(SPARE_EDITS)
+check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/scan_chains.txt \
+              $(VIEW_BUILD)/spare_branches.txt $(SPARE_EDITS)
 	mkdir -p $(VIEW_BUILD)/checks
 	RESULTS_DIR=$(abspath $(VIEW_BUILD)) \
 	  $(call run_check_spares,$(VIEW_BUILD)/checks/check_spares.log,,$(abspath $(SPARE_EDITS)))
@@ -309,13 +313,29 @@ spare_map: $(BUILD)/checks/check_spares.log
 	python3 scripts/spare_map.py --plan $(BUILD)/spare_plan.txt --check $< \
 	  --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
 
-check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt
+check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(BUILD)/spare_branches.txt
 	mkdir -p $(BUILD)/checks
 	$(call run_check_spares,$(BUILD)/checks/check_spares_fault.log,$(SPARE_FAULT_GROUP))
 	grep -q '^SPARE CHECK FAIL' $(BUILD)/checks/check_spares_fault.log
 	grep -q '^  cells missing  *FAIL' $(BUILD)/checks/check_spares_fault.log
 	grep -q '^  reach  *FAIL' $(BUILD)/checks/check_spares_fault.log
 	@echo "check_spares_fault: the check fails with group $(SPARE_FAULT_GROUP) removed, as it must"
+
+# The same check with one group's spare flops moved onto another branch's
+# clock must fail, on the flops' branch and on the branch that lost them: the
+# group beside the output FIFO holds one of the two spare flops of the output
+# region and one of the two of pix_out_clk
+SPARE_WRONG_GROUP  = spare_g12
+SPARE_WRONG_BRANCH = codec
+
+check_spares_branch_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(BUILD)/spare_branches.txt
+	mkdir -p $(BUILD)/checks
+	SPARE_WRONG_GROUP=$(SPARE_WRONG_GROUP) SPARE_WRONG_BRANCH=$(SPARE_WRONG_BRANCH) \
+	  $(call run_check_spares,$(BUILD)/checks/check_spares_branch_fault.log,)
+	grep -q '^SPARE CHECK FAIL' $(BUILD)/checks/check_spares_branch_fault.log
+	grep -q '^  cells branch  *FAIL' $(BUILD)/checks/check_spares_branch_fault.log
+	grep -q '^  branch output  *FAIL' $(BUILD)/checks/check_spares_branch_fault.log
+	@echo "check_spares_branch_fault: the check fails with the spare flops of $(SPARE_WRONG_GROUP) on $(SPARE_WRONG_BRANCH), as it must"
 
 # ============================================================================
 # Project checks: scan shift, four-state reset, Vt mix, blank power
@@ -488,6 +508,44 @@ status_meet: rtl/dholak_pkg.sv rtl/input_ctrl.sv rtl/cfg_decoder.sv rtl/input_re
 	grep -q '^PASS' $(FORMAL)/status_meet_cover/status
 
 # ============================================================================
+# Testbench at another core period
+# ============================================================================
+
+# Every run of design.json's bench with core_clk at PERIOD_NS, the other
+# clocks as stated: make bench_period PERIOD_NS=0.8. Each run gets the
+# sign-off command's plusargs (its seed, the entry, +period_ns last) and a
+# log of its own. summary.txt gives each run's verdict and throughput, and
+# the target fails where a run does.
+
+.PHONY: bench_period
+
+PERIOD_NS       ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_DIR = build/bench_period_$(PERIOD_NS)
+
+bench_period:
+	rm -rf $(BENCH_PERIOD_DIR) && mkdir -p $(BENCH_PERIOD_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_PERIOD_DIR)/runs.txt
+	printf '%-44s %-8s %s\n' Run Verdict Mpix/s > $(BENCH_PERIOD_DIR)/summary.txt
+	status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_PERIOD_DIR)/run.$$name.log; \
+	  ( $(call simulate,dholak_od_tb,$$log,$(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) \
+	      +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS)) ) < /dev/null; run_status=$$?; \
+	  verdict=PASS; \
+	  if [ $$run_status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    verdict=FAIL; status=1; \
+	  fi; \
+	  figure=$$(awk '$$1 == "FIGURE" && $$2 == "mpix_per_s" {print $$3}' $$log); \
+	  printf '%-44s %-8s %s\n' "$$name" $$verdict "$${figure:--}" >> $(BENCH_PERIOD_DIR)/summary.txt; \
+	done < $(BENCH_PERIOD_DIR)/runs.txt; \
+	cat $(BENCH_PERIOD_DIR)/summary.txt; \
+	grep -h 'BENCH FAIL' $(BENCH_PERIOD_DIR)/run.*.log; \
+	echo "bench_period: core_clk at $(PERIOD_NS) ns, $$(grep -c ' PASS ' $(BENCH_PERIOD_DIR)/summary.txt) of $$(wc -l < $(BENCH_PERIOD_DIR)/runs.txt) runs pass"; \
+	exit $$status
+
+# ============================================================================
 # Functional ECO on the routed layout
 # ============================================================================
 
@@ -601,11 +659,11 @@ eco_check_floorplan: $(ECO)/eco.odb $(ECO)/scan_chains.txt
 	$(call run_check_floorplan_in,$(ECO),eco)
 
 # The spare cells on the ECO's database, against the start's plan
-$(ECO)/spare_plan.txt: $(BUILD)/spare_plan.txt
+$(ECO)/spare_plan.txt $(ECO)/spare_branches.txt: $(ECO)/%: $(BUILD)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-eco_check_spares: $(ECO)/eco.odb $(ECO)/spare_plan.txt $(ECO)/scan_chains.txt
+eco_check_spares: $(ECO)/eco.odb $(ECO)/spare_plan.txt $(ECO)/spare_branches.txt $(ECO)/scan_chains.txt
 	mkdir -p $(ECO)/checks
 	RESULTS_DIR=$(abspath $(ECO)) $(call run_check_spares,$(ECO)/checks/check_spares.log,)
 	test "$$(tail -1 $(ECO)/checks/check_spares.log)" = "SPARE CHECK PASS"

@@ -572,7 +572,7 @@ are planned on the floorplan, placed and fixed before global placement,
 and kept from repair, resizing, buffering and sweeps through to the final
 database. Their cells are named ``spare_gNN_*``.
 
-**Content.** Every group holds the same 30 cells, all of the RVT flavour
+**Content.** Every group holds the same 34 cells, all of the RVT flavour
 that synthesis maps first, so that a patch that synthesis computes maps
 onto them as it stands:
 
@@ -602,68 +602,190 @@ OA22x2       1      OR-AND, the dual of AO22.
 XOR2x1       1      A comparison with a constant or another field, a parity
                     or a counter bit.
 XNOR2x1      1      An equality bit.
-SDFHx1       2      A new state or pipeline bit, as a scan flop so that the
-                    chains and their test stay whole.
+SDFHx1       6      New state or pipeline bits, as scan flops so that the
+                    chains and their test stay whole. Six, because up to six
+                    clock branches meet at a group that alone serves its part
+                    of the core (below, "Spare flops").
 TIELOx1      4      One in each row of the group, holding low the inputs of
                     the cells beside it.
 ===========  =====  ===========================================================
 
-A group is 26 spare cells and 4 tie cells, 2.97 x 1.08 um in four rows.
+A group is 30 spare cells and 4 tie cells, 4.32 x 1.08 um in four rows.
 
 **Reach.** Every logic cell of the block (taps, fillers, tie cells and the
 clock trunk aside) lies within 25 um, Manhattan, from its centre to the
-centre of a group that holds every type. A change anywhere thus finds a
-whole group within a short wire. The groups are planned on the rows rather
-than on the cells as placed, so that the reach holds for any placement.
-The rows take 14,027 um2, and a 25 um reach covers a diamond of 1,250 um2,
-so twelve groups would do on an open core. The macros, the keep-out and
-the strips between them leave rows of many shapes, the narrow channels of
-the LUT banks and the rows along the edges among them, and the plan needs
-33 groups. It is drawn by ``scripts/spare_plan.py``: in coordinates
-u = x + y and v = x - y a Manhattan ball is a square, so the rows are
-covered by squares in strips, each group is moved to the nearest place
-where its four rows are free, the rows are sampled again at the reach,
+centre of a group that holds every type, and every flop lies within 25 um
+of a spare flop of its own clock branch. A change anywhere thus finds a
+whole group, and a state bit on the right clock, within a short wire. The
+groups are planned on the rows rather than on the cells as placed, so
+that the reach holds for any placement. The rows are covered at 23 um,
+2 um inside the reach, because the branches are covered from the groups
+after global placement and their flops still move in detailed placement
+and repair (below). The rows take 14,027 um2, and a 23 um reach covers a
+diamond of 1,058 um2, so 14 groups would do on an open core. The macros,
+the keep-out and the strips between them leave rows of many shapes, the
+narrow channels of the LUT banks and the rows along the edges among them,
+and the plan needs 37 groups. It is drawn by ``scripts/spare_plan.py``: in
+coordinates u = x + y and v = x - y a Manhattan ball is a square, so the
+rows are covered by squares in strips, each group is moved to the nearest
+place where its four rows are free, the rows are sampled again at 23 um,
 and groups that no point needs are dropped. The cover is tried at reaches
-from 24.5 um down to 21 um, so that the moves keep every point in reach,
-and the plan with the fewest groups is kept.
+from 23 um down to 20 um, so that the moves keep every point in reach, and
+the plan with the fewest groups is kept.
 
 The groups therefore follow the row area, which follows the data flow:
 the codec, stream and interpolation logic in the middle and south of the
 core have most cells near each group, and the groups in the LUT bank
 channels and along the north edge serve few cells today but hold the only
 rows there, where a change in the LUT read path or the status logic would
-land. Figures of run R15 are in the integration notes, section 11.
+land.
 
-**Spare flops.** The two flops of a group are scan flops, clocked from the
-gated ``core_clk`` of the regional gate that clocks most scan flops within
-25 um of them, and stitched into that clock's chains like every other
-scan flop. A later metal-only change then rewires only D and Q, and finds
-the flop already on its region's clock, enable and scan chain, with the
-tree balanced around it. Their D pins are tied low. The cost is 66 clock
-sinks beside the 8,891 other scan flops on ``core_clk`` (0.7 %), and the
-internal power of their clock pins while their gate is open: 0.07 mW of
-the 20.0 mW of standard-cell power on the workload's active window, and
-1.3 uW of leakage, for all 990 spare cells together (run R15). Tied-off flops outside the chains
-would cost no clock power, but a later change would have to connect a
-clock pin to a balanced leaf, which moves that leaf's skew, and would
-leave the new register outside the chains unless two more links were cut
-and made. In the chains, shift tests each spare flop's scan path and
-clock; their tied D pins and the spare gates, whose outputs are open,
-cannot be observed, and ATPG would count them as untestable faults.
+**Spare flops.** The spare flops are planned by clock branch. The
+branches are the five regional gates' clocks (section 9.1), the ungated
+``core_clk``, ``pix_in_clk``, ``pix_out_clk`` and ``mem_clk``. Every
+branch that has flops gets at least two spare flops, clocked from that
+branch, on ``scan_en`` and stitched into a chain of that clock, so that a
+later metal-only change rewires only D and Q and finds the flop on its
+own clock, enable and chain, with the tree balanced around it. The chains
+still do not mix clocks, and the 16 chain ports are unchanged: the spare
+flops on ``pix_in_clk``, ``pix_out_clk`` and ``mem_clk`` lengthen the one
+chain of each of those clocks. Their D pins are tied low.
+
+The branch of a flop is known only after global placement, and the spare
+flops must be fixed before it, so the two steps are split. The spare
+plan gives every group six flops and no clock. Scan stitching, after
+global placement, assigns each spare flop to a branch by
+``scripts/spare_branches.py``, with the following rules:
+
+#. A branch is covered at 23 um, the reach less the 2 um margin, from the
+   spare flops as placed to its flops as placed. The margin is kept for
+   detailed placement and repair, which move flops after the stitch (in
+   run R17 no branch's worst distance grew by more than 0.03 um from the
+   stitch to the final database). The rows are covered at the same 23 um,
+   so any branch can be covered from the groups, whatever its shape.
+#. The branches with the fewest flops are covered first, since they have
+   the fewest places to take a spare flop from. Each step takes the spare
+   flop that brings the most flops of the branch into reach, and of equal
+   ones the one in the group with the fewest branches so far, to keep
+   room where branches meet.
+#. Where a group has no flop left for a branch that needs it, a branch
+   that stays covered without one of its spare flops there, or with a
+   free one elsewhere, gives it up.
+#. A branch covered by one spare flop takes a second, the one that
+   reaches most of its flops, so that a change can add two state bits on
+   that clock.
+#. Every other spare flop joins the branch with the most flops within
+   25 um of it, so that spare state bits are most plentiful where the
+   logic is densest. A spare flop with no flop in reach joins the branch
+   of the nearest flop.
+#. The five enable flops are taken at the centre of their gate's clock
+   pins, where the clock tree stage puts them beside the gate.
+
+The count per branch follows from the area its flops cover and from
+where the rows allow the groups. A branch whose flops fill an area A
+would need A / 1,058 um2 spare flops if they could stand anywhere. The
+groups stand where the rows are free, so the cover takes about twice
+that. The following table gives the counts of run R17: the flops of each
+branch, the area of the 10 um squares that hold them, the spare flops
+that the cover takes, the spare flops in all with the majority ones, and
+the worst distance from a flop to the nearest spare flop of its branch on
+the final database.
+
+===============  =====  ======  =====  ======  =====
+Branch           Flops  Area    Cover  In all  Worst
+                        (um2)                  (um)
+===============  =====  ======  =====  ======  =====
+codec            4,232  10,800  23     99      22.79
+lut              2,011  5,300   12     53      22.57
+stream           1,605  5,500   13     20      22.84
+input            688    2,600   5      9       22.19
+output           130    600     2      2       20.79
+``core_clk``     233    3,000   12     12      22.52
+``pix_in_clk``   106    1,300   5      10      21.92
+``pix_out_clk``  141    800     2      2       21.06
+``mem_clk``      607    1,700   5      15      21.38
+===============  =====  ======  =====  ======  =====
+
+In run R17, 25 of the 37 groups carry flops of two to five branches. A
+trial with five flops a group on the same netlist left codec flops
+beside the input FIFO out of reach, since six branches meet at the one
+group there (``pix_in_clk``, the ungated synchronizers of the FIFO,
+input, lut, codec and stream), hence six.
+
+The ungated ``core_clk`` flops are few and scattered: the pointer and
+restart synchronizers of the AXI FIFOs and the stream region's error and
+wake flops in the south centre (x 100 to 126 um, y 12 to 39 um), those of
+the output FIFO at the east edge (x 164 to 179 um, y 44 to 56 um), those
+of the input FIFO west of the LUT banks (x 74 to 88 um, y 122 to 164 um),
+the status flags and the decoder's and input control's error flags
+between the codec and input gates (x 79 to 109 um, y 71 to 91 um), the
+core reset synchronizer, the two flops of the underrun synchronizer, and
+the five enable flops beside their gates. The branch is therefore held to
+a figure of its own, 23.0 um, the cover reach. In run R17 its worst flop
+lies 22.52 um from a spare flop of the branch (``u_vin_fifo`` write
+pointer synchronizer).
+
+The spare flops cost clock sinks. In run R17 the 222 spare flops stand
+beside 9,753 other flops: 183 behind the regional gates, 12 on the
+ungated ``core_clk`` and 27 on the other three clocks. That leaves 97.3 %
+of the ``core_clk`` flops (8,849 of 9,094) behind a regional gate
+(release 2.0: 97.4 %). With them the ``core_clk`` tree has 278.7 ps of
+insertion delay and 20.1 ps of skew at the slow corner (2.0: 278.0 ps and
+21.3 ps). The other clocks' trees take their spare flops as ordinary
+sinks. The following table gives their trees at the slow corner.
+
+===============  =======  =====  ===============  =========
+Clock            Layout   Sinks  Insertion delay  Skew (ps)
+                                 (ps)
+===============  =======  =====  ===============  =========
+``pix_in_clk``   2.0      107    124.0            5.2
+``pix_in_clk``   R17      117    112.3            5.2
+``pix_out_clk``  2.0      142    76.5             2.1
+``pix_out_clk``  R17      144    79.9             6.4
+``mem_clk``      2.0      611    108.4            7.7
+``mem_clk``      R17      626    116.0            7.5
+===============  =======  =====  ===============  =========
+
+The 2.0 figures are read by the same report from the released 2.0
+layout, which has no spare flops on these clocks. The sinks include the
+FIFO macros' clock pins.
+
+In the chains, shift tests each spare flop's scan path and clock. Their
+tied D pins and the spare gates, whose outputs are open, cannot be
+observed, and ATPG would count them as untestable faults. Tied-off flops
+outside the chains would cost no clock power, but a later change would
+have to connect a clock pin to a balanced leaf, which moves that leaf's
+skew, and would leave the new register outside the chains unless two
+more links were cut and made.
 
 **Ties and outputs.** Every input of a spare gate and every spare flop's
 D pin is on its row's tie net, driven by a ``TIELOx1``, never by a rail.
 Spare outputs are open. Gates, ties and tie nets are dont_touch from their
 creation. The flops are dont_touch from the end of port buffering, are
-freed while the tree builder connects their clock pins, and are held again
-at once.
+freed while the trunk and the trees connect their clock pins (the spare
+flops on the ungated ``core_clk`` move below the branch point with the
+other leaves), and are held again at once.
 
-**Checks.** ``make check_spares`` reads the final database and the plan:
-every planned cell present, of its master, at its place and orientation,
-fixed and dont_touch; every input on its tie and every gate output open;
-every spare flop on ``core_clk`` behind one regional gate, on ``scan_en``
-and in a chain; no spare cell outside the plan; and the reach, over every
-logic cell. ``make check_spares_fault`` removes one group from the
-database and sees the check fail on the missing cells and on reach. Both
-run in ``make signoff``.
+**Share.** In run R17 the 1,258 spare cells are 2.76 % of the 45,540
+standard cells of the final layout (2.39 % of their area). The share must
+stay between 1.5 % and 3 %.
 
+**Checks.** ``make check_spares`` reads the final database, the plan and
+the branch list of scan stitching (``spare_branches.txt``): every planned
+cell present, of its master, at its place and orientation, fixed and
+dont_touch; every input on its tie and every gate output open; every
+spare flop on its assigned branch, on ``scan_en`` and in a chain of its
+own clock; no spare cell outside the plan; the reach over every logic
+cell; the share; and for each branch its spare flops and the worst
+distance from a flop of the branch to its nearest spare flop of that
+branch. It fails where a branch with flops has fewer than two spare
+flops, or where a flop lies beyond 25 um (the ungated ``core_clk``
+beyond its 23.0 um). ``make check_spares_fault`` removes one group from
+the database and sees the check fail on the missing cells and on reach.
+``make check_spares_branch_fault`` moves the six spare flops of
+``spare_g12``, one of the two groups that hold the output region's spare
+flops and one of the two that hold ``pix_out_clk``'s, onto the codec
+clock. The check then fails on the flops' branch, on the group, which is
+no longer whole, and on the branches that lose spare flops there, the
+output region and ``pix_out_clk`` among them with one spare flop left.
+All three run in ``make signoff``.

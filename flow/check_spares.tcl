@@ -7,13 +7,19 @@
 #    its planned place and orientation (unmoved), fixed and dont_touch;
 #  - every gate input and flop D pin is on its row's tie net, driven by a tie
 #    cell, every gate output is open, and no tie net has another load;
-#  - every spare flop is clocked from core_clk behind a regional gate, takes
-#    scan_en and a scan input, and stands in a chain of scan_chains.txt;
+#  - every spare flop is on the clock branch that spare_branches.txt assigns
+#    it (a regional gate's clock or a clock port), takes scan_en and a scan
+#    input, and stands in a chain of its own clock in scan_chains.txt;
 #  - no spare_* instance is outside the plan;
 #  - every logic cell (taps, fillers, tie cells and the clock trunk aside)
-#    lies within the reach of the centre of a group whose cells all passed.
-# SPARE_DROP_GROUP=NAME removes one group's cells and tie nets first: the
-# check must then fail. SPARE_EDITS=FILE names the spare edits of a
+#    lies within the reach of the centre of a group whose cells all passed;
+#  - every clock branch with flops has at least spare_branch_least spare
+#    flops that passed, and every flop of it lies within the reach of one
+#    (the scattered branch within its own figure).
+# SPARE_DROP_GROUP=NAME removes one group's cells and tie nets first, and
+# SPARE_WRONG_GROUP=NAME with SPARE_WRONG_BRANCH=BRANCH moves one group's
+# spare flops onto another branch's clock: the check must then fail.
+# SPARE_EDITS=FILE names the spare edits of a
 # metal-only change: each used spare must then carry exactly those
 # connections (other inputs on its tie), and a group that gave cells is no
 # longer whole. The last line is SPARE CHECK PASS or FAIL.
@@ -80,9 +86,25 @@ if {![file exists $chain_file]} {
 }
 set handle [open $chain_file r]
 set in_chain [dict create]
+set chain_clock ""
 foreach line [split [read $handle] "\n"] {
-  if {$line ne "" && ![string match "#*" $line] && ![string match "chain *" $line]} {
-    dict set in_chain $line 1
+  if {[string match "chain *" $line]} {
+    set chain_clock [lindex $line 2]
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    dict set in_chain $line $chain_clock
+  }
+}
+close $handle
+
+set branch_file [file join $build_dir spare_branches.txt]
+if {![file exists $branch_file]} {
+  error "no spare branch list $branch_file"
+}
+set handle [open $branch_file r]
+set assigned [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {[lindex $line 0] eq "spare"} {
+    dict set assigned [lindex $line 1] [lindex $line 3]
   }
 }
 close $handle
@@ -177,6 +199,74 @@ proc clock_source {iterm} {
   return [list "" $gates $gate_name]
 }
 
+# A regional gate's clock by its region, or the clock port where no gate
+# drives the pin; empty where the pin reaches neither
+proc clock_branch {iterm} {
+  lassign [clock_source $iterm] source gates gate_name
+  if {$source eq "" || $gates > 1} {
+    return ""
+  }
+  if {$gates == 1} {
+    return [regsub {^u_clock_ctrl\.u_([a-z]+)_gate\.u_icg$} $gate_name {\1}]
+  }
+  return $source
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Flops by clock branch, spare cells and clock gates aside: {name x y}
+set branch_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]] \
+      || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  dict lappend branch_flops [clock_branch $clock_pin] [list [$inst getName] {*}[centre $inst]]
+}
+
+# ============================================================================
+# The fault: one group's spare flops on a wrong branch
+# ============================================================================
+
+if {[info exists ::env(SPARE_WRONG_GROUP)] && $::env(SPARE_WRONG_GROUP) ne ""} {
+  set wrong_group  $::env(SPARE_WRONG_GROUP)
+  set wrong_branch $::env(SPARE_WRONG_BRANCH)
+  if {![dict exists $branch_flops $wrong_branch]} {
+    error "no branch $wrong_branch"
+  }
+  set moved 0
+  dict for {name cell} $planned {
+    set inst [$block findInst $name]
+    if {[dict get $cell group] ne $wrong_group || [dict get $cell role] ne "flop" || $inst eq "NULL"} {
+      continue
+    }
+    # The leaf net of the branch's nearest flop
+    lassign [centre $inst] x y
+    set nearest ""
+    foreach flop [dict get $branch_flops $wrong_branch] {
+      lassign $flop flop_name fx fy
+      set d [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$nearest eq "" || $d < [lindex $nearest 0]} {
+        set nearest [list $d $flop_name]
+      }
+    }
+    set net [[[$block findInst [lindex $nearest 1]] findITerm CLK] getNet]
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] connect $net
+    $inst setDoNotTouch 1
+    incr moved
+  }
+  if {$moved == 0} {
+    error "group $wrong_group has no spare flop"
+  }
+  puts "Fault: the $moved spare flops of group $wrong_group moved onto branch $wrong_branch"
+}
+
 # Follows an input back through buffers and inverter pairs to a port, and
 # gives the port's name where the inversions pair up
 proc buffered_port {iterm} {
@@ -224,7 +314,7 @@ proc problem {kind text} {
 
 set intact_cells [dict create]
 set used_cells   [dict create]
-set flop_gate    [dict create]
+set flop_branch  [dict create]
 dict for {name cell} $planned {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -325,9 +415,14 @@ dict for {name cell} $planned {
         set ok 0
       }
       lassign [clock_source [$inst findITerm CLK]] source gates gate_name
-      dict set flop_gate [dict get $cell group] [regsub {^u_clock_ctrl\.u_([a-z]+)_gate\.u_icg$} $gate_name {\1}]
-      if {$source ne "core_clk" || $gates != 1} {
+      set branch [clock_branch [$inst findITerm CLK]]
+      dict set flop_branch $name $branch
+      if {$branch eq ""} {
         problem clock "$name is clocked from '$source' through $gates gates"
+        set ok 0
+      } elseif {![dict exists $assigned $name] || [dict get $assigned $name] ne $branch} {
+        problem branch "$name is on branch $branch, assigned\
+          [expr {[dict exists $assigned $name] ? [dict get $assigned $name] : "none"}]"
         set ok 0
       }
       if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
@@ -340,6 +435,9 @@ dict for {name cell} $planned {
       }
       if {![dict exists $in_chain $name]} {
         problem scan "$name is in no chain of scan_chains.txt"
+        set ok 0
+      } elseif {[dict get $in_chain $name] ne $source} {
+        problem scan "$name is clocked from '$source' in a chain of [dict get $in_chain $name]"
         set ok 0
       }
     }
@@ -470,6 +568,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ============================================================================
+# Clock branches
+# ============================================================================
+
+# Spare flops that passed, by branch and by group
+set branch_spares [dict create]
+set group_branches [dict create]
+dict for {name branch} $flop_branch {
+  if {![dict exists $intact_cells $name]} {
+    continue
+  }
+  dict lappend branch_spares $branch [list $name {*}[centre [$block findInst $name]]]
+  dict lappend group_branches [dict get $planned $name group] $branch
+}
+
+# Worst distance from a flop of each branch to the nearest spare flop of it
+set branch_results {}
+foreach branch [lsort [dict keys $branch_flops]] {
+  set spares [expr {[dict exists $branch_spares $branch] ? [dict get $branch_spares $branch] : {}}]
+  set limit [expr {$branch eq $spare_scattered_branch ? $spare_scattered_reach : $spare_reach}]
+  set far ""
+  set far_flop ""
+  set outside 0
+  foreach flop [dict get $branch_flops $branch] {
+    lassign $flop flop_name fx fy
+    set nearest ""
+    foreach spare $spares {
+      lassign $spare spare_name sx sy
+      set d [expr {abs($fx - $sx) + abs($fy - $sy)}]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest eq "" || $nearest > $limit * $dbu} {
+      incr outside
+    }
+    if {$nearest ne "" && ($far eq "" || $nearest > $far)} {
+      set far $nearest
+      set far_flop $flop_name
+    }
+  }
+  lappend branch_results [list $branch [llength [dict get $branch_flops $branch]] $spares $far $far_flop \
+    $outside $limit]
+}
+
 # Row area, for utilization
 set row_area 0.0
 foreach row [$block getRows] {
@@ -482,7 +625,7 @@ foreach row [$block getRows] {
 # ============================================================================
 
 puts "Spare check of $stage.odb against [file tail $plan_file]:"
-foreach kind {missing resized moved unfixed touchable untied connected rewired clock scan} {
+foreach kind {missing resized moved unfixed touchable untied connected rewired clock branch scan} {
   set list [expr {[dict exists $problems $kind] ? [dict get $problems $kind] : {}}]
   verdict "cells $kind" [expr {[llength $list] == 0}] \
     "[llength $list][expr {[llength $list] ? ", first: [lindex $list 0]" : ""}]"
@@ -499,20 +642,59 @@ verdict "reach" [expr {[llength $beyond] == 0 && [llength $serving] > 0}] \
   [format "%d logic cells, worst %.2f um (%s), %d beyond %.1f um" \
     [expr {$logic}] [um $worst] $worst_cell [llength $beyond] $spare_reach]
 
+foreach result $branch_results {
+  lassign $result branch count spares far far_flop outside limit
+  set name [expr {$branch eq "" ? "(no branch)" : $branch}]
+  set scattered [expr {$branch eq $spare_scattered_branch ? ", scattered" : ""}]
+  set figure "-"
+  if {$far ne ""} {
+    set figure [format "%.2f um (%s)" [um $far] [string map {\\ {}} $far_flop]]
+  }
+  verdict "branch $name" [expr {$branch ne "" && [llength $spares] >= $spare_branch_least && $outside == 0}] \
+    [format "%d flops, %d spare flops, worst %s, %d beyond %.1f um%s" $count [llength $spares] \
+      $figure $outside $limit $scattered]
+}
+
 if {[llength $given]} {
   puts [format "Reach of the whole groups alone: worst %.2f um, %d logic cells beyond %.1f um" \
     [um $whole_worst] $whole_beyond $spare_reach]
 }
+set share [expr {100.0 * $spare_count / ($spare_count + $logic)}]
+lassign $spare_share_range share_low share_high
+verdict "spare share" [expr {$share >= $share_low && $share <= $share_high}] \
+  [format "%.2f %% of the %d standard cells (%.1f to %.1f %%)" $share [expr {$spare_count + $logic}] \
+    $share_low $share_high]
 puts [format "Spare cells: %d in %d groups, %.2f um2; %.2f %% of the %d standard cells by count, %.2f %% by area" \
-  $spare_count [dict size $groups] $spare_area [expr {100.0 * $spare_count / ($spare_count + $logic)}] \
+  $spare_count [dict size $groups] $spare_area $share \
   [expr {$spare_count + $logic}] [expr {100.0 * $spare_area / ($spare_area + $logic_area)}]]
 puts [format "Utilization of the rows (%.1f um2): %.2f %% with the spares, %.2f %% without" \
   $row_area [expr {100.0 * ($logic_area + $spare_area) / $row_area}] [expr {100.0 * $logic_area / $row_area}]]
-puts "Groups (centre in um, regional gate of the spare flops, logic cells nearest):"
+puts "Spare flops by branch (group: count):"
+foreach result $branch_results {
+  lassign $result branch count spares
+  set by_group [dict create]
+  foreach spare $spares {
+    regexp {^(spare_g[0-9]+)_} [lindex $spare 0] -> group_name
+    dict incr by_group $group_name
+  }
+  set listed {}
+  dict for {group_name number} $by_group {
+    lappend listed "$group_name:$number"
+  }
+  puts [format "  %-12s %3d  %s" $branch [llength $spares] [join [lsort $listed] { }]]
+}
+puts "Groups (centre in um, spare flops by branch, logic cells nearest):"
 foreach group $serving {
   lassign $group group_name gx gy
-  puts [format "  group %-10s %8.3f %8.3f  %-10s %5d" $group_name [um $gx] [um $gy] \
-    [expr {[dict exists $flop_gate $group_name] ? [dict get $flop_gate $group_name] : "-"}] \
+  set listed {}
+  if {[dict exists $group_branches $group_name]} {
+    set branches [dict get $group_branches $group_name]
+    foreach branch [lsort -unique $branches] {
+      lappend listed "$branch:[llength [lsearch -all -exact $branches $branch]]"
+    }
+  }
+  puts [format "  group %-10s %8.3f %8.3f  %-30s %5d" $group_name [um $gx] [um $gy] \
+    [expr {[llength $listed] ? [join $listed ,] : "-"}] \
     [expr {[dict exists $served $group_name] ? [dict get $served $group_name] : 0}]]
 }
 set loads [lsort -integer [dict values $served]]

@@ -186,6 +186,42 @@ verdict "skew" [expr {$skew <= $skew_limit}] \
   [format "%.1f ps, earliest %.1f ps at %s (limit %.0f)" $skew $earliest $earliest_pin $skew_limit]
 
 # ============================================================================
+# Other clocks
+# ============================================================================
+
+# No target bounds these trees. Their spare flops are sinks like any other,
+# and the figures are compared with the previous layout's.
+foreach port {pix_in_clk pix_out_clk mem_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict "$port tree" 0 "no clock net"
+    continue
+  }
+  set port_arrivals {}
+  set port_spares 0
+  set port_macros 0
+  foreach sink [clock_sinks [$bterm getNet] 0 ""] {
+    set iterm [lindex $sink 0]
+    set inst  [$iterm getInst]
+    lappend port_arrivals [list [late_arrival $iterm] [string map {\\ {}} [pin_name $iterm]]]
+    if {[string match spare_* [$inst getName]]} {
+      incr port_spares
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr port_macros
+    }
+  }
+  set port_arrivals [lsort -real -index 0 $port_arrivals]
+  lassign [lindex $port_arrivals 0]   port_earliest port_earliest_pin
+  lassign [lindex $port_arrivals end] port_latest port_latest_pin
+  puts [format "  %-34s %-4s %d clock pins, %d of them spare flops, %d on macros" "$port sinks" "" \
+    [llength $port_arrivals] $port_spares $port_macros]
+  puts [format "  %-34s %-4s %.1f ps at %s" "$port insertion delay" "" $port_latest $port_latest_pin]
+  puts [format "  %-34s %-4s %.1f ps, earliest %.1f ps at %s" "$port skew" "" \
+    [expr {$port_latest - $port_earliest}] $port_earliest $port_earliest_pin]
+}
+
+# ============================================================================
 # Regional gates
 # ============================================================================
 
@@ -193,6 +229,8 @@ set regions [dict create]
 set deepest 0
 set gated   0
 set flops   0
+set spare_gated   0
+set spare_ungated 0
 foreach sink $sinks {
   lassign $sink iterm levels gate
   set deepest [expr {max($deepest, $levels)}]
@@ -200,6 +238,9 @@ foreach sink $sinks {
     incr flops
     if {$gate ne ""} {
       incr gated
+    }
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      incr [expr {$gate ne "" ? "spare_gated" : "spare_ungated"}]
     }
   }
   if {$gate ne ""} {
@@ -214,6 +255,8 @@ verdict "gating levels" [expr {$deepest <= $gating_level_limit}] \
 set share [expr {100.0 * $gated / max($flops, 1)}]
 verdict "flops behind a regional gate" [expr {$share >= $gated_share_limit}] \
   [format "%.1f %% (%d of %d, limit %.0f %%)" $share $gated $flops $gated_share_limit]
+puts [format "  %-34s %-4s %d behind a regional gate, %d ungated" "spare flops on core_clk" "" \
+  $spare_gated $spare_ungated]
 
 # Each gate against the centre of the clock pins that it drives
 dict for {gate iterms} $regions {

@@ -94,6 +94,17 @@ foreach gate $gates {
 # Trunk
 # ============================================================================
 
+# The clock pin of a dont_touch instance cannot be reconnected, and the spare
+# flops on ungated core_clk move below the branch point and every spare flop
+# joins a tree, so they are freed until the trees stand
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # Buffers run south from the clock pin in even steps to the branch point, level
 # with the mean of the gates, and the trunk nets are left out of the tree build
 set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
@@ -159,15 +170,6 @@ foreach name $trunk_nets {
 set_cts_config -skip_nets [concat [$clock_net getName] $trunk_nets]
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
-# The tree builder cannot reconnect the clock pin of a dont_touch instance,
-# so the spare flops are freed for the build alone
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 0
-    lappend spare_flops $inst
-  }
-}
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells {*}$cts_args
 foreach inst $spare_flops {
   $inst setDoNotTouch 1

@@ -11,68 +11,148 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Spare flops on their region's gated clock
+# Spare flops by clock branch
 # ============================================================================
 
-# Each spare flop takes the gated core_clk of the regional gate that clocks
-# most of the scan flops within the spare reach of it, as placed, so that a
-# later change finds a flop on its own region's clock and enable.
-set gated_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq "core_clk"} {
-    dict set gated_nets [[$inst findITerm GCLK] getNet] [$inst getName]
+# A branch is a regional gate's clock, named by its region, or a clock port
+# for the flops that no gate drives
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$gate eq "" ? [$bterm getName] : $gate}]
+      }
+    }
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set gate [regsub {^u_clock_ctrl\.u_([a-z]+)_gate\.u_icg$} [$driver getName] {\1}]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
   }
-}
-if {[dict size $gated_nets] == 0} {
-  error "no gated core_clk net for the spare flops"
+  return ""
 }
 
-set reach [expr {$spare_reach * $dbu}]
-set sinks {}
+proc centre_um {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The tree stage moves each enable flop beside its regional gate, at the
+# centre of the gate's clock pins, so the cover takes it there
+set moved [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [clock_port [$inst findITerm CLK]] ne "core_clk"} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [dict exists $gated_nets $net]} {
-    lappend sinks [list {*}[$inst getLocation] $net]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [centre_um [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  set driver [$inst findITerm ENA]
+  while {$driver ne "NULL" && [$driver getNet] ne "NULL"} {
+    set source ""
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    if {[regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+      dict set moved [$source getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+      break
+    }
+    set driver [$source getFirstInput]
   }
 }
 
+# Flops by branch, and the clock net that most of each branch's flops share
+set places_file [file join $build_dir spare_places.txt]
+set places [open $places_file w]
+puts $places "# flop NAME BRANCH X Y and spare NAME GROUP X Y, cell centres in um after global placement"
+set net_votes [dict create]
+set spare_insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_insts $inst
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    puts $places [format "spare %s %s %.3f %.3f" [$inst getName] $group {*}[centre_um $inst]]
+    continue
+  }
+  set branch [clock_branch $clock_pin]
+  if {$branch eq ""} {
+    error "flop [$inst getName] is on no clock branch"
+  }
+  dict incr net_votes [list $branch [[$clock_pin getNet] getName]]
+  set place [expr {[dict exists $moved [$inst getName]] ? [dict get $moved [$inst getName]] : [centre_um $inst]}]
+  puts $places [format "flop %s %s %.3f %.3f" [string map {" " _} [$inst getName]] $branch {*}$place]
+}
+close $places
+if {[dict size $moved] == 0} {
+  error "no enable flop found behind the regional gates"
+}
+
+set branch_nets [dict create]
+set most [dict create]
+dict for {key count} $net_votes {
+  lassign $key branch name
+  if {![dict exists $most $branch] || $count > [dict get $most $branch]} {
+    dict set most $branch $count
+    dict set branch_nets $branch [$block findNet $name]
+  }
+}
+
+set branch_file [file join $build_dir spare_branches.txt]
+puts [exec python3 [file join $root scripts spare_branches.py] --places $places_file \
+  --reach [expr {$spare_reach - $spare_margin}] --check-reach $spare_reach \
+  --least $spare_branch_least --out $branch_file]
+
+set handle [open $branch_file r]
 set spare_flops 0
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+foreach line [split [read $handle] "\n"] {
+  if {[lindex $line 0] ne "spare"} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set votes [dict create]
-  set nearest ""
-  set nearest_distance ""
-  foreach sink $sinks {
-    lassign $sink sx sy net
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance <= $reach} {
-      dict incr votes [$net getName]
-    }
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest [$net getName]
-      set nearest_distance $distance
-    }
-  }
-  set chosen $nearest
-  set most 0
-  foreach name [lsort [dict keys $votes]] {
-    if {[dict get $votes $name] > $most} {
-      set chosen $name
-      set most [dict get $votes $name]
-    }
-  }
-  set chosen_net [$block findNet $chosen]
-  [$inst findITerm CLK] connect $chosen_net
-  puts [format "  %-22s behind %-36s %4d flops in reach" [$inst getName] [dict get $gated_nets $chosen_net] $most]
+  lassign [lrange $line 1 end] name group branch role
+  set inst [$block findInst $name]
+  [$inst findITerm CLK] connect [dict get $branch_nets $branch]
   incr spare_flops
 }
-puts "Spare flops on gated clocks: $spare_flops"
+close $handle
+if {$spare_flops != [llength $spare_insts]} {
+  error "[llength $spare_insts] spare flops placed, $spare_flops assigned"
+}
+puts "Spare flops on their branches: $spare_flops"
 
 # ============================================================================
 # Scan flops by clock

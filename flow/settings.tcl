@@ -128,18 +128,33 @@ set m6_m7_cut_pitch   {0.078 0.078}
 # synthesis computes maps onto them as it stands.
 set spare_cells {
   INVx1 4  INVx2 2  BUFx2 2  BUFx4 1  NAND2x1 2  NOR2x1 2  AND4x1 1  OR4x1 1
-  AO21x1 1  AO22x1 2  AO32x1 2  OA21x2 1  OA22x2 1  XOR2x1 1  XNOR2x1 1  SDFHx1 2
+  AO21x1 1  AO22x1 2  AO32x1 2  OA21x2 1  OA22x2 1  XOR2x1 1  XNOR2x1 1  SDFHx1 6
 }
 set spare_flop        SDFHx1
 set spare_tie         TIELOx1
 set spare_suffix      _ASAP7_75t_R
 set spare_rows        4
 
-# Every logic cell within this Manhattan distance of a group's centre. The
-# cover is drawn at shorter reaches, down to the plan's floor, so that moving
-# a group onto free rows keeps every point of the rows in reach.
+# Every logic cell within this Manhattan distance of a group's centre, and
+# every flop within it of a spare flop of its own clock branch. The rows are
+# covered at the reach less the margin, and the branches at scan stitching
+# likewise, so that the moves of detailed placement and repair keep the flops
+# in reach. The cover is tried down to the plan's floor.
 set spare_reach       25.0
-set spare_plan_reach  21.0
+set spare_margin      2.0
+set spare_plan_reach  20.0
+
+# Spare flops that every clock branch with flops gets at least, and the
+# share of the standard cells that the spare cells may take
+set spare_branch_least 2
+set spare_share_range  {1.5 3.0}
+
+# The ungated core_clk flops lie in small clusters far apart (synchronizers
+# at the FIFO macros, enable flops at their gates, status flops by the
+# configuration decoder), so that branch is held to its own figure: the
+# cover reach, which its worst flop met at 22.52 um in run R17
+set spare_scattered_branch core_clk
+set spare_scattered_reach  23.0
 
 # ============================================================================
 # Scan

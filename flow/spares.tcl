@@ -24,7 +24,8 @@ foreach lef $cell_lefs {
   lappend command --lef $lef
 }
 lappend command --cells [join $cell_list ,] --flop $spare_flop --suffix $spare_suffix --tie $spare_tie \
-  --rows $spare_rows --plan-reach $spare_plan_reach --reach $spare_reach --out $plan_file
+  --rows $spare_rows --plan-reach $spare_plan_reach --reach $spare_reach --margin $spare_margin \
+  --out $plan_file
 puts [exec {*}$command]
 
 # ============================================================================

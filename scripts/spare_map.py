@@ -75,17 +75,21 @@ def main():
     out.append(f"Every group holds: " + ", ".join(f"{count} {name.split('_ASAP7')[0]}"
                                                for name, count in cells) + ".")
     out.append("")
-    rule = "==========  =========  =========  ========  ===========" + ("  ====" if used else "")
+    def listed(branches):
+        return branches.replace(",", ", ").replace(":", ": ")
+
+    width = max(len("branch: count"), max(len(listed(item[2])) for item in measured.values()))
+    rule = "==========  =========  =========  " + "=" * width + "  ===========" + ("  ====" if used else "")
     out.append(rule)
-    out.append("Group       Centre x   Centre y   Flops on  Logic cells" + ("  Used" if used else ""))
-    out.append("            (um)       (um)       gate      nearest    " + ("      " if used else ""))
+    out.append(f"Group       Centre x   Centre y   {'Spare flops by':<{width}}  Logic cells" + ("  Used" if used else ""))
+    out.append(f"            (um)       (um)       {'branch: count':<{width}}  nearest    " + ("      " if used else ""))
     out.append(rule)
     for name in sorted(measured):
-        x, y, gate, served = measured[name]
+        x, y, branches, served = measured[name]
         planned = centres[name]
         if abs(planned[0] - x) > 0.01 or abs(planned[1] - y) > 0.01:
             fail(f"{name} stands at {x} {y}, planned {planned[0]} {planned[1]}")
-        line = f"{name:<10}  {x:9.3f}  {y:9.3f}  {gate:<8}  {served:>11,}"
+        line = f"{name:<10}  {x:9.3f}  {y:9.3f}  {listed(branches):<{width}}  {served:>11,}"
         if used:
             line += f"  {used_in[name] if used_in[name] else '':>4}"
         out.append(line)

@@ -258,6 +258,8 @@ def main():
     parser.add_argument("--rows", type=int, default=4)
     parser.add_argument("--plan-reach", type=float, required=True)
     parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--margin", type=float, default=0.5,
+                        help="kept in hand under the reach by every row point")
     parser.add_argument("--window", type=float, default=20.0)
     parser.add_argument("--prefix", default="spare")
     parser.add_argument("--out", required=True)
@@ -319,12 +321,12 @@ def main():
 
     # The cover is drawn at a shorter reach than the check's, so that the
     # moves onto free rows keep the points in reach; the shortest plan wins
-    limit = args.reach - 0.5
+    limit = args.reach - args.margin
     groups = None
     tried = []
-    steps = int(round((args.reach - 0.5 - args.plan_reach) / 0.5))
+    steps = int(round((limit - args.plan_reach) / 0.5))
     for k in range(0, steps + 1):
-        plan_reach = args.reach - 0.5 - 0.5 * k
+        plan_reach = limit - 0.5 * k
         for swap in (False, True):
             placed = attempt(plan_reach, swap)
             tried.append(f"{plan_reach:.1f}{'v' if swap else 'u'}:{len(placed) if placed else '-'}")
@@ -370,7 +372,10 @@ def main():
           f"({len(cells)} spare, {args.rows} ties), footprint {max(widths) / dbu:.3f} x {0.27 * args.rows:.2f} um")
     print(f"spare_plan: {total_cells} cells, {total_area:.2f} um2; "
           f"{100.0 * total_cells / logic:.2f} % of the {logic} synthesized cells")
-    print(f"spare_plan: worst row point {worst:.2f} um from a group centre (reach {args.reach} um)")
+    flops = sum(1 for _, role in cells if role == "flop")
+    print(f"spare_plan: {flops} flops a group, {flops * len(groups)} in all")
+    print(f"spare_plan: worst row point {worst:.2f} um from a group centre "
+          f"(reach {args.reach} um, {limit:.1f} um planned)")
 
 
 if __name__ == "__main__":
