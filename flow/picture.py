@@ -27,6 +27,19 @@ TRUNK       = 0xFFFFFF
 GATE_FILL   = 0xE00000
 CHANGE_FILL = 0x000000
 
+# Spare flops by clock branch, as named by the branch assignment
+BRANCHES = [
+    ("input",       "input gate",   0x2F6BC4),
+    ("codec",       "codec gate",   0xF28E2B),
+    ("stream",      "stream gate",  0x59A14F),
+    ("lut",         "LUT gate",     0xA066C8),
+    ("output",      "output gate",  0xEDC948),
+    ("core_clk",    "core_clk",     0xFFFFFF),
+    ("pix_in_clk",  "pix_in_clk",   0x76B7B2),
+    ("pix_out_clk", "pix_out_clk",  0xFF9DA7),
+    ("mem_clk",     "mem_clk",      0x8C564B),
+]
+
 GATE_PATTERN   = "u_clock_ctrl.u_*_gate.u_icg"
 TRUNK_BUFFERS  = re.compile(r"^clock_(trunk_\d+|branch)_buffer$")
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -339,7 +352,8 @@ class Canvas:
         view.save_image_with_options(path, IMAGE_WIDTH, height, 0, 2, 0, box, False)
 
 
-def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=(), net_label="ECO net"):
+def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=(), net_label="ECO net",
+         branches=None):
     dbu = design["dbu"]
     canvas = Canvas(dbu)
     die = db.Box(*design["die"])
@@ -414,6 +428,30 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
         centre = footprint(design, sizes, name).center()
         change_markers.insert(db.Box(centre, centre).enlarged(round(1.3 * dbu)))
 
+    # Each group's spare flops as a row of squares in their branches' colours,
+    # on a black tag over the group, large enough to read at this scale
+    branch_layers = {}
+    for branch, _, colour in BRANCHES:
+        branch_layers[branch] = canvas.layer(colour, INK, 0, 1)
+    groups = {}
+    for name, branch in sorted((branches or {}).items()):
+        group = re.match(r"(spare_g\d+)_", name).group(1)
+        groups.setdefault(group, []).append(branch)
+    square = round(1.5 * dbu)
+    gap = round(0.3 * dbu)
+    for group, members in groups.items():
+        boxes = [footprint(design, sizes, name) for name in components if name.startswith(group + "_")]
+        centre = boxes[0]
+        for box in boxes[1:]:
+            centre = centre + box
+        centre = centre.center()
+        width = len(members) * square + (len(members) + 1) * gap
+        left = centre.x - width // 2
+        change_markers.insert(db.Box(left, centre.y - square // 2 - gap, left + width, centre.y + square // 2 + gap))
+        for index, branch in enumerate(members):
+            x = left + gap + index * (square + gap)
+            branch_layers[branch].insert(db.Box(x, centre.y - square // 2, x + square, centre.y + square // 2))
+
     # Gate names on white tags beside their markers
     text_height = round(TEXT_HEIGHT * dbu)
     tags = canvas.layer(0xFFFFFF, INK, 0, 1)
@@ -445,6 +483,10 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
         entries.append((change_markers, label))
     if nets:
         entries.append((net_wires, net_label))
+    if branches:
+        used = set(branches.values())
+        entries.extend((branch_layers[branch], "flops, " + name)
+                       for branch, name, _ in BRANCHES if branch in used)
     for shapes, name in entries:
         if shapes is None:
             points = [db.Point(x, y - swatch // 2), db.Point(x + swatch, y - swatch // 2)]
@@ -473,6 +515,7 @@ def main():
     parser.add_argument("--highlight-label", default="ECO cell", help="legend entry of the marked cells")
     parser.add_argument("--highlight-nets", help="nets whose wires are drawn, by regular expression")
     parser.add_argument("--highlight-nets-label", default="ECO net", help="legend entry of the drawn nets")
+    parser.add_argument("--branches", help="spare flop branch list, whose flops are drawn by branch")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -493,8 +536,23 @@ def main():
                       and re.search(args.highlight_nets, name))
         if not nets:
             raise SystemExit(f"no routed net matches {args.highlight_nets}")
+    branches = {}
+    if args.branches:
+        known = {branch for branch, _, _ in BRANCHES}
+        with open(args.branches) as branch_file:
+            for line in branch_file:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] != "spare" or len(words) < 4 or words[3] not in known:
+                    raise SystemExit(f"unread branch line: {line.strip()}")
+                if words[1] not in design["components"]:
+                    raise SystemExit(f"spare flop {words[1]} is not in the layout")
+                branches[words[1]] = words[3]
+        if not branches:
+            raise SystemExit(f"no spare flop in {args.branches}")
     macros = draw(design, sizes, region, trunk, args.out, changed, args.highlight_label,
-                  nets, args.highlight_nets_label)
+                  nets, args.highlight_nets_label, branches)
 
     counts = [0] * (len(REGIONS) + 1)
     for index in region.values():
@@ -506,6 +564,9 @@ def main():
         print(f"{len(changed)} cells marked")
     if nets:
         print(f"{len(nets)} nets drawn")
+    if branches:
+        for branch, _, _ in BRANCHES:
+            print(f"spare flops on {branch:12s} {sum(1 for value in branches.values() if value == branch):4d}")
     print(f"{macros} macros, keep-out {design['keepout']}")
     print(f"trunk buffers {' '.join(buffers)}")
     for net_name, source, load in trunk_hops + branch_hops:
