@@ -300,3 +300,41 @@ run that produced it.
        configuration error never meets a clear, and a size error and an
        input overflow can, so the proof stands for ``stat_vin_overflow``,
        ``stat_wr_overflow``, ``stat_rd_late`` and ``stat_size_error``
+   * - R23
+     - ``core_clk`` at 1.25 GHz (0.8 ns) with ``pix_out_clk`` at 591 MHz:
+       the core follows the input at 1188 Mpix/s, faster than the
+       1182 Mpix/s drain, so after a release at 240 pixels the output FIFO
+       rises by 19.5 pixels a line to about 263 of 256. Testbench run
+       ``out_rate`` failed at 36585 ns (frame 3 pixel 2534) with
+       ``stat_vout_overflow``. No release level serves both core clocks
+       with margin: 1.125 GHz needs 222 pixels banked and 1.25 GHz allows
+       at most 230, so the best level leaves 2 to 3 words on each side.
+     - high
+     - Release stays at 240 pixels. The output FIFO's write side holds
+       the input controller back while it sees 124 words or more and its
+       read pointer moves, and the pixels wait in the input FIFO
+       (specification, section 7.2). The hold never acts at 1.125 GHz,
+       and with ``pix_out_clk`` stopped it lapses, so the output FIFO
+       overflows as before.
+     - ``make bench_period PERIOD_NS=0.8``, run ``out_rate`` at 597 and
+       591 MHz; the same at 0.8888 ns. Levels read from the simulation:
+       margin to overflow at least 4 words at 0.8 ns and 6 words at
+       0.8888 ns, margin to underrun at least 8 words.
+     - pass: 12 of 12 runs at 0.8 and at 0.8888 ns (run R17)
+   * - R24
+     - ``core_clk`` at 1.25 GHz: the throughput figure of run ``workload``
+       read 1188 Mpix/s, not 1250. The core is faster than the input, so
+       the input FIFO runs dry, and each word that then arrived cost one
+       cycle to load the word register before its first pixel was taken.
+       That cycle counted on ``stat_in_stall`` (3586 stall cycles over
+       69120 pixels, against 19 at 1.125 GHz), although the interface
+       defines a stall as a cycle with an active pixel at the head.
+     - medium
+     - The first pixel of a word that finds the word register empty is
+       taken from the input FIFO's head register in the cycle it is
+       popped. The pop and the register enables keep their former logic,
+       and the head is a flop, not the macro's read data.
+     - ``make bench_period PERIOD_NS=0.8``, run ``workload``; the same at
+       0.8888 ns.
+     - pass: 1250.00 Mpix/s (0 stall cycles) at 0.8 ns and 1125.10
+       Mpix/s (1 stall cycle) at 0.8888 ns (run R17)

@@ -127,8 +127,10 @@ stat_in_stall       out    Not sticky: high one cycle after each core cycle in w
 ==================  =====  ==================================================
 
 ``stat_in_stall`` serves the chip's performance counters. The core's
-throughput over a window is 1125 Mpix/s times the pixels taken over the
-pixels taken plus the stall cycles.
+throughput over a window is the ``core_clk`` rate (1125 Mpix/s at
+1.125 GHz) times the pixels taken over the pixels taken plus the stall
+cycles. A cycle in which the core is held back by a high output FIFO
+(specification, section 7.2) is a stall cycle.
 
 1.6 Scan
 --------

@@ -294,22 +294,64 @@ frequency is constrained. In mode ``shift`` every clock is 200 MHz.
 -------------------------
 
 At 4K 120 Hz a line is 2200 ``pix_in_clk`` cycles with 1920 active, so 3840
-pixels arrive in 3.232 us at 1188 Mpix/s. The core takes them at 1125
-Mpix/s in 3.413 us. The input FIFO therefore holds up to
-3840 x (1 - 1125 / 1188) = 204 pixels at the end of a line, and the core
-catches up within the 0.47 us of horizontal blank. The FIFO holds 256
-pixels (128 words).
+pixels arrive in 3.232 us at 1188 Mpix/s. The core takes one pixel a cycle,
+1125 Mpix/s at 1.125 GHz and 1250 Mpix/s at 1.25 GHz. At 1.125 GHz the input
+FIFO therefore holds up to 3840 x (1 - 1125 / 1188) = 204 pixels at the end
+of a line, and the core catches up within the 0.47 us of horizontal blank.
+At 1.25 GHz the core keeps pace with the input. Both FIFOs hold 256 pixels
+(128 words).
 
-The output drains at up to 1194 Mpix/s. Since the core fills it more
-slowly, a line must have 3840 x (1 - 1125 / 1194) = 222 pixels banked
-before it starts. A line is released at 240 pixels or at its last pixel.
-The 18 extra pixels cover the pointer synchronizer's spread of one cycle,
-one core bubble and 100 ppm of clock error. The peak occupancy is about
-246 pixels of 256.
+A word that finds the word register empty gives its first pixel in the cycle
+it is popped, so an input FIFO that runs dry costs no cycle. The core takes a
+pixel in every cycle in which the input FIFO holds one, except while the
+output hold below is asserted.
 
-The throughput goal is one pixel per core cycle whenever the input FIFO
-holds a pixel. The only planned bubble is the FIFO's read latency at the
-start of each line, one cycle in about 3840.
+The output drains at 1182 to 1194 Mpix/s (591 to 597 MHz). A line is
+released once the panel side sees 240 pixels of it in the output FIFO, or
+its last pixel. The table gives, for a full-width line, the pixels that must
+be banked at release with the fastest output, and how the level moves after
+release at both ends of the output clock.
+
+===========  =============  =========================  ==============  ==============
+Core clock   Written        Banked at 597 MHz          After, 597 MHz  After, 591 MHz
+===========  =============  =========================  ==============  ==============
+1.125 GHz    1125 Mpix/s    3840 x (1 - 1125 / 1194)   falls 222       falls 185
+                            = 222
+1.25 GHz     1188 Mpix/s    3840 x (1 - 1188 / 1194)   falls 19        rises 19.5
+                            = 19
+===========  =============  =========================  ==============  ==============
+
+The 18 pixels above 222 cover the pointer synchronizer's spread of one
+cycle, one core bubble and 100 ppm of clock error. The write pointer reaches
+the panel side two to three cycles late, so the level at release is about
+244 pixels (122 words).
+
+At 1.25 GHz with the slowest output the level would rise to about 263
+pixels, beyond the FIFO. A release level would have to lie between 222 and
+230 pixels for both core clocks, which leaves 2 to 3 words of margin on each
+side at the best level. The write side therefore holds the core back: while
+the level it sees is 124 words or more and the read pointer has moved within
+the last six core cycles, ``input_ctrl`` takes no pixel, and the pixels wait
+in the input FIFO, which at 1.25 GHz is nearly empty. The hold level lies
+above the level at release, so the hold never acts at 1.125 GHz. With
+``pix_out_clk`` stopped the read pointer stands still, the hold lapses and
+the output FIFO overflows as without it, so a stopped panel never reaches
+the input FIFO.
+
+The table gives the margins measured by the testbench (runs ``out_rate``
+and ``workload``) at both core clocks. The margin to underrun is the least
+number of words that the panel side sees stored inside a line before the
+line's last word is written. The margin to overflow is 128 words less the
+highest level that the write side sees.
+
+===========  ===========  ====================  =============  ====================
+Core clock   Output       Margin to underrun    Highest level  Margin to overflow
+===========  ===========  ====================  =============  ====================
+1.125 GHz    597 MHz      8 words (16 pixels)   122 words      6 words (12 pixels)
+1.125 GHz    591 MHz      28 words              122 words      6 words
+1.25 GHz     597 MHz      109 words             122 words      6 words
+1.25 GHz     591 MHz      111 words             124 words      4 words (8 pixels)
+===========  ===========  ====================  =============  ====================
 
 7.3 Memory bandwidth and write buffer
 -------------------------------------

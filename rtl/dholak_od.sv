@@ -141,6 +141,7 @@ module dholak_od
   logic        rd_pop;
   logic        vin_running;
   logic        vout_running;
+  logic        vout_level_high;
   logic        axi_running;
 
   vin_fifo u_vin_fifo (
@@ -208,6 +209,7 @@ module dholak_od
     .vin_running    (vin_running),
     .vout_running   (vout_running),
     .axi_running    (axi_running),
+    .vout_level_high (vout_level_high),
     .px_valid       (px_valid),
     .px_data        (px_data),
     .px_sof         (px_sof),
@@ -459,6 +461,7 @@ module dholak_od
     .wr_valid        (wr_valid),
     .wr_data         (wr_data),
     .wr_running      (vout_running),
+    .level_high      (vout_level_high),
     .overflow        (vout_overflow),
     .underrun_toggle (vout_underrun_toggle),
     .busy            (vout_busy),

@@ -19,6 +19,9 @@ module input_ctrl
   input  logic                  vout_running,
   input  logic                  axi_running,
 
+  // Output FIFO level
+  input  logic                  vout_level_high,
+
   // Configuration decoder
   output logic                  cfg_word_valid,
   output logic [31:0]           cfg_word,
@@ -82,6 +85,13 @@ module input_ctrl
   logic                        word_eol;
   logic                        word_lost;
 
+  // Word register, or the FIFO head while the register is empty
+  logic                        current_valid;
+  logic [2*PIXEL_BITS-1:0]     current_pixels;
+  logic                        current_sof;
+  logic                        current_eol;
+  logic                        current_lost;
+
   // Position in the frame
   logic [8:0]                  x_block;
   logic [2:0]                  x_offset;
@@ -104,6 +114,9 @@ module input_ctrl
   logic                        drop_done;
   logic                        drop_pending;
 
+  // Output FIFO hold
+  logic                        output_hold;
+
   // Event toggles and their core_clk followers
   logic                        size_toggle;
   logic                        overflow_toggle;
@@ -116,6 +129,7 @@ module input_ctrl
   logic                        head_active;
   logic                        head_config;
   logic                        head_dropped;
+  logic                        head_ready;
   logic                        pop_active;
   logic                        pop_config;
   logic                        word_start;
@@ -123,6 +137,10 @@ module input_ctrl
   logic                        word_discard;
   logic                        word_release;
   logic                        word_free;
+  logic                        held_start;
+  logic                        held_discard;
+  logic                        held_take;
+  logic                        held_release;
   logic                        pixel_take;
   logic                        abort_now;
   logic [PIXEL_BITS-1:0]       pixel;
@@ -162,6 +180,20 @@ module input_ctrl
   assign drop_pending = drop_request ^ drop_done;
 
   // ==========================================================================
+  // Output FIFO hold
+  // ==========================================================================
+
+  // A core faster than the output clock would overrun the output FIFO by
+  // the end of a line, so pixels wait in the input FIFO while it is high.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      output_hold <= 1'b0;
+    end else begin
+      output_hold <= vout_level_high;
+    end
+  end
+
+  // ==========================================================================
   // FIFO head and word register
   // ==========================================================================
 
@@ -169,30 +201,47 @@ module input_ctrl
   assign head_config  = rd_valid & rd_data[62];
   assign head_dropped = (frame_state == WAIT_SOF) & !rd_data[60];
 
+  // Active words wait for the decoder so that a frame start sees every
+  // register packet before it and never meets a pending LUT write.
+  assign head_ready = head_active & !cfg_word_valid & !cfg_write_busy;
+
+  // The first pixel of a word that finds the register empty is taken from
+  // the head in the cycle it is popped, so a dry FIFO costs no extra cycle.
+  // The head is a register in the FIFO, not the macro's read data.
+  assign current_valid  = word_valid | head_ready;
+  assign current_pixels = word_valid ? word_pixels : rd_data[2*PIXEL_BITS-1:0];
+  assign current_sof    = word_valid ? word_sof : rd_data[60];
+  assign current_eol    = word_valid ? word_eol : rd_data[61];
+  assign current_lost   = word_valid ? word_lost : rd_data[63];
+
   // A line beyond the height is still open at the output, so a frame start
   // or reset inside it must end it like one inside the frame.
   assign line_open = (frame_state == IN_FRAME) | extra_open;
 
   // Word actions
-  assign word_start   = word_valid & word_sof & !word_half;
+  assign word_start   = current_valid & current_sof & !word_half;
   assign early_sof    = word_start & line_open;
-  assign word_discard = word_valid & !word_sof & (frame_state == WAIT_SOF);
-  assign pixel_take   = word_valid & !drop_pending & !early_sof & !word_discard;
+  assign word_discard = current_valid & !current_sof & (frame_state == WAIT_SOF);
+  assign pixel_take   = current_valid & !drop_pending & !early_sof & !word_discard & !output_hold;
 
   // A frame start waiting in the word register survives a reset notice
   always_comb begin
     if (drop_pending) begin
-      word_release = word_valid & !word_start;
+      word_release = current_valid & !word_start;
     end else begin
       word_release = word_discard | (pixel_take & word_half);
     end
   end
 
-  assign word_free = !word_valid | word_release;
+  // The pop decision looks at the word register alone, so that the head's
+  // flags stay off the path to the pop and the word register's enables.
+  assign held_start   = word_valid & word_sof & !word_half;
+  assign held_discard = word_valid & !word_sof & (frame_state == WAIT_SOF);
+  assign held_take    = word_valid & !drop_pending & !(held_start & line_open) & !held_discard & !output_hold;
+  assign held_release = drop_pending ? (word_valid & !held_start) : (held_discard | (held_take & word_half));
+  assign word_free    = !word_valid | held_release;
 
-  // Active words wait for the decoder so that a frame start sees every
-  // register packet before it and never meets a pending LUT write.
-  assign pop_active = head_active & word_free & !cfg_word_valid & !cfg_write_busy;
+  assign pop_active = head_ready & word_free;
   assign pop_config = head_config & cfg_word_ready;
   assign rd_pop     = pop_active | pop_config;
 
@@ -201,8 +250,8 @@ module input_ctrl
       word_valid <= 1'b0;
       word_half  <= 1'b0;
     end else if (pop_active) begin
-      word_valid <= 1'b1;
-      word_half  <= 1'b0;
+      word_valid <= word_valid | !word_release;
+      word_half  <= !word_valid & pixel_take;
     end else if (word_release) begin
       word_valid <= 1'b0;
       word_half  <= 1'b0;
@@ -226,8 +275,8 @@ module input_ctrl
 
   // x and y are zero whenever a frame start is taken, since every way out of
   // a frame clears them.
-  assign pixel           = word_half ? word_pixels[2*PIXEL_BITS-1:PIXEL_BITS] : word_pixels[PIXEL_BITS-1:0];
-  assign line_end        = word_eol & word_half;
+  assign pixel           = word_half ? current_pixels[2*PIXEL_BITS-1:PIXEL_BITS] : current_pixels[PIXEL_BITS-1:0];
+  assign line_end        = current_eol & word_half;
   assign in_frame        = word_start | (frame_state == IN_FRAME);
   assign frame_pixel     = in_frame & !line_overrun;
   assign x_last          = (x_block == last_block) & (x_offset == 3'd7);
@@ -235,7 +284,7 @@ module input_ctrl
   assign short_line      = frame_pixel & line_end & !x_last;
 
   // A lost flag on a frame start refers to words before the frame
-  assign lost_now = word_lost & !word_sof;
+  assign lost_now = current_lost & !current_sof;
 
   assign overdrive_now = word_start ? shadow_overdrive : cfg_overdrive;
 
@@ -408,8 +457,8 @@ module input_ctrl
                         | (word_release & !pixel_take);
 
   // Stall: a pixel was ready at the head or in the word register, none taken
-  assign stall_now = (word_valid & !pixel_take & !word_release)
-                   | (!word_valid & head_active & !head_dropped);
+  assign stall_now = (current_valid & !pixel_take & !word_release)
+                   | (!word_valid & head_active & !head_ready & !head_dropped);
 
   // Each event flips a toggle in the gated clock. The follower on core_clk
   // turns every flip into exactly one core cycle, asleep or not.

@@ -18,6 +18,7 @@ module input_region
   input  logic                  vin_running,
   input  logic                  vout_running,
   input  logic                  axi_running,
+  input  logic                  vout_level_high,
 
   // Pixel stream
   output logic                  px_valid,
@@ -84,6 +85,7 @@ module input_region
     .vin_running      (vin_running),
     .vout_running     (vout_running),
     .axi_running      (axi_running),
+    .vout_level_high  (vout_level_high),
     .cfg_word_valid   (cfg_word_valid),
     .cfg_word         (cfg_word),
     .frame_start      (frame_start),

@@ -11,6 +11,7 @@ module vout_fifo (
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
   output logic        wr_running,
+  output logic        level_high,
   output logic        overflow,
   output logic        underrun_toggle,
   output logic        busy,
@@ -28,6 +29,10 @@ module vout_fifo (
   // 240 pixels
   localparam logic [7:0] RELEASE_WORDS = 8'd120;
 
+  // Above the level reached at a line's release, so the core is held back
+  // only while a line drains more slowly than it is written
+  localparam logic [7:0] HOLD_WORDS = 8'd124;
+
   logic        write_ready;
   logic        write_run;
   logic        write_dirty;
@@ -39,6 +44,10 @@ module vout_fifo (
   logic [7:0]  write_ptr_next;
   logic [7:0]  write_gray;
   logic [7:0]  read_gray_sync;
+  logic [7:0]  write_level;
+  logic [7:0]  read_gray_last;
+  logic [2:0]  read_idle;
+  logic        draining;
   logic        write_full;
   logic        write_enable;
   logic        write_line_end;
@@ -74,6 +83,13 @@ module vout_fifo (
   logic        underrun;
   logic        underrun_last;
   logic        underrun_flip;
+
+  // Gray to binary
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      gray_to_binary[bit_index] = ^(gray >> bit_index);
+    end
+  endfunction
 
   // ==========================================================================
   // Write side (core_clk)
@@ -135,6 +151,40 @@ module vout_fifo (
     end
   end
 
+  // Level as the write side sees it
+  assign write_level = write_ptr - gray_to_binary(read_gray_sync);
+
+  // The hold is only for a line that drains. With pix_out_clk stopped the
+  // read pointer stands still and the FIFO overflows as without the hold,
+  // so the stop is never passed back to the input.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_gray_last <= 8'd0;
+    end else begin
+      read_gray_last <= read_gray_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_idle <= 3'd7;
+    end else if (read_gray_sync != read_gray_last) begin
+      read_idle <= 3'd0;
+    end else if (read_idle != 3'd7) begin
+      read_idle <= read_idle + 3'd1;
+    end
+  end
+
+  assign draining = read_idle < 3'd6;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      level_high <= 1'b0;
+    end else begin
+      level_high <= write_run && draining && (write_level >= HOLD_WORDS);
+    end
+  end
+
   assign busy       = cleanup || overflow;
   assign wr_running = write_run;
 
@@ -181,13 +231,6 @@ module vout_fifo (
   always_ff @(posedge pix_out_clk) begin
     line_gray_late <= line_gray_sync;
   end
-
-  // Gray to binary
-  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      gray_to_binary[bit_index] = ^(gray >> bit_index);
-    end
-  endfunction
 
   assign write_seen    = gray_to_binary(write_gray_sync);
   assign lines_written = gray_to_binary(line_gray_late);
