@@ -313,9 +313,10 @@ run that produced it.
      - Release stays at 240 pixels. The output FIFO's write side holds
        the input controller back while it sees 124 words or more and its
        read pointer moves, and the pixels wait in the input FIFO
-       (specification, section 7.2). The hold never acts at 1.125 GHz,
-       and with ``pix_out_clk`` stopped it lapses, so the output FIFO
-       overflows as before.
+       (specification, section 7.2). At 1.125 GHz the hold acts only
+       after an output overflow, when a stopped ``pix_out_clk`` starts
+       again with the FIFO full, and while the clock is stopped it
+       lapses, so the output FIFO overflows as before.
      - ``make bench_period PERIOD_NS=0.8``, run ``out_rate`` at 597 and
        591 MHz; the same at 0.8888 ns. Levels read from the simulation:
        margin to overflow at least 4 words at 0.8 ns and 6 words at

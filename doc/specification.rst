@@ -333,10 +333,15 @@ side at the best level. The write side therefore holds the core back: while
 the level it sees is 124 words or more and the read pointer has moved within
 the last six core cycles, ``input_ctrl`` takes no pixel, and the pixels wait
 in the input FIFO, which at 1.25 GHz is nearly empty. The hold level lies
-above the level at release, so the hold never acts at 1.125 GHz. With
-``pix_out_clk`` stopped the read pointer stands still, the hold lapses and
-the output FIFO overflows as without it, so a stopped panel never reaches
-the input FIFO.
+above the level at release, so at 1.125 GHz the hold acts only after an
+output overflow. With ``pix_out_clk`` stopped the read pointer stands
+still, the hold lapses and the output FIFO overflows as without it, so a
+stopped panel never reaches the input FIFO. When the clock starts again
+with the FIFO full, the reader moves and the hold acts until the level
+falls below 124 words, for up to about 36 core cycles (runs
+``fifo_limits`` and ``config_errors``, which stop the panel, show up to 30
+held cycles at 1.125 GHz, each counted on ``stat_in_stall``). The input
+FIFO takes up to about 42 more pixels in that time, within its room.
 
 The table gives the margins measured by the testbench (runs ``out_rate``
 and ``workload``) at both core clocks. The margin to underrun is the least

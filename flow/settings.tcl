@@ -149,12 +149,11 @@ set spare_plan_reach  20.0
 set spare_branch_least 2
 set spare_share_range  {1.5 3.0}
 
-# The ungated core_clk flops lie in small clusters far apart (synchronizers
-# at the FIFO macros, enable flops at their gates, status flops by the
-# configuration decoder), so that branch is held to its own figure: the
-# cover reach, which its worst flop met at 22.52 um in run R17
-set spare_scattered_branch core_clk
-set spare_scattered_reach  23.0
+# A branch whose flops lie too far apart to cover can be named here and held
+# to a worst distance of its own. The ungated core_clk flops lie in small
+# clusters far apart, but the cover reaches all of them, so none is named.
+set spare_scattered_branch {}
+set spare_scattered_reach  25.0
 
 # ============================================================================
 # Scan
