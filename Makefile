@@ -255,9 +255,10 @@ handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LI
 
 # The spare-cell map: every spare cell by group, master, place and tie, and
 # the connections of those that a metal-only change used
-$(HANDOFF_SPARES): $(VIEW_BUILD)/spare_plan.txt $(SPARE_EDITS) scripts/spare_use.py
+$(HANDOFF_SPARES): $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/spare_branches.txt $(SPARE_EDITS) scripts/spare_use.py
 	mkdir -p $(@D)
-	python3 scripts/spare_use.py --plan $< $(addprefix --edits ,$(SPARE_EDITS)) --out $@
+	python3 scripts/spare_use.py --plan $< --branches $(VIEW_BUILD)/spare_branches.txt \
+	  $(addprefix --edits ,$(SPARE_EDITS)) --out $@
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(VIEW_BUILD)/final.%
 	mkdir -p $(@D)
@@ -309,7 +310,7 @@ check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/s
 # The same check on the final database with one group removed must fail,
 # on the missing cells and on reach
 # The map of the integration notes, from the plan and the check of a run
-SPARE_MAP_RUN ?= R15
+SPARE_MAP_RUN ?= R17
 spare_map: $(BUILD)/checks/check_spares.log
 	python3 scripts/spare_map.py --plan $(BUILD)/spare_plan.txt --check $< \
 	  --run $(SPARE_MAP_RUN) --out doc/spare_map.rst

@@ -172,7 +172,8 @@ def main():
         places = [spares[index][2] for index in held[branch]]
         left = len(orphans(flops[branch], places, args.reach))
         worst = max(min(distance(point, place) for place in places) for point in flops[branch])
-        summary.append((branch, len(flops[branch]), len(places), left, worst))
+        squares = {(int(x // 10.0), int(y // 10.0)) for x, y in flops[branch]}
+        summary.append((branch, len(flops[branch]), len(places), left, worst, 100 * len(squares)))
 
     # The rest join the branch with most flops within the check's reach, or
     # the nearest flop's branch where none is that close
@@ -203,8 +204,9 @@ def main():
     print(f"spare_branches: cover at {args.reach:.1f} um, {len(spares)} spare flops: "
           f"{roles['cover']} cover, {roles['least']} least, {roles['majority']} majority; "
           f"{moved} moved between branches")
-    for branch, count, chosen, left, worst in summary:
-        print(f"spare_branches: {branch:<12} {count:5d} flops  {chosen:3d} to cover  "
+    # The area of the 10 um squares that hold a branch's flops sizes its cover
+    for branch, count, chosen, left, worst, area in summary:
+        print(f"spare_branches: {branch:<12} {count:5d} flops  {area:6d} um2  {chosen:3d} to cover  "
               f"{counts[branch]:3d} in all  worst {worst:6.2f} um  {left} beyond")
     groups = collections.Counter(len({branch_of[index][0] for index in range(len(spares)) if spares[index][1] == group})
                                  for group in {spare[1] for spare in spares})
