@@ -227,7 +227,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 # The layout picture with the spare groups marked
 picture: $(BUILD)/final.def $(BUILD)/spare_branches.txt
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
-	  --highlight '^spare_g[0-9]+_(?!sdfh)' --highlight-label 'spare gates' \
+	  --highlight '^spare_g[0-9]+_(?!sdfh)' --highlight-label 'spare group' \
 	  --branches $(BUILD)/spare_branches.txt --out doc/layout.png > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	grep 'cells marked\|spare flops on' $(BUILD)/picture.log
@@ -325,8 +325,8 @@ check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chain
 
 # The same check with one group's spare flops moved onto another branch's
 # clock must fail, on the flops' branch and on the branch that lost them: the
-# group beside the output FIFO holds one of the two spare flops of the output
-# region and one of the two of pix_out_clk
+# group beside the output FIFO holds one of the two spare flops of pix_out_clk
+# and the output region's one in reach of its flops by the output gate
 SPARE_WRONG_GROUP  = spare_g12
 SPARE_WRONG_BRANCH = codec
 

@@ -239,7 +239,9 @@ run that produced it.
        then lie beyond 25 um). The functional ECO of ``make eco_gds`` run
        on the 2.0 layout with a trial patch leaves every spare cell as
        planned.
-     - pass (run R15)
+     - pass (run R15); in 3.0, 37 groups of 30 spare cells and 4 ties,
+       every logic cell within 22.95 um of a whole group, 812 logic
+       cells beyond 25 um with ``spare_g15`` removed (run R17)
    * - R21
      - Each spare flop is put on the regional gate that clocks most flops
        within 25 um of it. The spare-cell map of release 2.0 (integration
@@ -254,13 +256,22 @@ run that produced it.
        report's insertion delay and skew must be judged again, or change
        the base layers.
      - medium
-     - None in release 2.0. The next base-layer release must plan spare flops
-       on every gate and clock that the logic uses, at least one or two
-       for each gated branch and each clock, within the spare reach.
-     - The spare-cell map of run R15, and ``make check_spares``, which
-       prints the gate of each group's flops and requires every spare flop
-       on ``core_clk`` behind a regional gate.
-     - open: planned for the next base-layer release
+     - Release 3.0 plans the spare flops by clock branch: six flops a
+       group, assigned after global placement so that every flop of each
+       of the nine branches (five regional gates, ungated ``core_clk``,
+       ``pix_in_clk``, ``pix_out_clk``, ``mem_clk``) lies within 25 um of
+       a spare flop on its own branch, with at least two a branch, each on
+       ``scan_en`` and in a chain of its clock (specification, section
+       9.8).
+     - ``make check_spares`` prints each branch's spare flops and worst
+       distance and fails on a branch with fewer than two or a flop
+       beyond 25 um. ``make check_spares_branch_fault`` puts the six
+       flops of ``spare_g12`` on the codec clock and must fail. Scan shift
+       through all 16 chains on the final netlist.
+     - pass (run R17): worst distances 20.79 to 23.19 um, 2 to 97 spare
+       flops a branch, 222 in all; the fault run fails on the flops'
+       branch, on ``pix_out_clk`` (one spare flop left) and on reach; SCAN
+       PASS
    * - R22
      - Release 2.1 makes ``STATUS_CLEAR`` write-one-to-clear with no new
        register: the mask is read from payload slot 5 [7:0] of the
@@ -286,7 +297,8 @@ run that produced it.
        accepted masks alone; events in the clear's cycle for
        ``stat_axi_error``, ``stat_vout_overflow`` and
        ``stat_vout_underrun``; core reset. Equivalence of the 2.1 netlist
-       with the patched RTL (sign-off equiv and ``make equivalence_2_1``).
+       with the patched RTL (sign-off equiv and ``make equivalence_2_1``
+       at the 2.1 commit).
        ``make status_proof``: unbounded proof (k-induction) on
        ``status_flags`` that each of the eight flags is set by its event,
        also in the cycle of a clear that selects it, is cleared by a
@@ -295,7 +307,7 @@ run that produced it.
        runs the same proof on a copy in which the clear beats the event.
        ``make status_meet`` on the input region (specification, section
        2.3).
-     - pass (run R16). ``status_proof`` passes and ``status_proof_fault``
+     - pass (runs R16 and R17). ``status_proof`` passes and ``status_proof_fault``
        fails with a counterexample, as it must. ``status_meet`` passes. A
        configuration error never meets a clear, and a size error and an
        input overflow can, so the proof stands for ``stat_vin_overflow``,

@@ -97,26 +97,22 @@ specification, section 7.2). In scan shift every clock runs at 200 MHz
 
 Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
-balanced to that arrival. The clock latency from the pin to the registers
-on the 2.0 layout (run R15, rising edges, OpenSTA's report_clock_latency
-with the 5 % derates, one corner a session), is given in the following
-table. The 1.0 and 1.1 layouts read 231 to 289 ps and 136 to 174 ps on
-``core_clk`` and 88 to 106 ps and 50 to 63 ps on ``pix_in_clk`` (run R13):
-a chip balanced to 1.1 must take the 2.0 latencies when it takes 2.0.
+balanced to that arrival. The clock arrival from the pin at the block's
+registers and macros on the 3.0 layout, from the earliest to the latest
+sink, is given in the following table (run R17, ``make clock_report``:
+late-derated arrivals with the 5 % derates, one corner a session). On the
+2.0 layout the same report read 256.7 to 278.0 ps on ``core_clk`` at the
+slow corner (run R15), so a chip balanced to 2.0 must take the 3.0
+arrivals when it takes 3.0.
 
 =============  ===================  ===================
 Clock          Slow corner (ps)     Fast corner (ps)
 =============  ===================  ===================
-core_clk       219 to 278           130 to 169
-pix_in_clk     103 to 123           58 to 71
-pix_out_clk    63 to 76             36 to 44
-mem_clk        84 to 108            50 to 65
+core_clk       258.2 to 281.3       151.7 to 173.4
+pix_in_clk     116.0 to 123.5       65.9 to 71.9
+pix_out_clk    71.3 to 78.1         40.5 to 43.9
+mem_clk        108.2 to 114.8       62.0 to 67.4
 =============  ===================  ===================
-
-Release 2.1 keeps the clock tree of 2.0 as it is, with the same buffers,
-gates, places and clock wiring, since its change is made in signal wiring
-alone. The figures above are those of the 2.0 layout, and the clock report
-of the 2.1 layout (run R16) reads the same to 0.1 ps.
 
 3. Resets
 =========
@@ -169,14 +165,15 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 12     core_clk       689      Complemented
-13          pix_in_clk     102      As shifted in
-14          pix_out_clk    137      Complemented
-15          mem_clk        603      Complemented
+0 to 2      core_clk       699      Complemented
+3 to 12     core_clk       700      As shifted in
+13          pix_in_clk     114      As shifted in
+14          pix_out_clk    139      Complemented
+15          mem_clk        618      As shifted in
 ==========  =============  =======  ==============================
 
-The chains hold 9,799 flops, the 66 spare flops among them (section 11),
-in release 2.0 (run R15). The scan flop has only an inverted output, so
+The chains hold 9,968 flops, the 222 spare flops among them (section 11),
+in release 3.0 (run R17). The scan flop has only an inverted output, so
 each flop's QN feeds the next flop's SI and the data inverts at every
 flop. A pattern therefore leaves a chain of odd length complemented.
 
@@ -361,16 +358,16 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff/``
+``make handoff`` writes the views of release 3.0 into ``build/handoff/``
 and reads the LEF and both Liberty models back against the netlist's
-ports. Release 2.0 is a new layout of the 1.1 function with spare cells
-(section 11). Its outline, pins, pin shapes, pin order, keep-out, macro
-places and grid are those of 1.1 and 1.0, as the sign-off command's
-``frozen`` check shows against the frame of 1.1, so a chip floorplan made
-for 1.1 takes it in 1.1's place. Its standard cells, clock tree and
-routing are new, so its timing views replace 1.1's. The views of 1.0 and
-1.1 are built at those releases' commits (README.rst). The views are
-listed in the following table.
+ports. Release 3.0 is a new layout of the 2.1 function with spare flops
+on every clock branch (section 11). Its outline, pins, pin shapes, pin
+order, keep-out, macro places and grid are those of 1.1 and 2.0, as the
+sign-off command's ``frozen`` check shows against the frame of 1.1, so a
+chip floorplan made for 1.1 or 2.0 takes it in their place. Its standard
+cells, clock tree and routing are new, so its timing views replace
+2.0's and 2.1's. The views of earlier releases are built at their
+commits (README.rst). The views are listed in the following table.
 
 =====================  =======================================================
 View                   Content
@@ -385,32 +382,9 @@ SPEF                   Parasitics, one file for both corners (one set of
 SDC, func              Functional mode constraints
 SDC, shift             Scan shift constraints
 Spare-cell map         Every spare cell by group, name, master, place,
-                       orientation and tie (``dholak_od_spares.txt``)
+                       orientation and tie, each spare flop's clock
+                       branch, and its use (``dholak_od_spares.txt``)
 =====================  =======================================================
-
-``make handoff RELEASE=2.1`` writes the views of release 2.1 into
-``build/handoff_2_1/``. Release 2.1 is a metal-only change of the 2.0
-layout (section 11). It has the same cells at the same places, fill and
-taps included, and the same ports, pin shapes, pin order, outline and
-clock tree. Only the wires on M2 to M4 and the vias V1 to V3 of the
-changed nets differ, and every mask from V4 up is that of 2.0. The
-following table compares each view of 2.1 with that of 2.0.
-
-=====================  =======================================================
-View                   In release 2.1
-=====================  =======================================================
-GDS                    New: M2 to M4 and V1 to V3 differ on the changed nets
-LEF abstract           Unchanged, pins included
-Liberty, slow, fast    New timing models from the 2.1 layout
-Netlist                New: 15 spare cells connected for the clear mask
-SPEF                   New
-SDC, func and shift    Unchanged
-Spare-cell map         One more column, USE: ``free``, or ``used`` with the
-                       pins that the change connected
-=====================  =======================================================
-
-A chip floorplan and abstract made for 2.0 take 2.1 in its place. The
-chip's timing must read the 2.1 netlist, SPEF and models.
 
 The Liberty models are written from the functional constraints without
 ``set_driving_cell``, and the timing-model step leaves out, with a warning,
@@ -447,7 +421,7 @@ other side's reset. The block bounds the path from each reset pin to
 its synchronizers itself, so the chip bounds only its own reset tree.
 
 An ideal edge costs the inputs hold margin. At the fast corner of the
-2.0 layout, the session that writes the fast model reads 13.5 ps at
+2.0 layout (not read again on 3.0), the session that writes the fast model reads 13.5 ps at
 ``vin_data[12]`` into the input FIFO's capture flop. With the block's
 drivers the same timer reads 20.6 ps on that path, and 19.1 ps at worst
 over the ``vin_data`` inputs (run R15; in 1.0 the figures were 13.5 ps and
@@ -500,26 +474,25 @@ seen on the next read.
 11. Spare cells
 ===============
 
-From release 2.0 the block carries 33 groups of spare cells for metal-only
-changes (Dholak-OD specification, section 9.8). The chip sees them only as
-cells in the netlist and the layout: their outputs are open, their inputs
-are tied low through tie cells, and the spare flops sit in the scan chains
-of section 4 on the regional clocks. A later metal-only release of the
-block keeps every base layer of 2.0, so the chip's masks below the block's
-metal change only in the block's metal and via layers.
+The block carries 37 groups of spare cells for metal-only changes
+(Dholak-OD specification, section 9.8). The chip sees them only as cells
+in the netlist and the layout: their outputs are open, their inputs are
+tied low through tie cells, and the spare flops sit in the scan chains of
+section 4. A later metal-only release of the block keeps every base layer
+of 3.0, so the chip's masks below the block's metal change only in the
+block's metal and via layers.
 
 Every logic cell of the block lies within 25 um (Manhattan, cell centre to
-group centre) of a whole group. In run R15 the 990 spare cells take 2.18 %
-of the 45,365 standard cells by count and 1.47 % by area (104.9 um2), and
-raise the rows' utilization from 50.11 % to 50.86 %. The groups are named
-``spare_g00`` to ``spare_g32``, south to north; the map below gives their
-centres, the regional gate that clocks their flops, and the number of
-logic cells that have the group as their nearest. The hand-off map
-``dholak_od_spares.txt`` lists every cell. From release 2.1 the map marks
-the 15 cells that the 2.1 change uses, in groups ``spare_g20``,
-``spare_g21``, ``spare_g22`` and ``spare_g26``: eight gates that add the
-clear mask to each flag's next state and seven repeaters that drive the
-long mask wires from beside the payload slot registers.
+group centre) of a whole group, and every flop within 25 um of a spare
+flop on its own clock branch: one of the five regional gates, the ungated
+``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. In run R17
+the 1,258 spare cells take 2.72 % of the 46,207 standard cells by count
+and 2.36 % by area (171.6 um2), and raise the rows' utilization from
+50.49 % to 51.72 %. The groups are named ``spare_g00`` to ``spare_g36``,
+south to north. The map below gives their centres, the clock branches of
+their six flops, and the number of logic cells that have the group as
+their nearest. The hand-off map ``dholak_od_spares.txt`` lists every cell
+and each spare flop's branch.
 
 .. include:: spare_map.rst
 

@@ -467,8 +467,11 @@ cells after placement and 44,455 in the routed layout, with 3,035 tap
 cells and the 22 macros besides (47,512 instances). The 2.0 layout (run
 R15) has 37,330 cells after synthesis, 41,226 standard cells after
 placement and 45,365 in the routed layout, the 990 spare cells among them,
-with the same taps and macros (48,422 instances). The planned size is
-corrected to these counts. No cell is added to reach the estimate; the
+with the same taps and macros (48,422 instances). The 3.0 layout (run
+R17) has 37,614 cells after synthesis, 41,747 standard cells after
+placement and 46,207 in the routed layout, the 1,258 spare cells among
+them, with the same taps and macros (49,264 instances). The planned size
+is corrected to these counts. No cell is added to reach the estimate; the
 spare cells are there for later changes (section 9.8).
 
 9.3 Memories
@@ -505,7 +508,8 @@ is inset 2.16 um from the die edge, so that the power straps stop short of
 the edge pins. The outline was sized in run R01 (5,536 um2 of cells and
 11,330 um2 of macros) and fixed at RTL freeze. The 1.0 netlist filled it
 to 53.5 % at the floorplan and 56.6 % after placement (run R12), and the
-2.0 netlist with its spare cells to 53.5 % and 57.0 % (run R15).
+2.0 netlist with its spare cells to 53.5 % and 57.0 % (run R15), and the
+3.0 netlist to 53.6 % and 57.3 % (run R17).
 
 =============================  ==============================================
 Item                           Value
@@ -563,8 +567,11 @@ both modes, since the chip reads a block's hold 4 to 6 ps worse than the
 block alone. In the 2.0 layout the trunk reaches the branch point in
 85 ps at the slow corner, the gates' clocks arrive at 88 to 182 ps, and
 the insertion delay is 278 ps with 21.3 ps of skew (run R15; 1.0: 86 ps,
-89 to 203 ps, 291 ps and 21.5 ps, run R12). The spare flops are sinks of
-their regional gates' trees like any other flop.
+89 to 203 ps, 291 ps and 21.5 ps, run R12). In the 3.0 layout the
+figures are 85 ps, 88 to 183 ps, 281 ps and 23.1 ps (run R17). The spare
+flops are sinks of their own branches' trees like any other flop: behind
+a regional gate, among the ungated leaves, or on the other three clocks
+(section 9.8).
 
 The block is flat, so flat timing across a hierarchy does not apply: every
 path is timed by the sign-off command on the whole layout.
@@ -707,7 +714,7 @@ global placement, assigns each spare flop to a branch by
 #. A branch is covered at 23 um, the reach less the 2 um margin, from the
    spare flops as placed to its flops as placed. The margin is kept for
    detailed placement and repair, which move flops after the stitch (in
-   run R17 no branch's worst distance grew by more than 0.03 um from the
+   run R17 no branch's worst distance grew by more than 0.26 um from the
    stitch to the final database). The rows are covered at the same 23 um,
    so any branch can be covered from the groups, whatever its shape.
 #. The branches with the fewest flops are covered first, since they have
@@ -732,7 +739,8 @@ The count per branch follows from the area its flops cover and from
 where the rows allow the groups. A branch whose flops fill an area A
 would need A / 1,058 um2 spare flops if they could stand anywhere. The
 groups stand where the rows are free, so the cover takes about twice
-that. The following table gives the counts of run R17: the flops of each
+that, and four times for the ungated ``core_clk``, whose flops lie in
+small clusters far apart (below). The following table gives the counts of run R17: the flops of each
 branch, the area of the 10 um squares that hold them, the spare flops
 that the cover takes, the spare flops in all with the majority ones, and
 the worst distance from a flop to the nearest spare flop of its branch on
@@ -742,42 +750,53 @@ the final database.
 Branch           Flops  Area    Cover  In all  Worst
                         (um2)                  (um)
 ===============  =====  ======  =====  ======  =====
-codec            4,232  10,800  23     99      22.79
-lut              2,011  5,300   12     53      22.57
-stream           1,605  5,500   13     20      22.84
-input            688    2,600   5      9       22.19
-output           130    600     2      2       20.79
-``core_clk``     233    3,000   12     12      22.52
-``pix_in_clk``   106    1,300   5      10      21.92
-``pix_out_clk``  141    800     2      2       21.06
-``mem_clk``      607    1,700   5      15      21.38
+codec            4,232  10,400  22     97      22.52
+lut              2,011  6,000   12     41      22.19
+stream           1,605  6,000   11     27      22.95
+input            688    2,300   6      9       22.03
+output           130    700     2      8       20.79
+``core_clk``     246    2,700   11     11      23.19
+``pix_in_clk``   106    2,000   7      12      22.41
+``pix_out_clk``  141    800     2      2       21.22
+``mem_clk``      607    1,800   5      15      21.33
 ===============  =====  ======  =====  ======  =====
 
-In run R17, 25 of the 37 groups carry flops of two to five branches. A
-trial with five flops a group on the same netlist left codec flops
+In run R17, 22 of the 37 groups carry flops of two to five branches. A
+trial with five flops a group, on a netlist of this release before its
+last RTL change, left codec flops
 beside the input FIFO out of reach, since six branches meet at the one
 group there (``pix_in_clk``, the ungated synchronizers of the FIFO,
 input, lut, codec and stream), hence six.
 
-The ungated ``core_clk`` flops are few and scattered: the pointer and
-restart synchronizers of the AXI FIFOs and the stream region's error and
-wake flops in the south centre (x 100 to 126 um, y 12 to 39 um), those of
-the output FIFO at the east edge (x 164 to 179 um, y 44 to 56 um), those
-of the input FIFO west of the LUT banks (x 74 to 88 um, y 122 to 164 um),
-the status flags and the decoder's and input control's error flags
-between the codec and input gates (x 79 to 109 um, y 71 to 91 um), the
-core reset synchronizer, the two flops of the underrun synchronizer, and
-the five enable flops beside their gates. The branch is therefore held to
-a figure of its own, 23.0 um, the cover reach. In run R17 its worst flop
-lies 22.52 um from a spare flop of the branch (``u_vin_fifo`` write
-pointer synchronizer).
+The ungated ``core_clk`` flops are few and scattered, in four clusters
+and beside the gates. The following table gives where they lie in run
+R17, after global placement.
+
+=====================================================  =====  ===============  ==============
+Cluster                                                Flops  x (um)           y (um)
+=====================================================  =====  ===============  ==============
+AXI FIFO synchronizers, stream error and wake flops    156    100 to 128       16 to 56
+Output FIFO read pointer synchronizer, level flag      38     163 to 180       42 to 70
+Status flags, input control, decoder, core reset       23     78 to 116        64 to 92
+Input FIFO pointer synchronizers                       24     78 to 95         92 to 164
+Enable flops, each beside its regional gate            5      \-               \-
+=====================================================  =====  ===============  ==============
+
+The cover still reaches every one of them within 25 um with 11 spare
+flops, so the branch is held to the reach like the others, and no branch
+needs a figure of its own. The check can hold a named branch to its own
+worst distance (``spare_scattered_branch`` in the flow settings) should a
+later netlist scatter one beyond the cover's reach. In run R17 the
+branch's worst flop lies 23.19 um from a spare flop of the branch (the
+output FIFO's underrun synchronizer, moved 0.26 um by detailed placement
+after the stitch).
 
 The spare flops cost clock sinks. In run R17 the 222 spare flops stand
-beside 9,753 other flops: 183 behind the regional gates, 12 on the
-ungated ``core_clk`` and 27 on the other three clocks. That leaves 97.3 %
-of the ``core_clk`` flops (8,849 of 9,094) behind a regional gate
-(release 2.0: 97.4 %). With them the ``core_clk`` tree has 278.7 ps of
-insertion delay and 20.1 ps of skew at the slow corner (2.0: 278.0 ps and
+beside 9,766 other flops: 182 behind the regional gates, 11 on the
+ungated ``core_clk`` and 29 on the other three clocks. That leaves 97.2 %
+of the ``core_clk`` flops (8,848 of 9,105) behind a regional gate
+(release 2.0: 97.4 %). The ``core_clk`` tree has 281.3 ps of insertion
+delay and 23.1 ps of skew at the slow corner (2.0: 278.0 ps and
 21.3 ps). The other clocks' trees take their spare flops as ordinary
 sinks. The following table gives their trees at the slow corner.
 
@@ -786,11 +805,11 @@ Clock            Layout   Sinks  Insertion delay  Skew (ps)
                                  (ps)
 ===============  =======  =====  ===============  =========
 ``pix_in_clk``   2.0      107    124.0            5.2
-``pix_in_clk``   R17      117    112.3            5.2
+``pix_in_clk``   R17      119    123.5            7.5
 ``pix_out_clk``  2.0      142    76.5             2.1
-``pix_out_clk``  R17      144    79.9             6.4
+``pix_out_clk``  R17      144    78.1             6.7
 ``mem_clk``      2.0      611    108.4            7.7
-``mem_clk``      R17      626    116.0            7.5
+``mem_clk``      R17      626    114.8            6.6
 ===============  =======  =====  ===============  =========
 
 The 2.0 figures are read by the same report from the released 2.0
@@ -813,8 +832,8 @@ freed while the trunk and the trees connect their clock pins (the spare
 flops on the ungated ``core_clk`` move below the branch point with the
 other leaves), and are held again at once.
 
-**Share.** In run R17 the 1,258 spare cells are 2.76 % of the 45,540
-standard cells of the final layout (2.39 % of their area). The share must
+**Share.** In run R17 the 1,258 spare cells are 2.72 % of the 46,207
+standard cells of the final layout (2.36 % of their area). The share must
 stay between 1.5 % and 3 %.
 
 **Checks.** ``make check_spares`` reads the final database, the plan and
@@ -826,13 +845,14 @@ own clock; no spare cell outside the plan; the reach over every logic
 cell; the share; and for each branch its spare flops and the worst
 distance from a flop of the branch to its nearest spare flop of that
 branch. It fails where a branch with flops has fewer than two spare
-flops, or where a flop lies beyond 25 um (the ungated ``core_clk``
-beyond its 23.0 um). ``make check_spares_fault`` removes one group from
+flops, or where a flop lies beyond 25 um (a branch named as scattered
+beyond its own figure). ``make check_spares_fault`` removes one group from
 the database and sees the check fail on the missing cells and on reach.
 ``make check_spares_branch_fault`` moves the six spare flops of
-``spare_g12``, one of the two groups that hold the output region's spare
-flops and one of the two that hold ``pix_out_clk``'s, onto the codec
-clock. The check then fails on the flops' branch, on the group, which is
-no longer whole, and on the branches that lose spare flops there, the
-output region and ``pix_out_clk`` among them with one spare flop left.
+``spare_g12``, which holds one of the two spare flops of ``pix_out_clk``
+and the output region's spare flop that reaches its flops by the output
+gate, onto the codec clock. The check then fails on the flops' branch, on the group,
+which is no longer whole, and on the branches that lose spare flops
+there: ``pix_out_clk`` with one spare flop left, and the output region,
+the LUT region and the ungated ``core_clk`` on reach.
 All three run in ``make signoff``.
