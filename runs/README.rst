@@ -81,3 +81,7 @@ The records of the runs are in this folder:
   spare mapping, the estimate, the held wiring and masks, every slack move
   and its cause, and the sign-off of both releases on a fresh checkout
   (R16).
+* ``r17_release_3_0.rst``: release 3.0, the 2.1 function in the main line
+  with the status-flag proof, the testbench at a 0.8 ns core period and
+  its two RTL fixes, spare flops by clock branch, every figure against
+  2.0, and the sign-off on a fresh checkout (R17).
