@@ -386,6 +386,11 @@ Width  Bursts of a line         Limit               Beats  Coding time  Toleranc
 3840   22 of 16 and one of 8    64-beat FIFO        50     474 ns       430 ns
 =====  =======================  ==================  =====  ===========  =========
 
+The tolerance follows the core clock, since the coding time does. With
+``core_clk`` at 0.8 ns it is 90 ns at the narrowest width and 400 ns at full
+width, where beats come at the input's 1188 Mpix/s, and the testbench
+derives it so from its core period.
+
 The room is counted in beats, so a line's short last burst costs none of
 it. A stall of WREADY alone is tolerated at least as long, since every AW
 that the fabric accepts frees its command entry. A longer stall drops the

@@ -265,7 +265,8 @@ Stage   Operation
 
 The raw pixel, its flags and the fractions are carried by a delay line that
 matches these 11 stages exactly. Ahead of stage 0 lie the input split (2
-stages), the encoder's block gather and compute (about 12 stages) and
+stages, or 1 for the first pixel of a word that finds the word register
+empty, section 7.2), the encoder's block gather and compute (about 12 stages) and
 ``history_align``. The whole latency from ``vin_data`` to ``vout_data``
 is set mainly by the output FIFO's release rule.
 

@@ -40,6 +40,9 @@ R15    520b3ab    2.0 with         +37.8       0         +17.0        0         
 R16    1378cd1    2.1 metal-only   +37.8       0         +17.0        0         0           7,134
                   ECO, make
                   signoff
+R17    8872273    3.0 with         +34.0       0         +17.0        0         0           7,254
+                  branch spares,
+                  make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's

@@ -204,8 +204,9 @@ On the layout built from the release's scripts in the project tree,
 ``signoff run signoff/dholak_od.toml --record`` ended ``SIGNOFF PASS
 dholak_od: 29 passed; not applicable: antenna, rebuilt, levels, faults,
 record``, with ``frozen`` 5 of 5 against the frame of 1.1, mutants 27 of
-30 and 18 of 20, lines 99.57 % and branches 99.66 %, gate simulation 24
-of 24, and the figures written to ``runs/signoff.csv``. The flow was then
+30 and 18 of 20, lines 99.57 % and branches 99.66 %, the twelve bench runs
+in 21.3 s of simulation together (limit 40 s), gate simulation 24 of 24,
+and the figures written to ``runs/signoff.csv``. The flow was then
 run again from the committed scripts (the spare check's settings and the
 branch script's report had changed, which touch no cell), and the final
 DEF, GDS and netlist came out byte-identical. On that layout: the clock
@@ -218,3 +219,28 @@ ran on the 3.0 layout with the trial patch ``eco/trial_blend_1_0.patch``
 (30 cone ends changed, 30 cells added, 39 swept), and ``make
 eco_check_spares`` passed on its database, every spare flop on its
 branch.
+
+8. Release
+==========
+
+Release 3.0 is commit 8872273. A fresh clone of it, placed beside the
+locked limits with an empty build folder:
+
+* ``make signoff`` (42 minutes, exit 0): ``SIGNOFF PASS dholak_od: 30
+  passed`` (record 20 of 20 against the recorded figures, ``frozen`` 5 of
+  5), clock report 0 misses at both corners, the floorplan check, SPARE
+  CHECK PASS, both fault runs failing as they must (``spare_g15`` removed:
+  6 items; ``spare_g12``'s flops on the codec clock: 8 items), the
+  status-flag proof PASS, its fault run FAIL as it must, ``status_meet``
+  PASS, SCAN PASS, the four-state reset on the RTL and the final netlist,
+  SLVT 4.39 % and BLANK POWER PASS. The final DEF and netlist are
+  byte-identical to the project tree's, and the GDS equal to it by
+  KLayout's layout comparison (its header's date differs).
+* ``make handoff``: HANDOFF CHECK PASS, 50 ports in the netlist, LEF and
+  both Liberty models, keep-out open, with ``dholak_od_spares.txt`` giving
+  each spare flop's branch.
+* ``signoff run signoff/dholak_od.toml --release``: SIGNOFF PASS, 30
+  checks passed, nothing pending.
+* CI, ``.ci/run`` with an empty HOME on the same commit: passed in 6.2
+  minutes (bench, coverage, mutants, placement, floorplan check,
+  equivalence EQUIVALENT, early sign-off).
