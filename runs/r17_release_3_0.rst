@@ -244,3 +244,21 @@ locked limits with an empty build folder:
 * CI, ``.ci/run`` with an empty HOME on the same commit: passed in 6.2
   minutes (bench, coverage, mutants, placement, floorplan check,
   equivalence EQUIVALENT, early sign-off).
+
+9. Not checked
+==============
+
+* The block was not laid out or signed off at 0.8 ns; the constraints
+  keep 1.125 GHz. ``make bench_period`` runs on the project's simulator,
+  not on the sign-off command's, so its random draws differ from the
+  command's runs.
+* A reset of one domain in the middle of an output FIFO hold was argued
+  from the RTL, not simulated. So was one case that the review probe
+  raised and could not show: a malformed last line whose length is two
+  more than a multiple of eight, held under the hold with a LUT packet
+  right behind it, might let the LUT write land before its last two
+  pixels. The holds seen last 16 cycles or less.
+* The thinnest margin of the hold is 4 words to overflow at 0.8 ns with
+  the 591 MHz output.
+* The hold figures at the ``vin_*`` inputs in the integration notes
+  (section 9) are 2.0's and were not read again on 3.0.
