@@ -351,3 +351,27 @@ run that produced it.
        0.8888 ns.
      - pass: 1250.00 Mpix/s (0 stall cycles) at 0.8 ns and 1125.10
        Mpix/s (1 stall cycle) at 0.8888 ns (run R17)
+   * - R25
+     - ``core_clk`` at 1.25 GHz, found by a probe after release 3.0: the
+       output FIFO hold (R23) can keep the last word of a line in the
+       word register, popped while the hold is high, and configuration
+       words still pop past it. After a short last line of 8m + 2
+       pixels the encoder's block is closed, so ``codec_busy`` falls, and
+       a LUT packet right behind the word is written while its two
+       pixels still wait in ``input_ctrl``. They are then interpolated
+       with the new table. A scratch bench at 0.8 ns showed it with
+       ``pix_out_clk`` at 591 MHz, a 3,738-pixel last line after an
+       input gap of 17 ``pix_in_clk`` cycles and a red LUT packet behind
+       it (frame 0 pixel 7576 wrong in red), and with 540 MHz for the
+       line's last 140 words; 1 of 324 and 3 of 228 swept cases at 591
+       MHz failed. Only malformed video (which raises
+       ``stat_size_error``) meets it. At 1.125 GHz the hold acts only
+       after an output overflow.
+     - low
+     - None in release 3.0. The fix for the faster grade: a configuration
+       word pops only while the word register is empty, or the LUT write
+       also waits for ``input_ctrl``'s word and pixel registers.
+     - A directed bench test at 0.8 ns with the short line, the gap and
+       the LUT packet behind it, to be added with the fix.
+     - open: shown on a scratch copy of the testbench (run R17, section
+       9), not fixed

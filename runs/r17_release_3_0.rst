@@ -253,11 +253,19 @@ locked limits with an empty build folder:
   not on the sign-off command's, so its random draws differ from the
   command's runs.
 * A reset of one domain in the middle of an output FIFO hold was argued
-  from the RTL, not simulated. So was one case that the review probe
-  raised and could not show: a malformed last line whose length is two
-  more than a multiple of eight, held under the hold with a LUT packet
-  right behind it, might let the LUT write land before its last two
-  pixels. The holds seen last 16 cycles or less.
+  from the RTL, not simulated.
+* After the release a probe showed a case that the review had raised: at
+  0.8 ns a short last line of 8m + 2 pixels whose last word is held by
+  the output FIFO hold lets a LUT packet right behind it be written
+  before the word's two pixels pass the table (review row R25, open). A
+  scratch copy of the testbench made it happen with ``pix_out_clk`` at
+  591 MHz after an input gap of 17 ``pix_in_clk`` cycles::
+
+      LUT write channel 0 bank 0 addr 50 ... word_valid 1 word_half 1    (11365.754 ns, codec_busy 0)
+      BENCH FAIL 11574.900 ns: frame 0 pixel 7576 (x 3736, y 1): seen 00071000, expected 1e671000
+
+  The same frame without the LUT packet passes. It needs malformed video
+  and the faster core, and it is left for the faster grade's release.
 * The thinnest margin of the hold is 4 words to overflow at 0.8 ns with
   the 591 MHz output.
 * The hold figures at the ``vin_*`` inputs in the integration notes
