@@ -7,11 +7,16 @@
 # The four clocks are asynchronous to each other. Every crossing lands on the
 # first stage of a two-flop synchronizer (sync_2ff), or is data that a
 # synchronized pointer qualifies. Each one is bounded by a maximum delay that
-# ignores clock latency, so that the bits of a Gray pointer arrive within one
-# destination period of each other, and has no hold check, because the two
-# edges have no fixed phase.
+# ignores clock latency, and has no hold check, because the two edges have no
+# fixed phase.
+#
+# The bound is set by the source period. A Gray pointer launched in core_clk
+# can step in consecutive cycles, and its bits stay in order only while the
+# spread of their arrivals is less than the source period less the launch
+# skew. 700 ps plus a clock-to-output of about 45 ps stays under 800 ps less
+# the 80 ps skew limit. The slower source clocks have more room.
 
-set crossing_delay 800.0
+set crossing_delay 700.0
 
 # ----------------------------------------------------------------------------
 # Input pixel FIFO (pix_in_clk and core_clk)

@@ -46,8 +46,8 @@ output_ns = [0.0, 0.44]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 # ------------------------------------------------------------------------------
 # Macros
