@@ -134,6 +134,7 @@ module input_ctrl
   logic                        pop_config;
   logic                        word_start;
   logic                        early_sof;
+  logic                        config_abort;
   logic                        word_discard;
   logic                        word_release;
   logic                        word_free;
@@ -241,8 +242,14 @@ module input_ctrl
   assign held_release = drop_pending ? (word_valid & !held_start) : (held_discard | (held_take & word_half));
   assign word_free    = !word_valid | held_release;
 
+  // A configuration word leaves only with the word register empty and no
+  // line open, so a LUT write never passes a held pixel. With a line open
+  // it first ends the line as an early frame start does, since a LUT
+  // packet behind a cut line would otherwise wait for ever on the codec.
+  assign config_abort = head_config & line_open & !word_valid;
+
   assign pop_active = head_ready & word_free;
-  assign pop_config = head_config & cfg_word_ready;
+  assign pop_config = head_config & cfg_word_ready & !word_valid & !line_open;
   assign rd_pop     = pop_active | pop_config;
 
   always_ff @(posedge clk) begin
@@ -305,7 +312,7 @@ module input_ctrl
   // A frame stays usable as history until a size error or a lost word
   assign good_now = (word_start | frame_good) & !(short_line | line_overrun | lost_now);
 
-  assign abort_now = drop_pending ? line_open : early_sof;
+  assign abort_now = drop_pending ? line_open : (early_sof | config_abort);
 
   // ==========================================================================
   // Frame state and position
@@ -323,7 +330,7 @@ module input_ctrl
       frame_hist      <= 1'b0;
       frame_good      <= 1'b0;
       drop_done       <= 1'b0;
-    end else if (drop_pending || early_sof) begin
+    end else if (drop_pending || early_sof || config_abort) begin
       frame_state     <= WAIT_SOF;
       x_block         <= '0;
       x_offset        <= '0;
@@ -453,7 +460,7 @@ module input_ctrl
 
   // Every active word dropped outside a frame counts, whatever dropped it
   assign size_error_now = (pixel_take & (short_line | !frame_pixel))
-                        | (!drop_pending & early_sof)
+                        | (!drop_pending & (early_sof | config_abort))
                         | (word_release & !pixel_take);
 
   // Stall: a pixel was ready at the head or in the word register, none taken
