@@ -470,7 +470,7 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 # Status-flag proof
 # ============================================================================
 
-.PHONY: status_proof status_proof_fault status_meet
+.PHONY: status_proof status_proof_fault status_meet status_meet_fault
 
 FORMAL       = $(abspath $(BUILD))/formal
 FORMAL_FAULT = $(abspath $(BUILD))/formal_fault
@@ -498,16 +498,42 @@ status_proof_fault: rtl/status_flags.sv formal/clear_wins.sed formal/status_flag
 	@echo "status_proof_fault: the proof fails with the clear beating the event, as it must"
 
 # Which events of the input region can meet a clear: the configuration
-# error never, a size error and an input overflow by a reached trace
-status_meet: rtl/dholak_pkg.sv rtl/input_ctrl.sv rtl/cfg_decoder.sv rtl/input_region.sv formal/status_meet.sby \
-             formal/status_meet.sv
+# error and the size error never, an input overflow by a reached trace. The
+# order task proves that no LUT write starts while input_ctrl holds a word
+# or a pixel.
+STATUS_MEET_FILES = rtl/dholak_pkg.sv rtl/input_ctrl.sv rtl/cfg_decoder.sv rtl/input_region.sv \
+                    formal/status_meet.sby formal/status_meet.sv
+
+status_meet: $(STATUS_MEET_FILES)
 	mkdir -p $(FORMAL)
 	cd formal && sby -f -d $(FORMAL)/status_meet_prove status_meet.sby prove > /dev/null || true
+	cd formal && sby -f -d $(FORMAL)/status_meet_order status_meet.sby order > /dev/null || true
 	cd formal && sby -f -d $(FORMAL)/status_meet_cover status_meet.sby cover > /dev/null || true
 	grep 'summary: *\(reached\|unreached\|failed\)\|DONE' $(FORMAL)/status_meet_prove/logfile.txt \
-	  $(FORMAL)/status_meet_cover/logfile.txt
+	  $(FORMAL)/status_meet_order/logfile.txt $(FORMAL)/status_meet_cover/logfile.txt
 	grep -q '^PASS' $(FORMAL)/status_meet_prove/status
+	grep -q '^PASS' $(FORMAL)/status_meet_order/status
 	grep -q '^PASS' $(FORMAL)/status_meet_cover/status
+
+# The same proofs on a copy of input_ctrl.sv in which configuration words
+# pop past the word register and an open line, as in release 3.0. Each must
+# fail on a counterexample to its own assertion, not on an error.
+status_meet_fault: $(STATUS_MEET_FILES) formal/config_passes_word.sed
+	mkdir -p $(FORMAL_FAULT)
+	sed -f formal/config_passes_word.sed rtl/input_ctrl.sv > $(FORMAL_FAULT)/input_ctrl.sv
+	test "$$(grep -c 'assign pop_config *= head_config & cfg_word_ready;' $(FORMAL_FAULT)/input_ctrl.sv)" = 1
+	cd formal && sby -f -d $(FORMAL_FAULT)/status_meet_prove status_meet.sby prove_fault > /dev/null || true
+	cd formal && sby -f -d $(FORMAL_FAULT)/status_meet_order status_meet.sby order_fault > /dev/null || true
+	grep 'summary: *failed\|DONE' $(FORMAL_FAULT)/status_meet_prove/logfile.txt \
+	  $(FORMAL_FAULT)/status_meet_order/logfile.txt
+	grep -q '^FAIL' $(FORMAL_FAULT)/status_meet_prove/status
+	grep -q '^FAIL' $(FORMAL_FAULT)/status_meet_order/status
+	test -s $(FORMAL_FAULT)/status_meet_prove/engine_0/trace.vcd
+	test -s $(FORMAL_FAULT)/status_meet_order/engine_0/trace.vcd
+	test "$$(grep -c 'summary: *failed assertion' $(FORMAL_FAULT)/status_meet_prove/logfile.txt)" = 1
+	grep -q 'summary: *failed assertion .*size_error_never_meets_clear' $(FORMAL_FAULT)/status_meet_prove/logfile.txt
+	grep -q 'summary: *failed assertion .*lut_write_behind_pixels' $(FORMAL_FAULT)/status_meet_order/logfile.txt
+	@echo "status_meet_fault: both proofs fail with the 3.0 pop rule, as they must"
 
 # ============================================================================
 # Testbench at another core period
