@@ -17,9 +17,11 @@ Each output pixel is the input pixel plus an offset that is interpolated
 from a per-channel 9 x 9 x 9 transition table, indexed by the pixel's value
 in frames N-2, N-1 and N, and then blended with the input.
 
-The block is one flat level, ``dholak_od``, in ASAP7 at 1.125 GHz (SS,
-0.63 V, 100 C), with 22 SRAM macros. Ports, registers and packets are given
-in the interface document, and the design review in its own document.
+The block is one flat level, ``dholak_od``, in ASAP7 with 22 SRAM macros.
+Release 4.0 runs ``core_clk`` at 1.25 GHz (SS, 0.63 V, 100 C). The same
+layout also runs at 1.125 GHz, the grade of releases 1.0 to 3.0
+(section 7.5). Ports, registers and packets are given in the interface
+document, and the design review in its own document.
 
 2. Function
 ===========
@@ -96,21 +98,32 @@ input FIFO, either active or configuration. The event of
 checksum word, and a configuration error only on a rejected header, a
 rejected checksum or a packet open at a frame start. A frame start comes
 from an active word, so it reaches the decoder in a cycle without a
-configuration word. The events of ``stat_vin_overflow`` and
-``stat_size_error`` can meet a clear. A word that carries the lost flag
-can leave the FIFO in the cycle where the decoder takes the checksum. An
-active word that arrives between a packet's payload and its checksum
-(``vin_vblank`` low for one word inside the packet) gives its second pixel
-to ``input_ctrl`` in the cycle where the checksum is accepted, when the
-checksum follows it at once. A size error on that pixel (the last word of
-a short line, or a pixel beyond the width or height) then meets the clear.
+configuration word.
+
+The event of ``stat_size_error`` never meets a clear either. A
+configuration word leaves the input FIFO only while the word register of
+``input_ctrl`` is empty, and the decoder takes it in the next cycle, in
+which no active word leaves the FIFO, since active words wait while the
+decoder holds a word. No pixel is therefore taken, and no active word
+dropped, in the cycle where a checksum is accepted. A configuration word
+that finds a line open ends that line before it leaves the FIFO
+(interface, section 2.2), so its size error comes in an earlier cycle.
+Release 3.0 let configuration words pass a word in the register, and
+there a size error on the second pixel of an active word inside a packet
+could meet the clear of that packet.
+
+The event of ``stat_vin_overflow`` can meet a clear. A word that carries
+the lost flag can leave the FIFO in the cycle where the decoder takes the
+checksum.
 
 The testbench makes an event in the cycle of a clear for
 ``stat_axi_error``, ``stat_vout_overflow`` and ``stat_vout_underrun``. The
 other flags rest on the unbounded proof of ``status_flags`` (``make
 status_proof``), which covers every flag and every input sequence.
-``make status_meet`` proves that no configuration error meets a clear and
-reaches a clear together with a size error and with an input overflow.
+``make status_meet`` proves that neither a configuration error nor a size
+error meets a clear, and reaches a clear together with an input overflow.
+``make status_meet_fault`` runs the same proof on a copy with the pop rule
+of release 3.0 and must fail on the size-error assertion.
 
 3. Frame codec
 ==============
@@ -255,11 +268,11 @@ Stage   Operation
 ======  =======================================================================
 0       LUT address register: four bank addresses and fractions per channel
 1       SRAM read and corner-rotate crossbar to the corner register
-2, 3    Four lerps along N, product then sum
-4, 5    Two lerps along N-1
-6, 7    One lerp along N-2
+2, 3    Four lerps along N, product in carry-save form, then sum
+4, 5    Two lerps along N-1, likewise
+6, 7    One lerp along N-2, likewise
 8       Add to raw pixel and clamp
-9, 10   Blend, product then sum
+9, 10   Blend, product with the rounding constant in carry-save form, then sum
 11      Output register
 ======  =======================================================================
 
@@ -276,36 +289,46 @@ is set mainly by the output FIFO's release rule.
 7.1 Clocks
 ----------
 
-The table gives the clocks as constrained. All four are asynchronous to
-each other.
+The table gives the clocks as constrained for release 4.0. All four are
+asynchronous to each other.
 
 =============  ============  ==========  ==================  ==================
 Clock          Frequency     Period      Setup uncertainty   Hold uncertainty
 =============  ============  ==========  ==================  ==================
-core_clk       1.125 GHz     888.8 ps    26.7 ps             8 ps
+core_clk       1.25 GHz      800 ps      26.7 ps             8 ps
 pix_in_clk     594 MHz       1683.5 ps   50.5 ps             8 ps
 pix_out_clk    597 MHz       1675 ps     50.3 ps             8 ps
 mem_clk        800 MHz       1250 ps     37.5 ps             8 ps
 =============  ============  ==========  ==================  ==================
 
-``pix_out_clk`` is 594 MHz with up to 0.5 % centre spread, so its highest
-frequency is constrained. In mode ``shift`` every clock is 200 MHz.
+The setup uncertainty of ``core_clk`` stays at 26.7 ps, 3 % of the 888.8 ps
+period of the 1.125 GHz grade. That is more than 3 % of 800 ps (24.0 ps),
+so one value serves both grades (section 7.5). ``pix_out_clk`` is 594 MHz
+with up to 0.5 % centre spread, so its highest frequency is constrained. In
+mode ``shift`` every clock is 200 MHz.
 
 7.2 Rates and FIFO sizing
 -------------------------
 
 At 4K 120 Hz a line is 2200 ``pix_in_clk`` cycles with 1920 active, so 3840
-pixels arrive in 3.232 us at 1188 Mpix/s. The core takes one pixel a cycle,
-1125 Mpix/s at 1.125 GHz and 1250 Mpix/s at 1.25 GHz. At 1.125 GHz the input
-FIFO therefore holds up to 3840 x (1 - 1125 / 1188) = 204 pixels at the end
-of a line, and the core catches up within the 0.47 us of horizontal blank.
-At 1.25 GHz the core keeps pace with the input. Both FIFOs hold 256 pixels
-(128 words).
+pixels arrive in 3.232 us at 1188 Mpix/s, and the mean over the line period
+of 3.704 us is 1037 Mpix/s. The input has no backpressure, so the mean
+throughput of the block equals the input rate at either core clock. The
+core takes one pixel a cycle, 1250 Mpix/s at 1.25 GHz and 1125 Mpix/s at
+1.125 GHz. At 1.25 GHz the core is faster than the input even inside a
+line, so the input FIFO runs nearly empty and the core waits on it. At
+1.125 GHz the input FIFO holds up to 3840 x (1 - 1125 / 1188) = 204 pixels
+at the end of a line, and the core catches up within the 0.47 us of
+horizontal blank. Both FIFOs hold 256 pixels (128 words).
 
 A word that finds the word register empty gives its first pixel in the cycle
 it is popped, so an input FIFO that runs dry costs no cycle. The core takes a
 pixel in every cycle in which the input FIFO holds one, except while the
-output hold below is asserted.
+output hold below is asserted. The testbench's throughput figure is the
+core rate over its measuring window (pixels taken over pixels taken plus
+stall cycles, interface section 1.5), not the block's mean rate. The
+release 3.0 testbench measured 1250.00 Mpix/s with a 0.8 ns core period
+(run R17), and the 4.0 figure is given in run R18.
 
 The output drains at 1182 to 1194 Mpix/s (591 to 597 MHz). A line is
 released once the panel side sees 240 pixels of it in the output FIFO, or
@@ -316,10 +339,10 @@ release at both ends of the output clock.
 ===========  =============  =========================  ==============  ==============
 Core clock   Written        Banked at 597 MHz          After, 597 MHz  After, 591 MHz
 ===========  =============  =========================  ==============  ==============
-1.125 GHz    1125 Mpix/s    3840 x (1 - 1125 / 1194)   falls 222       falls 185
-                            = 222
 1.25 GHz     1188 Mpix/s    3840 x (1 - 1188 / 1194)   falls 19        rises 19.5
                             = 19
+1.125 GHz    1125 Mpix/s    3840 x (1 - 1125 / 1194)   falls 222       falls 185
+                            = 222
 ===========  =============  =========================  ==============  ==============
 
 The 18 pixels above 222 cover the pointer synchronizer's spread of one
@@ -327,37 +350,113 @@ cycle, one core bubble and 100 ppm of clock error. The write pointer reaches
 the panel side two to three cycles late, so the level at release is about
 244 pixels (122 words).
 
-At 1.25 GHz with the slowest output the level would rise to about 263
-pixels, beyond the FIFO. A release level would have to lie between 222 and
-230 pixels for both core clocks, which leaves 2 to 3 words of margin on each
-side at the best level. The write side therefore holds the core back: while
-the level it sees is 124 words or more and the read pointer has moved within
-the last six core cycles, ``input_ctrl`` takes no pixel, and the pixels wait
-in the input FIFO, which at 1.25 GHz is nearly empty. The hold level lies
-above the level at release, so at 1.125 GHz the hold acts only after an
-output overflow. With ``pix_out_clk`` stopped the read pointer stands
-still, the hold lapses and the output FIFO overflows as without it, so a
-stopped panel never reaches the input FIFO. When the clock starts again
-with the FIFO full, the reader moves and the hold acts until the level
-falls below 124 words, for up to about 36 core cycles (runs
-``fifo_limits`` and ``config_errors``, which stop the panel, show up to 30
-held cycles at 1.125 GHz, each counted on ``stat_in_stall``). The input
-FIFO takes up to about 42 more pixels in that time, within its room.
+At 1.25 GHz the core passes the input's 1188 Mpix/s straight on, so with
+the slowest output the level rises by 3840 x (1188 / 1182 - 1) = 19.5
+pixels over a line after its release, to about 263 pixels, beyond the FIFO.
+A release level would have to lie between 222 and 230 pixels for both core
+clocks, which leaves 2 to 3 words of margin on each side at the best level.
+The write side therefore holds the core back: while the level it sees is
+124 words or more and the read pointer has moved within the last six core
+cycles, ``input_ctrl`` takes no pixel, and the pixels wait in the input
+FIFO, which at 1.25 GHz is nearly empty. The hold level lies above the
+level at release, so at 1.125 GHz the hold acts only after an output
+overflow. With ``pix_out_clk`` stopped the read pointer stands still, the
+hold lapses and the output FIFO overflows as without it, so a stopped panel
+never reaches the input FIFO. When the clock starts again with the FIFO
+full, the reader moves and the hold acts until the level falls below 124
+words, for up to about 36 core cycles (runs ``fifo_limits`` and
+``config_errors``, which stop the panel, show up to 30 held cycles at
+1.125 GHz, each counted on ``stat_in_stall``). The input FIFO takes up to
+about 42 more pixels in that time, within its room.
 
-The table gives the margins measured by the testbench (runs ``out_rate``
-and ``workload``) at both core clocks. The margin to underrun is the least
-number of words that the panel side sees stored inside a line before the
-line's last word is written. The margin to overflow is 128 words less the
-highest level that the write side sees.
+The table gives the margins measured by the release 3.0 testbench (runs
+``out_rate`` and ``workload``, run R17) at both core clocks. The margin to
+underrun is the least number of words that the panel side sees stored
+inside a line before the line's last word is written. The margin to
+overflow is 128 words less the highest level that the write side sees.
 
 ===========  ===========  ====================  =============  ====================
 Core clock   Output       Margin to underrun    Highest level  Margin to overflow
 ===========  ===========  ====================  =============  ====================
-1.125 GHz    597 MHz      8 words (16 pixels)   122 words      6 words (12 pixels)
-1.125 GHz    591 MHz      28 words              122 words      6 words
 1.25 GHz     597 MHz      109 words             122 words      6 words
 1.25 GHz     591 MHz      111 words             124 words      4 words (8 pixels)
+1.125 GHz    597 MHz      8 words (16 pixels)   122 words      6 words (12 pixels)
+1.125 GHz    591 MHz      28 words              122 words      6 words
 ===========  ===========  ====================  =============  ====================
+
+**Hold margin.** The highest level that the write side can see follows
+from the hold level, the latency of the hold and the pixels in flight
+behind it. It is counted in words as the write side sees them, since the
+full flag that drops a word is judged on the same level.
+
+The write pointer moves in the cycle after a write. The level flag
+(``level_high``) is a registered compare in ``core_clk``, and
+``input_ctrl`` registers it again (``output_hold``). A write in core cycle
+w that brings the level to 124 words is therefore seen in cycle w + 1, the
+flag is high in cycle w + 2, and cycle w + 3 is the first that takes no
+pixel. The pixels taken in cycles w + 1 and w + 2 still enter the pipeline.
+
+A pixel taken in cycle t is written to the output FIFO, as the second
+pixel of its word, in cycle t + 28. The following table counts the
+registers on the way.
+
+=======================================================  ======
+Stage                                                    Cycles
+=======================================================  ======
+``input_ctrl`` pixel register                            1
+Encoder input register, pixel queue, levels and output   13
+``history_align`` output register                        1
+LUT address register and stages 1 to 11                  12
+``output_ctrl`` word register                            1
+=======================================================  ======
+
+When the level reaches 124 words, the pixels taken from cycle w - 27 to
+cycle w + 2 are still to be written: at most 30 pixels, or 15 words, one
+every second cycle up to cycle w + 30. The encoder releases a block's
+pixels only once the block has closed, so a block that an earlier hold cut
+short can keep up to 7 more pixels in the encoder. They flow behind the
+others and make at most 18 words in flight.
+
+The read pointer reaches the write side through a two-stage synchronizer
+in ``core_clk``, so a read lowers the level seen two to three core cycles
+later (the capture can fall either side of a core edge). Until then the
+level seen is too high, which only makes the hold act early, while the
+reader goes on removing words. Over any k core cycles the write side sees
+at least the reads that fall in k core cycles, less one. Inside a line the
+reader takes a word every ``pix_out_clk`` cycle. At a change of line the
+read side can see up to 6 words fewer than the write side (4 words written
+within its synchronizer's three output cycles and 2 reads within the write
+side's synchronizer), so the next line waits for its release only while
+the write side sees 124 words or fewer, and then for one output cycle,
+which costs one read.
+
+The writes come at 0.5 word a core cycle and the reads at 0.473 word a
+core cycle at 591 MHz (0.478 at 597 MHz). Over the in-flight writes the
+reads seen fall behind by at most 2 words, for any number of words in
+flight up to 18 at 591 MHz and up to 22 at 597 MHz. The table gives the
+bound for the 15 words of a full pipeline.
+
+====================================================  ============  ============
+Quantity                                              591 MHz       597 MHz
+====================================================  ============  ============
+Level that raises the hold                            124 words     124 words
+Words still to be written, one every second cycle     15            15
+Span of those writes                                  30 cycles,    30 cycles,
+                                                      24.0 ns       24.0 ns
+Reads in the span                                     14.2          14.3
+Reads seen by the write side in the span, at least    13            13
+Highest level, a read every output cycle              126 words     126 words
+                                                      (252 pixels)  (252 pixels)
+Highest level with one read lost at a change of line  127 words     127 words
+                                                      (254 pixels)  (254 pixels)
+Margin to 128 words (256 pixels)                      1 word        1 word
+                                                      (2 pixels)    (2 pixels)
+====================================================  ============  ============
+
+At 1.125 GHz the level stays near 122 words in normal operation and the
+hold is not raised. The release 3.0 testbench measured at least 4 words to
+overflow at 591 MHz (run R17), within the bound, and the figures of the 4.0
+testbench are given in run R18.
 
 7.3 Memory bandwidth and write buffer
 -------------------------------------
@@ -365,17 +464,76 @@ Core clock   Output       Margin to underrun    Highest level  Margin to overflo
 A full-width line is 360 beats of 128 bits. At 4K 120 Hz writes need
 11.9 Gb/s and reads 23.9 Gb/s. The write FIFO holds 64 beats, and room in
 it is counted in beats, so a line's short last burst wastes none. With a
-whole 16-beat burst waiting for its AW, 48 beats of room remain. The
-encoder produces a beat every 10.7 core cycles, so the room covers about
-455 ns of coding. A longer stall drops the frame from history. The AW
-command FIFO holds 16 bursts, which is 48 beats even at the narrowest
-line's three-beat bursts. The interface gives the guaranteed tolerance,
-counted from the first refused AW, at the narrowest and widest widths.
+whole 16-beat burst waiting for its AW, 48 beats of room remain. A beat
+holds 10.7 pixels. At 1.25 GHz the beats come at the input's rate of
+1188 Mpix/s, one every 9.0 ns, so the room covers about 430 ns of coding,
+and at 1.125 GHz, one beat every 10.7 core cycles, about 455 ns. A longer
+stall drops the frame from history. The AW command FIFO holds 16 bursts,
+which is 48 beats even at the narrowest line's three-beat bursts. The
+interface gives the guaranteed tolerance, counted from the first refused
+AW, at the narrowest and widest widths.
 
 At narrow widths a line costs a whole group of three beats in each frame,
 so the reads of N-1 and N-2 can need more than the read channel carries.
 Section 4.5 of the interface derives this envelope and the outcome beyond
 it.
+
+7.4 Constraints
+---------------
+
+Port budgets are absolute. They count from each clock's mean arrival at
+the block's registers, and only the budgets of the ``core_clk`` scan ports
+follow the core period. The following table gives the functional budgets
+at 800 ps and the time that each leaves inside the block.
+
+============================  ============  ======  ============  ===========
+Ports                         Clock         Dir     Outside (ps)  Inside (ps)
+============================  ============  ======  ============  ===========
+``vin_*``                     pix_in_clk    in      760           923.5
+``vout_*``                    pix_out_clk   out     840           835
+``m_axi_*``                   mem_clk       both    500           750
+``stat_*``                    core_clk      out     440           360
+Scan ports, chains 0 to 12    core_clk      both    400           400
+Scan ports, chain 13          pix_in_clk    both    840           843.5
+Scan ports, chain 14          pix_out_clk   both    835           840
+Scan ports, chain 15          mem_clk       both    625           625
+============================  ============  ======  ============  ===========
+
+The scan ports carry no data in mode ``func`` and keep half a period of
+their chain's clock there, so that their paths stay timed. Mode ``shift``
+is unchanged: every clock at 200 MHz, 2500 ps at the scan ports and the
+functional budgets at the others.
+
+Every crossing between clocks is bounded by a maximum delay of 700 ps that
+ignores clock latency, with no hold check. The bound keeps the bits of a
+Gray pointer in order. A pointer launched in ``core_clk`` can step in
+consecutive cycles, and a bit changed at one edge must arrive before a bit
+changed at the next. The arrivals of the bits spread from the shortest
+path, a clock-to-output of about 45 ps, up to the bound, and their launch
+flops differ by up to the 80 ps skew limit. The bits therefore stay in
+order when the bound less 45 ps is below the source period less 80 ps:
+700 - 45 = 655 ps against 800 - 80 = 720 ps. The 800 ps bound of release
+3.0 held at 888.8 ps (755 ps against 808.8 ps) but would not at 800 ps.
+The criterion is the period of the clock that launches the crossing, so
+the crossings launched in ``pix_in_clk``, ``pix_out_clk`` and ``mem_clk``
+have far more room. The worst bounded crossing of the 3.0 layout took
+642.5 ps (the AW command entries into ``mem_clk``, run R17), and that of
+the 4.0 layout is given in run R18.
+
+7.5 Both grades on one layout
+-----------------------------
+
+One layout serves both core grades. A layout that meets setup at 800 ps
+meets it at 888.8 ps, since every ``core_clk`` setup check gains 88.8 ps
+and the uncertainty is the same 26.7 ps. Hold checks do not depend on the
+period. The crossing bounds are absolute and tighter than 1.125 GHz needs
+(655 ps against 808.8 ps). The port budgets are absolute as well, and the
+400 ps of the ``core_clk`` scan ports is less than the 444 ps that
+1.125 GHz gives them. The function is the same at both grades, and at
+1.125 GHz the output FIFO hold acts only after an output overflow
+(section 7.2). The chip therefore takes release 4.0 in the place of 3.0
+in the same frame: the outline, pins, pin order and macro places of
+release 1.1 (section 9.5).
 
 8. Resets
 =========
@@ -407,6 +565,13 @@ mem_rst_n        Clears the AXI manager. AWVALID, WVALID, ARVALID, BREADY and
 
 When the core ends a frame it drops active words until the next
 ``vin_sof``. Configuration words are still decoded.
+
+A reset during the output FIFO hold (section 7.2) needs no rule of its
+own. A core reset clears the hold with the rest of the core side. A reset
+of ``pix_out_clk`` restarts the output FIFO, whose write side then stops
+and clears its level, so the hold lapses at once. A reset of
+``pix_in_clk`` or ``mem_clk`` ends the frame, and the hold keeps following
+the output FIFO's level until the words already written have drained.
 
 8.2 FIFO restart
 ----------------
@@ -857,3 +1022,50 @@ which is no longer whole, and on the branches that lose spare flops
 there: ``pix_out_clk`` with one spare flop left, and the output region,
 the LUT region and the ungated ``core_clk`` on reach.
 All three run in ``make signoff``.
+
+9.9 Timing at 800 ps
+--------------------
+
+The worst ``core_clk`` path of release 3.0 is an interpolator product
+(channel 0, ``edge_n`` to ``product_n1``), with +34.0 ps at 888.8 ps. With
+the same uncertainty it would miss 800 ps by 34.0 - 88.8 = -54.8 ps. The
+LUT read and crossbar take one cycle, and the pipeline uses all 11 cycles
+that the architecture allows from the LUT address register to the blend
+output (section 6), so the time is found within the stages:
+
+* Each lerp product and the blend product is kept in carry-save form, as
+  a sum vector and a carry vector. The seven shifted operands of a lerp
+  product (eight for the blend) are reduced by 3:2 compressors to the two
+  vectors, and the carry-propagate addition moves into the following sum
+  stage, which adds the two vectors and the low operand through one 3:2
+  level and one carry-propagate adder. The blend's rounding constant of
+  128 is folded into the compression of stage 9, so that stage 10 also
+  adds three operands. The stage count and latency stay as they are, the
+  raw-pixel and fraction delay lines still match, and the result is bit
+  for bit that of release 3.0.
+* SLVT cells are used on the remaining critical cones, within the limit of
+  32 % of instances (release 3.0 used 4.39 %).
+* The interpolators are placed against the LUT banks' outputs, since the
+  240-bit corner bus and the 21 lerps are the densest logic.
+* The path of the output hold's level flag, which had +58.8 ps at
+  888.8 ps, is shortened.
+
+The figures of the 4.0 layout are given in run R18.
+
+9.10 Power and clock limits
+---------------------------
+
+Active power scales with the core clock. The sign-off power of release 3.0
+is 120.78 mW at 1.125 GHz, so at 1.25 GHz it is estimated at
+120.78 x 888.8 / 800 = 134 mW if all of it scales, an upper estimate since
+leakage does not. The static IR drop follows the current, from 1.92 % to an
+estimated 1.92 x 888.8 / 800 = 2.13 % of the 2.5 % limit. Blank power is
+estimated to stay near 10 % of active power (9.41 % in release 3.0),
+within the 15 % limit. These figures rest in part on the SRAM macros'
+typical views and are estimates.
+
+The clock trees keep their absolute limits: insertion delay at most 350 ps
+and skew at most 80 ps for ``core_clk`` (281.3 ps and 23.1 ps in release
+3.0). A regional gate's enable path loses the whole change of period, so
+its worst setup slack, +463.1 ps at 888.8 ps in release 3.0, is estimated
+at 463.1 - 88.8 = +374 ps at 800 ps.
