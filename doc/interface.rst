@@ -21,7 +21,7 @@ The clock and reset ports are listed in the following table.
 ================  =====  ==========  ==========================================
 Port              Dir    Edge        Function
 ================  =====  ==========  ==========================================
-core_clk          in     north       Core clock, 1.125 GHz
+core_clk          in     north       Core clock, 1.25 GHz or 1.125 GHz
 pix_in_clk        in     west        Video input clock, 594 MHz
 pix_out_clk       in     east        Panel output clock, 594 MHz with 0.5 % spread
 mem_clk           in     south       Memory fabric clock, 800 MHz
@@ -127,10 +127,10 @@ stat_in_stall       out    Not sticky: high one cycle after each core cycle in w
 ==================  =====  ==================================================
 
 ``stat_in_stall`` serves the chip's performance counters. The core's
-throughput over a window is the ``core_clk`` rate (1125 Mpix/s at
-1.125 GHz) times the pixels taken over the pixels taken plus the stall
-cycles. A cycle in which the core is held back by a high output FIFO
-(specification, section 7.2) is a stall cycle.
+throughput over a window is the ``core_clk`` rate (1250 Mpix/s at
+1.25 GHz, 1125 Mpix/s at 1.125 GHz) times the pixels taken over the pixels
+taken plus the stall cycles. A cycle in which the core is held back by a
+high output FIFO (specification, section 7.2) is a stall cycle.
 
 1.6 Scan
 --------
@@ -202,14 +202,30 @@ More lines than the height       Lines beyond the height leave unchanged. The
                                  frame has already been closed as history at
                                  its last line, so the next frame is processed
                                  without history.
+Fewer lines than the height      The frame ends at the first configuration word
+                                 after its last line received, or at the next
+                                 ``vin_sof`` if that comes first. The next
+                                 frame is processed without history.
 ``vin_sof`` before the last      The frame ends there and the new frame starts,
 line has ended                   processed without history.
+Line cut off without             The first configuration word ends the line as
+``vin_eol``, then a              an early ``vin_sof`` does. The line's last
+configuration packet             output word carries no ``vout_eol``, the frame
+                                 ends, and the next frame is processed without
+                                 history. The packet is then decoded as usual.
 Active word with no frame open   Dropped. The core waits for ``vin_sof``.
 ===============================  ==============================================
 
 "Processed without history" means that the reconstructed current pixel
 stands in for both prior frames, as after a reset (section 4 of the
 specification).
+
+A configuration word leaves the input FIFO only once every pixel ahead of
+it has left the input controller's word register, and LUT words are
+written only while no pixel is in the codec and LUT pipelines. Every pixel
+that arrives before a LUT packet therefore uses the table in force before
+the packet, also when the output FIFO hold (specification, section 7.2)
+keeps the last word of a short line waiting.
 
 3. Configuration
 ================
@@ -486,8 +502,9 @@ Requests                             Outcome
 ===================================  ==========================================
 LUT write and LUT read               Cannot meet. LUT words are written only
                                      while no pixel is in the LUT pipeline, and
-                                     configuration words reach the core in
-                                     order with the pixels.
+                                     configuration words leave the input FIFO
+                                     only behind every pixel ahead of them
+                                     (section 2.2).
 Prefetch fill and decoder read       The decoder read wins. The fill waits
 on one prefetch macro                one cycle.
 Input FIFO full                      The word is dropped and
