@@ -13,7 +13,10 @@ The plan was reviewed by working concrete cases through it: ordinary
 operation, limits and errors, and budgets. Each fault that could be shown
 is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The result column names the
-run that produced it.
+run that produced it. The faster core grade of release 4.0 (``core_clk`` at
+1.25 GHz on the same layout) was reviewed the same way, at the faster core,
+at limits and mode changes, and against the budgets; rows R26 to R28 are
+its findings, and row R29 covers a case that release 3.0 left unsimulated.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +309,16 @@ run that produced it.
        bit is 0, and is cleared by core reset. ``make status_proof_fault``
        runs the same proof on a copy in which the clear beats the event.
        ``make status_meet`` on the input region (specification, section
-       2.3).
+       2.3), and from release 4.0 its fault run ``make
+       status_meet_fault`` (row R28).
      - pass (runs R16 and R17). ``status_proof`` passes and ``status_proof_fault``
-       fails with a counterexample, as it must. ``status_meet`` passes. A
-       configuration error never meets a clear, and a size error and an
-       input overflow can, so the proof stands for ``stat_vin_overflow``,
-       ``stat_wr_overflow``, ``stat_rd_late`` and ``stat_size_error``
+       fails with a counterexample, as it must. ``status_meet`` passes. In
+       release 3.0 a configuration error never met a clear, and a size
+       error and an input overflow could, so the proof stood for
+       ``stat_vin_overflow``, ``stat_wr_overflow``, ``stat_rd_late`` and
+       ``stat_size_error``. From release 4.0 a size error never meets a
+       clear either, and the proof stands for ``stat_vin_overflow``,
+       ``stat_wr_overflow`` and ``stat_rd_late`` (run R18)
    * - R23
      - ``core_clk`` at 1.25 GHz (0.8 ns) with ``pix_out_clk`` at 591 MHz:
        the core follows the input at 1188 Mpix/s, faster than the
@@ -368,10 +375,78 @@ run that produced it.
        ``stat_size_error``) meets it. At 1.125 GHz the hold acts only
        after an output overflow.
      - low
-     - None in release 3.0. The fix for the faster grade: a configuration
-       word pops only while the word register is empty, or the LUT write
-       also waits for ``input_ctrl``'s word and pixel registers.
-     - A directed bench test at 0.8 ns with the short line, the gap and
-       the LUT packet behind it, to be added with the fix.
-     - open: shown on a scratch copy of the testbench (run R17, section
-       9), not fixed
+     - None in release 3.0. Release 4.0: a configuration word leaves the
+       input FIFO only while the word register of ``input_ctrl`` is
+       empty, so a LUT write never passes a held pixel (interface,
+       section 2.2).
+     - ``make grade_lut_behind_hold``: the short last line after the
+       input gap and the red LUT packet behind it, at 0.8 ns with
+       ``pix_out_clk`` at 591 MHz, every output pixel checked against
+       the model. It fails on the 3.0 RTL and passes on 4.0.
+     - run R18
+   * - R26
+     - Hang after a truncated line. A line ends without ``vin_eol`` after
+       8m + 2 pixels, so the encoder's block stays open and
+       ``codec_busy`` stays high. A LUT packet in vertical blank then
+       waits in WRITE for the codec to drain, and while it waits no word
+       leaves the input FIFO, so the next ``vin_sof`` word, whose early
+       start would abort the line and close the block, never reaches the
+       core. The input FIFO overflows until a reset. Present in release
+       3.0 at both core clocks.
+     - medium
+     - A configuration word that reaches the input FIFO's head while a
+       line is open first ends the line as an early ``vin_sof`` does
+       (abort marker, ``stat_size_error``, frame kept off history), and
+       leaves the FIFO after that (interface, section 2.2).
+     - ``make grade_truncated_line``: the truncated line, a LUT packet and
+       ``vin_sof``, then further frames, at 0.8 and at 0.8888 ns. One
+       output pixel per input pixel, the status flags, the table and the
+       following frames are checked against the model. It hangs on the
+       3.0 RTL and passes on 4.0.
+     - run R18
+   * - R27
+     - Crossing bound equal to the new core period. A Gray pointer
+       launched in ``core_clk`` can step in consecutive cycles. With an
+       800 ps bound at an 800 ps core, a bit changed at edge k may take
+       790 ps and a bit changed at edge k + 1 only 45 ps from a flop
+       clocked 70 ps earlier, so a ``mem_clk`` edge between them samples
+       a code two steps from either (Gray 17 for a commit pointer at 16).
+       At 888.8 ps the bound still held: 755 < 888.8 - 80.
+     - low
+     - Crossing bounds at 700 ps, derived from the source period less the
+       skew limit less the clock-to-output: 655 ps against 720 ps
+       (specification, section 7.4). The criterion is the period of the
+       clock that launches the crossing.
+     - Sign-off timing of every bounded crossing at 700 ps on the 4.0
+       layout, with the worst crossing reported.
+     - run R18
+   * - R28
+     - Size-error meeting made unreachable by the new pop rule. With
+       configuration words leaving the input FIFO only while the word
+       register is empty (R25), no size error arises in a cycle where the
+       decoder accepts a word, so the reach of ``make status_meet`` for a
+       size error meeting a clear can no longer be reached, and ``make
+       signoff`` fails on it.
+     - low
+     - The size-error meeting becomes a never-meets assertion like the
+       configuration error's (specification, section 2.3), and row R22
+       follows.
+     - ``make status_meet`` with the new assertion, and ``make
+       status_meet_fault``, the same proof on a copy with the 3.0 pop
+       rule, which must fail on that assertion.
+     - run R18
+   * - R29
+     - Resets during the output FIFO hold. At 0.8 ns the hold acts in
+       normal operation, and a reset of one domain can fall while it is
+       asserted. Release 3.0 argued the outcome from the RTL and did not
+       simulate it (run R17, section 9).
+     - low
+     - No change. A core reset clears the hold, a ``pix_out_clk`` reset
+       restarts the output FIFO and clears its level, and a
+       ``pix_in_clk`` or ``mem_clk`` reset ends the frame while the hold
+       follows the output FIFO's level (specification, section 8.1).
+     - ``make grade_reset_in_hold``: each of the four resets alone, at its
+       minimum length, in the middle of a hold at 0.8 ns with
+       ``pix_out_clk`` at 591 MHz, with an access in the first cycle
+       after it ends; the frames after it are checked against the model.
+     - run R18
