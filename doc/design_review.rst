@@ -15,7 +15,7 @@ is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The result column names the
 run that produced it. The faster core grade of release 4.0 (``core_clk`` at
 1.25 GHz on the same layout) was reviewed the same way, at the faster core,
-at limits and mode changes, and against the budgets; rows R26 to R28 are
+at limits and mode changes, and against the budgets. Rows R26 to R28 are
 its findings, and row R29 covers a case that release 3.0 left unsimulated.
 
 .. list-table::
@@ -448,5 +448,5 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
      - ``make grade_reset_in_hold``: each of the four resets alone, at its
        minimum length, in the middle of a hold at 0.8 ns with
        ``pix_out_clk`` at 591 MHz, with an access in the first cycle
-       after it ends; the frames after it are checked against the model.
+       after it ends. The frames after it are checked against the model.
      - run R18
