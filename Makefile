@@ -287,6 +287,7 @@ signoff:
 	$(MAKE) status_proof || status=1; \
 	$(MAKE) status_proof_fault || status=1; \
 	$(MAKE) status_meet || status=1; \
+	$(MAKE) status_meet_fault || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
