@@ -36,27 +36,36 @@ module lut_address #(
   logic [11:0][7:0]     read_addr;
   logic [11:0]          write_select;
 
+  // Bank {pi, pj} holds the corner whose i and j have that parity, at cell
+  // row x 5 + column. For an even bank the corner row is (i + 1) >> 1 and for
+  // an odd bank i >> 1, and the column follows j alike. The cell is read from
+  // a table of i and j, since synthesis maps the sum to a chain of adders at
+  // the far end of the wire from the aligned stage.
+  function automatic logic [63:0][4:0] cell_table(input bit odd_i, input bit odd_j);
+    int row;
+    int column;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        row    = odd_i ? i / 2 : (i + 1) / 2;
+        column = odd_j ? j / 2 : (j + 1) / 2;
+        cell_table[8 * i + j] = 5'(5 * row + column);
+      end
+    end
+  endfunction
+
   for (genvar c = 0; c < 3; c++) begin : g_channel
-    logic [1:0][2:0] row;
-    logic [1:0][2:0] column;
 
     // Cell indexes, red in the top bits
     assign cell_i[c] = al_n2[29 - 10 * c -: 3];
     assign cell_j[c] = al_n1[29 - 10 * c -: 3];
     assign cell_k[c] = al_n0[29 - 10 * c -: 3];
 
-    // Bank {pi, pj} holds the corner whose i and j have that parity. For an
-    // even bank the corner row is (i + 1) >> 1 and for an odd bank i >> 1.
-    assign row[0]    = 3'((4'(cell_i[c]) + 4'd1) >> 1);
-    assign row[1]    = {1'b0, cell_i[c][2:1]};
-    assign column[0] = 3'((4'(cell_j[c]) + 4'd1) >> 1);
-    assign column[1] = {1'b0, cell_j[c][2:1]};
-
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      localparam int BANK = 4 * c + b;
+      localparam int               BANK  = 4 * c + b;
+      localparam logic [63:0][4:0] CELLS = cell_table(1'(b / 2), 1'(b % 2));
 
       // Read address
-      assign read_addr[BANK] = {5'(row[b / 2] * 3'd5) + 5'(column[b % 2]), cell_k[c]};
+      assign read_addr[BANK] = {CELLS[{cell_i[c], cell_j[c]}], cell_k[c]};
 
       // A pixel takes every bank, and a write is made only in a cycle without one
       assign write_select[BANK] = lw_valid && (lw_channel == 2'(c)) && (lw_bank == 2'(b));
