@@ -24,7 +24,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sd
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn spares scan_swap global_place scan_stitch detail_place place \
-        check_floorplan equivalence early bench ci clean FORCE
+        check_floorplan endpoint_slack equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -132,6 +132,14 @@ $(BUILD)/words.v: $(BUILD)/synth.v
 
 check_floorplan: $(BUILD)/place.odb
 	$(call run_layout,check_floorplan)
+
+# Every core_clk endpoint under SLACK_LIMIT ps on the placed stage, into
+# reports/endpoints_place.txt
+SLACK_LIMIT ?= 0
+export SLACK_LIMIT
+
+endpoint_slack: $(BUILD)/place.odb flow/endpoint_slack.tcl
+	$(call run_layout,endpoint_slack)
 
 equivalence: $(EQ_DIR)/passed
 
