@@ -583,6 +583,76 @@ bench_period:
 	exit $$status
 
 # ============================================================================
+# Directed tests of the faster grade
+# ============================================================================
+
+# Each run of od_grade_tb has a log of its own in GRADE_DIR and a row in its
+# summary.txt. A run passes only with the simulator's exit 0, its GRADE PASS
+# line and no failure line; a run that stops without a verdict fails. Every
+# test ends itself on a watchdog in simulated time. Another RTL is tested
+# with GRADE_RTL=DIR, a folder with the sources and their files.f.
+
+.PHONY: grade_tests grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_hold_margin
+
+GRADE_RTL ?= rtl
+GRADE_DIR ?= build/grade
+
+GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_RTL)/%,$(filter %.sv %.v,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(GRADE_RTL)/files.f)))
+GRADE_FILES     = $(GRADE_RTL_FILES) models/*.sv tb/cells/icg_cell.sv tb/od_model_pkg.sv tb/od_stimulus_pkg.sv \
+                  tb/od_axi_memory.sv tb/od_grade_tb.sv
+
+# $(call grade_run,RUN,PLUSARGS)
+grade_run = mkdir -p $(GRADE_DIR); log=$(GRADE_DIR)/$(1).log; start=$$(date +%s); \
+            ( $(call simulate,od_grade_tb,$$log,$(GRADE_FILES) +verilator+seed+1 $(2)) ) < /dev/null; \
+            status=$$?; seconds=$$(( $$(date +%s) - start )); verdict=FAIL; \
+            if [ $$status -eq 0 ] && grep -q '^GRADE PASS' $$log && ! grep -q 'GRADE FAIL\|BENCH FAIL' $$log; then \
+              verdict=PASS; \
+            fi; \
+            reason=$$(grep -h -m1 'GRADE FAIL\|BENCH FAIL' $$log | cut -c1-200); \
+            if [ $$verdict = FAIL ] && [ -z "$$reason" ]; then reason="no verdict (exit $$status)"; fi; \
+            printf '%-28s %-7s %4s s  %s\n' $(1) $$verdict $$seconds "$$reason" | tee -a $(GRADE_DIR)/summary.txt; \
+            grep -h '^FIGURE' $$log; \
+            test $$verdict = PASS
+
+grade_lut_behind_hold:
+	@$(call grade_run,lut_behind_hold,+test=lut_behind_hold +period_ns=0.8 +out_mhz=591)
+
+grade_truncated_line:
+	@status=0; \
+	( $(call grade_run,truncated_line_0.8,+test=truncated_line +period_ns=0.8) ) || status=1; \
+	( $(call grade_run,truncated_line_0.8888,+test=truncated_line +period_ns=0.8888) ) || status=1; \
+	exit $$status
+
+grade_reset_in_hold:
+	@status=0; \
+	for domain in core pix_in pix_out mem; do \
+	  ( $(call grade_run,reset_in_hold_$$domain,+test=reset_in_hold +domain=$$domain +period_ns=0.8 +out_mhz=591) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+grade_hold_margin:
+	@status=0; \
+	( $(call grade_run,hold_margin_591,+test=hold_margin +period_ns=0.8 +out_mhz=591) ) || status=1; \
+	( $(call grade_run,hold_margin_597,+test=hold_margin +period_ns=0.8 +out_mhz=597) ) || status=1; \
+	exit $$status
+
+GRADE_TESTS = grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_hold_margin
+
+grade_tests:
+	@mkdir -p $(GRADE_DIR) && rm -f $(GRADE_DIR)/summary.txt
+	@status=0; \
+	for test in $(GRADE_TESTS); do \
+	  $(MAKE) --no-print-directory $$test GRADE_RTL=$(GRADE_RTL) GRADE_DIR=$(GRADE_DIR) > /dev/null 2>&1 || status=1; \
+	done; \
+	echo "Directed tests of the faster grade on $(GRADE_RTL)"; \
+	printf '%-28s %-7s %6s  %s\n' Run Verdict Time Failure; \
+	cat $(GRADE_DIR)/summary.txt; \
+	grep -h '^FIGURE' $(GRADE_DIR)/*.log; \
+	echo "grade_tests: $$(grep -c ' PASS ' $(GRADE_DIR)/summary.txt) of $$(wc -l < $(GRADE_DIR)/summary.txt) runs pass"; \
+	exit $$status
+
+# ============================================================================
 # Functional ECO on the routed layout
 # ============================================================================
 
