@@ -167,7 +167,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench place check_floorplan equivalence early
+ci: bench grade_tests grade_faults_3_0 place check_floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
@@ -296,6 +296,8 @@ signoff:
 	$(MAKE) status_proof_fault || status=1; \
 	$(MAKE) status_meet || status=1; \
 	$(MAKE) status_meet_fault || status=1; \
+	$(MAKE) grade_tests || status=1; \
+	$(MAKE) grade_faults_3_0 || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
@@ -638,6 +640,27 @@ grade_hold_margin:
 	exit $$status
 
 GRADE_TESTS = grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_hold_margin
+
+# The two function faults of release 3.0 must show on its RTL, taken from its
+# release commit: the LUT packet behind a held word uses the new table, and
+# a LUT packet behind a cut line hangs the input.
+GRADE_RTL_3_0 = build/rtl_3_0
+RELEASE_3_0   = 8872273
+
+.PHONY: grade_faults_3_0
+
+grade_faults_3_0:
+	rm -rf $(GRADE_RTL_3_0) build/grade_3_0 && mkdir -p $(GRADE_RTL_3_0)
+	git archive $(RELEASE_3_0) rtl | tar -x -C $(GRADE_RTL_3_0) --strip-components=1
+	@status=0; \
+	for test in grade_lut_behind_hold grade_truncated_line; do \
+	  if $(MAKE) --no-print-directory $$test GRADE_RTL=$(GRADE_RTL_3_0) GRADE_DIR=build/grade_3_0; then \
+	    echo "grade_faults_3_0: $$test passes on release 3.0, so it does not catch the fault"; status=1; \
+	  else \
+	    echo "grade_faults_3_0: $$test fails on release 3.0, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
 
 grade_tests:
 	@mkdir -p $(GRADE_DIR) && rm -f $(GRADE_DIR)/summary.txt
