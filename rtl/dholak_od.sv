@@ -143,6 +143,7 @@ module dholak_od
   logic        vout_running;
   logic        vout_level_high;
   logic        axi_running;
+  logic        drop_toggle;
 
   vin_fifo u_vin_fifo (
     .pix_in_clk   (pix_in_clk),
@@ -209,6 +210,7 @@ module dholak_od
     .vin_running    (vin_running),
     .vout_running   (vout_running),
     .axi_running    (axi_running),
+    .drop_toggle    (drop_toggle),
     .vout_level_high (vout_level_high),
     .px_valid       (px_valid),
     .px_data        (px_data),
@@ -353,6 +355,7 @@ module dholak_od
     .cfg_base      (cfg_base),
     .cfg_width     (cfg_width),
     .cfg_height    (cfg_height),
+    .drop_toggle   (drop_toggle),
     .hreq_1        (hreq_1),
     .hreq_2        (hreq_2),
     .hist_ok_1     (hist_ok_1),

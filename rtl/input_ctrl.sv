@@ -18,6 +18,7 @@ module input_ctrl
   input  logic                  vin_running,
   input  logic                  vout_running,
   input  logic                  axi_running,
+  output logic                  drop_toggle,
 
   // Output FIFO level
   input  logic                  vout_level_high,
@@ -179,6 +180,9 @@ module input_ctrl
   end
 
   assign drop_pending = drop_request ^ drop_done;
+
+  // Flips once for each notice taken
+  assign drop_toggle = drop_done;
 
   // ==========================================================================
   // Output FIFO hold

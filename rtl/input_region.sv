@@ -18,6 +18,7 @@ module input_region
   input  logic                  vin_running,
   input  logic                  vout_running,
   input  logic                  axi_running,
+  output logic                  drop_toggle,
   input  logic                  vout_level_high,
 
   // Pixel stream
@@ -85,6 +86,7 @@ module input_region
     .vin_running      (vin_running),
     .vout_running     (vout_running),
     .axi_running      (axi_running),
+    .drop_toggle      (drop_toggle),
     .vout_level_high  (vout_level_high),
     .cfg_word_valid   (cfg_word_valid),
     .cfg_word         (cfg_word),

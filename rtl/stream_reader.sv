@@ -17,6 +17,7 @@ module stream_reader (
   input  logic [8:0]   history_blocks,
   input  logic [8:0]   history_beats,
   input  logic [11:0]  history_height,
+  input  logic         history_drop,
   output logic         invalidate,
   output logic [1:0]   invalidate_slot,
 
@@ -120,7 +121,9 @@ module stream_reader (
   // ==========================================================================
 
   // An epoch serves one frame's requests. It starts once the frame just
-  // written has all its responses and ends with the next frame's end.
+  // written has all its responses and ends with the next frame's end. An
+  // epoch that starts on a reset notice uses neither prior frame, since the
+  // slots it reads are cleared in the same cycle.
   assign flush       = frame_done || !run;
   assign start_epoch = !active && history_ready && !frame_done && run && (hreq == 2'b00);
   assign older_slot  = (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
@@ -136,10 +139,10 @@ module stream_reader (
       early_late <= '0;
     end else if (start_epoch) begin
       active       <= 1'b1;
-      use_frame[0] <= slot_table[newest_slot] && !early_late[0];
-      use_frame[1] <= slot_table[older_slot] && !early_late[1];
-      hist_ok[0]   <= slot_table[newest_slot] && !early_late[0];
-      hist_ok[1]   <= slot_table[older_slot] && !early_late[1];
+      use_frame[0] <= slot_table[newest_slot] && !early_late[0] && !history_drop;
+      use_frame[1] <= slot_table[older_slot] && !early_late[1] && !history_drop;
+      hist_ok[0]   <= slot_table[newest_slot] && !early_late[0] && !history_drop;
+      hist_ok[1]   <= slot_table[older_slot] && !early_late[1] && !history_drop;
       early_late   <= '0;
     end else if (!active) begin
       early_late <= early_late | hreq;
@@ -147,11 +150,12 @@ module stream_reader (
   end
 
   // A frame that cannot use history (bypass or new settings) stops the
-  // reads and reports no late data.
+  // reads and reports no late data. So does a reset notice, which leaves
+  // no slot valid. Bursts already issued still fill the buffers.
   always_ff @(posedge clk) begin
     if (!rst_n || flush || start_epoch) begin
       quiet <= 1'b0;
-    end else if (active && frame_quiet) begin
+    end else if (active && (frame_quiet || history_drop)) begin
       quiet <= 1'b1;
     end
   end

@@ -27,6 +27,9 @@ module stream_region (
   input  logic [11:0]  cfg_width,
   input  logic [11:0]  cfg_height,
 
+  // Reset notice from the input region
+  input  logic         drop_toggle,
+
   // History blocks
   input  logic         hreq_1,
   input  logic         hreq_2,
@@ -79,6 +82,11 @@ module stream_region (
   logic         mem_ready;
   logic         mem_run;
   logic         mem_clear;
+
+  // Reset notice
+  logic         drop_arrived;
+  logic         drop_taken;
+  logic         history_drop;
 
   // Write path
   logic         fifo_write;
@@ -171,6 +179,31 @@ module stream_region (
   end
 
   // ==========================================================================
+  // Reset notice
+  // ==========================================================================
+
+  // The toggle comes from another region and is registered on arrival. A
+  // notice stays pending until the region's clock takes it, and the
+  // pending notice wakes the region.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drop_arrived <= 1'b0;
+    end else begin
+      drop_arrived <= drop_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      drop_taken <= 1'b0;
+    end else begin
+      drop_taken <= drop_arrived;
+    end
+  end
+
+  assign history_drop = drop_arrived ^ drop_taken;
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -201,6 +234,7 @@ module stream_region (
     .b_count         (b_count),
     .b_error         (b_error),
     .b_changed       (b_changed),
+    .history_drop    (history_drop),
     .invalidate      (invalidate),
     .invalidate_slot (invalidate_slot),
     .slot_valid      (slot_valid),
@@ -229,6 +263,7 @@ module stream_region (
     .history_blocks  (history_blocks),
     .history_beats   (history_beats),
     .history_height  (history_height),
+    .history_drop    (history_drop),
     .invalidate      (invalidate),
     .invalidate_slot (invalidate_slot),
     .fifo_count      (fifo_count),
@@ -445,7 +480,7 @@ module stream_region (
       rd_late       <= late_toggle != late_seen;
       axi_error     <= (error_toggle != error_seen) || (core_run && (b_error != b_error_last));
       axi_running   <= core_run;
-      wake          <= (core_run && (fifo_count != '0)) || b_changed || core_hold;
+      wake          <= (core_run && (fifo_count != '0)) || b_changed || core_hold || history_drop;
     end
   end
 

@@ -41,6 +41,7 @@ module stream_writer (
   output logic         b_changed,
 
   // Slots
+  input  logic         history_drop,
   input  logic         invalidate,
   input  logic [1:0]   invalidate_slot,
   output logic [2:0]   slot_valid,
@@ -443,6 +444,15 @@ module stream_writer (
 
       if (invalidate) begin
         slot_valid[invalidate_slot] <= 1'b0;
+      end
+
+      // Reset notice. The frame still open or closing is marked bad, so
+      // that its close cannot make a slot valid again.
+      if (history_drop) begin
+        slot_valid    <= '0;
+        pending_valid <= 1'b0;
+        history_ready <= 1'b1;
+        frame_bad     <= 1'b1;
       end
 
       // Memory side lost
