@@ -594,7 +594,8 @@ bench_period:
 # test ends itself on a watchdog in simulated time. Another RTL is tested
 # with GRADE_RTL=DIR, a folder with the sources and their files.f.
 
-.PHONY: grade_tests grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_hold_margin
+.PHONY: grade_tests grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_reset_in_blank \
+        grade_hold_margin
 
 GRADE_RTL ?= rtl
 GRADE_DIR ?= build/grade
@@ -633,13 +634,21 @@ grade_reset_in_hold:
 	done; \
 	exit $$status
 
+grade_reset_in_blank:
+	@status=0; \
+	for domain in pix_in pix_out; do \
+	  ( $(call grade_run,reset_in_blank_$$domain,+test=reset_in_blank +domain=$$domain +period_ns=0.8 +out_mhz=591) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
 grade_hold_margin:
 	@status=0; \
 	( $(call grade_run,hold_margin_591,+test=hold_margin +period_ns=0.8 +out_mhz=591) ) || status=1; \
 	( $(call grade_run,hold_margin_597,+test=hold_margin +period_ns=0.8 +out_mhz=597) ) || status=1; \
 	exit $$status
 
-GRADE_TESTS = grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_hold_margin
+GRADE_TESTS = grade_lut_behind_hold grade_truncated_line grade_reset_in_hold grade_reset_in_blank grade_hold_margin
 
 # The two function faults of release 3.0 must show on its RTL, taken from its
 # release commit: the LUT packet behind a held word uses the new table, and

@@ -1057,6 +1057,254 @@ module od_grade_tb;
   endtask
 
   // ==========================================================================
+  // Test grade_reset_in_blank
+  // ==========================================================================
+
+  localparam int  BLANK_RESET_LINES   = 2;
+  localparam int  BLANK_RESET_POINTS  = 8;
+  localparam real BLANK_RESET_STEP_NS = 200.0;
+
+  // Blank from the end of the reset to the next frame. It outlasts the
+  // model's 1 us of memory traffic after a reset, so that any read command
+  // between the two is an error.
+  localparam real BLANK_AFTER_RESET_NS = 1500.0;
+
+  // A read command accepted within this time before the reset counts as a
+  // prefetch still running
+  localparam real PREFETCH_RUNNING_NS = 100.0;
+
+  localparam int  BLANK_SEED = 5000;
+
+  // Read commands accepted at the port
+  int  read_commands      = 0;
+  int  reads_at_frame_end = 0;
+  real read_command_ns    = 0.0;
+
+  always @(posedge mem_clk) begin
+    if (dut_mem_rst_n && m_axi_arvalid && m_axi_arready) begin
+      read_commands++;
+      read_command_ns = $realtime;
+    end
+  end
+
+  // Full-width frame without the idle cycles after its last line. end_ns
+  // is the edge that samples its last word.
+  task automatic send_frame_to_end(int seed, output real end_ns);
+    send_frame(seed, STYLE_MIXED, OdStimulus::lines_of(BLANK_RESET_LINES - 1, MAX_WIDTH),
+               OdStimulus::line_cycles_for(MAX_WIDTH));
+    for (int w = 0; w < MAX_WIDTH / 2; w++) begin
+      put_word(1'b0, 1'b0, w == MAX_WIDTH / 2 - 1,
+               OdStimulus::word_value(STYLE_MIXED, seed, w, BLANK_RESET_LINES - 1));
+    end
+    end_ns             = $realtime + pix_in_period_ns;
+    reads_at_frame_end = read_commands;
+  endtask
+
+  // Pixels whose expected output changes if the frame took the given
+  // frames as N-1 and N-2 (null for none) in place of its own history
+  function automatic int history_changed_pixels(OdFrame frame, OdFrame prior1, OdFrame prior2);
+    OdFrame own1;
+    OdFrame own2;
+    bit     own_hist1;
+    bit     own_hist2;
+    pixel_t with_own;
+    int     count;
+
+    own1      = frame.prior1;
+    own2      = frame.prior2;
+    own_hist1 = frame.hist1;
+    own_hist2 = frame.hist2;
+    count     = 0;
+    for (int p = 0; p < frame.pixel.size(); p++) begin
+      frame.prior1 = own1;
+      frame.prior2 = own2;
+      frame.hist1  = own_hist1;
+      frame.hist2  = own_hist2;
+      with_own     = model.expected_pixel(frame, p, 0);
+      frame.prior1 = prior1;
+      frame.prior2 = prior2;
+      frame.hist1  = prior1 != null;
+      frame.hist2  = prior2 != null;
+      if (model.expected_pixel(frame, p, 0) != with_own) count++;
+    end
+    frame.prior1 = own1;
+    frame.prior2 = own2;
+    frame.hist1  = own_hist1;
+    frame.hist2  = own_hist2;
+    return count;
+  endfunction
+
+  // The output check sees a wrong history only where it changes a pixel,
+  // so every case of history used or not must change some
+  task automatic require_history_effect(OdFrame frame, OdFrame prior1, OdFrame prior2, string what);
+    if (history_changed_pixels(frame, prior1, prior2) == 0) begin
+      fail($sformatf("frame %0d: %s would change no pixel, so the test shows nothing there", frame.id, what));
+    end
+  endtask
+
+  // Row (4, 4) of every channel moves far from its old values. A frame
+  // without history looks up that row wherever a channel lies in cell 3 or 4.
+  function automatic word_queue_t moved_row_packets();
+    word_queue_t packets;
+
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 9; k++) begin
+        stimulus.table_point[c][4][4][k] = (stimulus.table_point[c][4][4][k] >= 0) ? -400 : 400;
+      end
+      packets = {packets, stimulus.lut_row(c, 4, 4, 0, 8)};
+    end
+    return packets;
+  endfunction
+
+  // Idle blank until every word of the frame has been output
+  task automatic wait_frame_output(OdFrame frame, output real end_ns);
+    real limit;
+
+    limit = $realtime + 10000.0;
+    while (model.strict_position(frame) != frame.pixel.size()) begin
+      if ($realtime > limit) fail($sformatf("frame %0d: %0d of %0d pixels output after 10 us", frame.id,
+                                            model.strict_position(frame), frame.pixel.size()));
+      put_idle(1, 1'b1);
+    end
+    end_ns = last_output_ns;
+  endtask
+
+  // One reset offset_ns after the last output word of the previous frame,
+  // then three frames, of which the last is the previous frame of the next
+  // point. A vin_sof word inside a pix_in reset and one in the first cycle
+  // after it must both be dropped. A pix_out reset leaves the video input
+  // running, so there LUT packets start in the first cycle after the reset
+  // and must be taken.
+  task automatic blank_reset_point(int kind, real offset_ns, inout OdFrame previous, inout real input_end_ns,
+                                   inout real output_end_ns, inout int running_points);
+    OdFrame      earlier;
+    OdFrame      after [3];
+    OdLut        old_lut;
+    word_queue_t packets;
+    real         reset_ns;
+    real         read_gap_ns;
+    real         last_read_ns;
+    int          reads_before;
+    int          reads_after;
+    string       where;
+
+    // Reset at its point, asynchronous to every clock
+    while ($realtime + pix_in_period_ns < output_end_ns + offset_ns) put_idle(1, 1'b1);
+    if ($realtime < output_end_ns + offset_ns) #(output_end_ns + offset_ns - $realtime);
+    reset_ns     = $realtime;
+    reads_before = read_commands - reads_at_frame_end;
+    read_gap_ns  = reset_ns - read_command_ns;
+    drive_reset(kind, 1'b0);
+    reads_after = read_commands;
+    fork
+      hold_reset(kind, RESET_CYCLES);
+      if (kind == PIX_IN) begin
+        repeat (3) @(posedge pix_in_clk);
+        drive_word(1'b0, 1'b1, 1'b0, OdStimulus::word_value(STYLE_MIXED, BLANK_SEED - 1, 0, 0), 1'b1);
+        @(posedge pix_in_clk);
+        drive_idle(1'b1);
+      end
+    join
+    drive_reset(kind, 1'b1);
+
+    // Access in the first cycle after the reset
+    old_lut = new();
+    old_lut.copy_from(model.config_state.lut);
+    if (kind == PIX_IN) begin
+      drive_word(1'b0, 1'b1, 1'b0, OdStimulus::word_value(STYLE_MIXED, BLANK_SEED - 2, 0, 0), 1'b1);
+    end else begin
+      packets = moved_row_packets();
+      drive_word(1'b1, 1'b0, 1'b0, {28'($urandom), packets[0]}, 1'b0);
+      for (int n = 1; n < packets.size(); n++) put_config_word(packets[n]);
+    end
+    put_idle(1, 1'b1);
+    blank(BLANK_AFTER_RESET_NS);
+    reads_after  = read_commands - reads_after;
+    last_read_ns = read_command_ns;
+
+    where = $sformatf("%s %0.0f ns after the last output word", reset_name(kind), offset_ns);
+    $display("%0.3f ns: %s of frame %0d, %0.1f ns after its last input word", reset_ns, where, previous.id,
+             reset_ns - input_end_ns);
+    $display("  read commands since that word %0d, the last %0.1f ns before the reset; from the reset to the next frame %0d%s",
+             reads_before, read_gap_ns, reads_after,
+             (reads_after > 0) ? $sformatf(", the last %0.1f ns after the reset", last_read_ns - reset_ns) : "");
+    if (reads_before > 0 && read_gap_ns < PREFETCH_RUNNING_NS) running_points++;
+
+    // Three frames: no history, then N-1 alone, then both
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(BLANK_SEED + model.frame_count, MAX_WIDTH, BLANK_RESET_LINES);
+      after[f] = last_frame();
+      blank(1500.0);
+    end
+    send_frame_to_end(BLANK_SEED + model.frame_count, input_end_ns);
+    after[2] = last_frame();
+    wait_frame_output(after[2], output_end_ns);
+
+    check_history(after[0], 1'b0, 1'b0, $sformatf("first frame after %s", where));
+    check_history(after[1], 1'b1, 1'b0, $sformatf("second frame after %s", where));
+    check_history(after[2], 1'b1, 1'b1, $sformatf("third frame after %s", where));
+
+    // Stale slots, then history coming back
+    earlier = model.frames[previous.id - 1];
+    require_history_effect(after[0], previous, earlier, "the frames before the reset as N-1 and N-2");
+    require_history_effect(after[1], after[0], previous, "the frame before the reset as N-2");
+    require_history_effect(after[1], null, null, "its N-1");
+    require_history_effect(after[2], after[2].prior1, null, "its N-2");
+    require_history_effect(after[2], null, after[2].prior2, "its N-1");
+    if (kind == PIX_OUT && table_sensitive_pixels(after[0], old_lut) == 0) begin
+      fail($sformatf("%s: frame %0d does not show the LUT packets sent after the reset", where, after[0].id));
+    end
+    check_flags($sformatf("frames after %s", where), 8'h00, ALL_FLAGS);
+    previous = after[2];
+  endtask
+
+  task automatic test_reset_in_blank();
+    OdFrame previous;
+    string  domain;
+    int     kind;
+    int     running_points;
+    real    input_end_ns;
+    real    output_end_ns;
+
+    domain = "pix_in";
+    void'($value$plusargs("domain=%s", domain));
+    case (domain)
+      "pix_in":  kind = PIX_IN;
+      "pix_out": kind = PIX_OUT;
+      default:   fail($sformatf("reset_in_blank: domain '%s' is neither pix_in nor pix_out", domain));
+    endcase
+
+    u_memory.aw_stall_percent = 0;
+    u_memory.w_stall_percent  = 0;
+    u_memory.ar_stall_percent = 0;
+    u_memory.r_stall_percent  = 0;
+    power_up(20.0);
+    stimulus.random_table();
+    stimulus.add_full_lut();
+    stimulus.add_registers(MAX_WIDTH, BLANK_RESET_LINES, BASE_A, 1'b1, 3'b111, 24'hFFFFFF);
+    blank(1000.0);
+    pix_out_period_ns = out_period_ns;
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(BLANK_SEED + model.frame_count, MAX_WIDTH, BLANK_RESET_LINES);
+      blank(1500.0);
+    end
+    send_frame_to_end(BLANK_SEED + model.frame_count, input_end_ns);
+    previous = last_frame();
+    wait_frame_output(previous, output_end_ns);
+    if (!previous.hist1 || !previous.hist2) fail("reset_in_blank: the frame before the first reset has no history");
+
+    running_points = 0;
+    for (int point = 0; point < BLANK_RESET_POINTS; point++) begin
+      blank_reset_point(kind, point * BLANK_RESET_STEP_NS, previous, input_end_ns, output_end_ns, running_points);
+    end
+    $display("reset_in_blank: %0d of %0d resets came within %0.0f ns of a read command of the prefetch",
+             running_points, BLANK_RESET_POINTS, PREFETCH_RUNNING_NS);
+    if (running_points == 0) fail("reset_in_blank: no reset met a running prefetch, so the test shows nothing");
+    blank(1500.0);
+    check_flags("reset_in_blank end", 8'h00, ALL_FLAGS);
+  endtask
+
+  // ==========================================================================
   // Test grade_hold_margin
   // ==========================================================================
 
@@ -1102,6 +1350,7 @@ module od_grade_tb;
       "lut_behind_hold": return 1000000.0;
       "truncated_line":  return 200000.0;
       "reset_in_hold":   return 400000.0;
+      "reset_in_blank":  return 400000.0;
       "hold_margin":     return 300000.0;
       default:           return 1000.0;
     endcase
@@ -1130,6 +1379,7 @@ module od_grade_tb;
       "lut_behind_hold": test_lut_behind_hold();
       "truncated_line":  test_truncated_line();
       "reset_in_hold":   test_reset_in_hold();
+      "reset_in_blank":  test_reset_in_blank();
       "hold_margin":     test_hold_margin();
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
