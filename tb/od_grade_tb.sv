@@ -256,8 +256,19 @@ module od_grade_tb;
 
   // The output FIFO hold and levels are read inside the block only to time
   // stimulus and to measure. Every verdict rests on the ports and the model.
+  // The write-side level is the write pointer less the synchronized read
+  // pointer, as the FIFO sees it.
+  function automatic logic [7:0] gray_value(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    end
+    return value;
+  endfunction
+
   wire          hold_asserted = dut.vout_level_high;
-  wire [7:0]    write_level   = dut.u_vout_fifo.write_level;
+  wire [7:0]    write_level   = dut.u_vout_fifo.write_ptr - gray_value(dut.u_vout_fifo.read_gray_sync);
   wire [7:0]    read_level    = dut.u_vout_fifo.stored;
   wire          read_in_line  = dut.u_vout_fifo.in_line;
   wire          read_line_end = dut.u_vout_fifo.line_ready;
