@@ -32,6 +32,7 @@ module vout_fifo (
   // Above the level reached at a line's release, so the core is held back
   // only while a line drains more slowly than it is written
   localparam logic [7:0] HOLD_WORDS = 8'd124;
+  localparam logic [7:0] HOLD_START = 8'd0 - HOLD_WORDS;
 
   logic        write_ready;
   logic        write_run;
@@ -44,7 +45,13 @@ module vout_fifo (
   logic [7:0]  write_ptr_next;
   logic [7:0]  write_gray;
   logic [7:0]  read_gray_sync;
-  logic [7:0]  write_level;
+  logic [7:0]  hold_ptr;
+  logic [7:0]  hold_ptr_next;
+  logic [7:0]  hold_gray;
+  logic        past_hold;
+  logic        read_above_write;
+  logic        read_above_hold;
+  logic        level_over;
   logic [7:0]  read_gray_last;
   logic [2:0]  read_idle;
   logic        draining;
@@ -91,6 +98,27 @@ module vout_fifo (
     end
   endfunction
 
+  // Whether a Gray pointer is above a binary value, given also in Gray.
+  // Where the two first differ, from the top, the bits above are equal, so
+  // the pointer's binary bit there is its Gray bit xor the value's next
+  // binary bit up. No conversion of the pointer is needed.
+  function automatic logic gray_above(
+    input logic [7:0] gray,
+    input logic [7:0] value,
+    input logic [7:0] value_gray
+  );
+    logic [8:0] value_wide;
+    logic       equal;
+    value_wide = {1'b0, value};
+    equal      = 1'b1;
+    gray_above = 1'b0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      gray_above = gray_above || (equal && !value_wide[bit_index]
+                                        && (gray[bit_index] ^ value_wide[bit_index + 1]));
+      equal      = equal && (gray[bit_index] == value_gray[bit_index]);
+    end
+  endfunction
+
   // ==========================================================================
   // Write side (core_clk)
   // ==========================================================================
@@ -120,6 +148,7 @@ module vout_fifo (
   assign write_enable   = wr_valid && write_run && !write_full;
   assign write_line_end = wr_data[61] || wr_data[62];
   assign write_ptr_next = write_ptr + 8'd1;
+  assign hold_ptr_next  = hold_ptr + 8'd1;
   assign line_ptr_next  = line_ptr + 8'd1;
 
   // Word and line-end pointers
@@ -127,6 +156,8 @@ module vout_fifo (
     if (!core_rst_n || !write_run) begin
       write_ptr  <= 8'd0;
       write_gray <= 8'd0;
+      hold_ptr   <= HOLD_START;
+      hold_gray  <= HOLD_START ^ (HOLD_START >> 1);
       line_ptr   <= 8'd0;
       line_gray  <= 8'd0;
       overflow   <= 1'b0;
@@ -134,6 +165,8 @@ module vout_fifo (
       if (write_enable) begin
         write_ptr  <= write_ptr_next;
         write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+        hold_ptr   <= hold_ptr_next;
+        hold_gray  <= hold_ptr_next ^ (hold_ptr_next >> 1);
       end
       if (write_enable && write_line_end) begin
         line_ptr  <= line_ptr_next;
@@ -152,7 +185,15 @@ module vout_fifo (
   end
 
   // Level as the write side sees it
-  assign write_level = write_ptr - gray_to_binary(read_gray_sync);
+  // The level write_ptr - read is at least HOLD_WORDS exactly when the read
+  // pointer lies in the window from write_ptr + 1 to hold_ptr, modulo 256.
+  // Both ends are kept as registers with their Gray codes, so the
+  // synchronized pointer is compared directly and the flag keeps its cycle.
+  assign past_hold        = (write_ptr >= HOLD_WORDS);
+  assign read_above_write = gray_above(read_gray_sync, write_ptr, write_gray);
+  assign read_above_hold  = gray_above(read_gray_sync, hold_ptr, hold_gray);
+  assign level_over       = past_hold ? (read_above_write || !read_above_hold)
+                                      : (read_above_write && !read_above_hold);
 
   // The hold is only for a line that drains. With pix_out_clk stopped the
   // read pointer stands still and the FIFO overflows as without the hold,
@@ -181,7 +222,7 @@ module vout_fifo (
     if (!core_rst_n) begin
       level_high <= 1'b0;
     end else begin
-      level_high <= write_run && draining && (write_level >= HOLD_WORDS);
+      level_high <= write_run && draining && level_over;
     end
   end
 
