@@ -441,12 +441,22 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
        asserted. Release 3.0 argued the outcome from the RTL and did not
        simulate it (run R17, section 9).
      - low
-     - No change. A core reset clears the hold, a ``pix_out_clk`` reset
-       restarts the output FIFO and clears its level, and a
-       ``pix_in_clk`` or ``mem_clk`` reset ends the frame while the hold
-       follows the output FIFO's level (specification, section 8.1).
+     - The hold itself needs no change. A core reset clears it, a
+       ``pix_out_clk`` reset restarts the output FIFO and clears its
+       level, and a ``pix_in_clk`` or ``mem_clk`` reset ends the frame
+       while the hold follows the output FIFO's level (specification,
+       section 8.1). The test showed another fault, present in 3.0 at
+       both core clocks: after a ``pix_in_clk`` or ``pix_out_clk`` reset
+       the frame slots stayed valid until the next frame start, so the
+       stream reader kept prefetching them (13 read bursts in the first
+       microsecond, reads for more than 7 us), where section 4.1 makes
+       every slot invalid on any reset. Fixed in 4.0: the core's reset
+       notice makes every slot invalid at once and stops new read bursts.
      - ``make grade_reset_in_hold``: each of the four resets alone, at its
        minimum length, in the middle of a hold at 0.8 ns with
        ``pix_out_clk`` at 591 MHz, with an access in the first cycle
-       after it ends. The frames after it are checked against the model.
+       after it ends. ``make grade_reset_in_blank``: ``pix_in_clk`` and
+       ``pix_out_clk`` resets at eight points of vertical blank while
+       the next frame's prefetch runs. The model judges every read and
+       write burst and the frames after each reset.
      - run R18

@@ -181,7 +181,10 @@ with every line written, every B response OKAY, no write-buffer overflow,
 no input overflow and no size error. It becomes invalid when a new frame
 starts writing to it, on any read response error while it is read, and
 for every slot on a change of ``FRAME_SIZE``, ``BASE`` or ``MODE`` at a
-frame start, on any reset, and in bypass mode.
+frame start, on any reset, and in bypass mode. A reset of ``pix_in_clk``
+or ``pix_out_clk`` alone reaches the slots through the core's reset
+notice within a few core cycles. From then on no new read burst is issued
+until the next frame start, and bursts already issued complete.
 
 4.2 Substitution
 ----------------
