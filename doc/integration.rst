@@ -8,10 +8,10 @@ Dholak-OD integration notes
 
 Dholak-OD is one flat hard block of 194.40 x 174.96 um, placed between the
 receiver's video pipeline (west) and the panel-link transmitter (east),
-with the NoC register slice against its south edge. Coordinates in this
-document are in um from the lower-left corner of the die. The core is
-inset 2.16 um from the die edge. The block uses M1 to M7, and the layers
-above M7 are the chip's.
+with the NoC register slice against its south edge. These notes describe
+release 4.0. Coordinates in this document are in um from the lower-left
+corner of the die. The core is inset 2.16 um from the die edge. The block
+uses M1 to M7, and the layers above M7 are the chip's.
 
 1. Pins
 =======
@@ -73,46 +73,55 @@ The supply pins are the block's M7 straps, listed in section 5.
 =========
 
 The four clocks are asynchronous to each other and need no phase
-relation. Every crossing between them is bounded inside the block to 800 ps
+relation. Every crossing between them is bounded inside the block to 700 ps
 and has no hold check. The following table gives each clock's entry point
 and its constraint in functional mode. Setup uncertainty is 3 % of the
-period.
+period, and for ``core_clk`` 3 % of the 1.125 GHz period.
 
 ===========  =====  =====  ===============  =========  ======  =====  ====
 Clock        Edge   Layer  Pin x, y (um)    Frequency  Period  Setup  Hold
                                                        (ps)    unc.   unc.
                                                                (ps)   (ps)
 ===========  =====  =====  ===============  =========  ======  =====  ====
-core_clk     north  M5     97.212, 174.960  1.125 GHz  888.8   26.7   8
+core_clk     north  M5     97.212, 174.960  1.25 GHz   800.0   26.7   8
 pix_in_clk   west   M6     0, 95.248        594 MHz    1683.5  50.5   8
 pix_out_clk  east   M6     194.400, 67.344  597 MHz    1675.0  50.3   8
 mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
 ===========  =====  =====  ===============  =========  ======  =====  ====
 
+Release 4.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
+layout also runs at 1.125 GHz (888.8 ps), the grade of releases 1.0 to
+3.0. The chip may clock the block at either grade. Every other value of
+the constraints is absolute and holds at both, and a layout that meets
+setup at 800 ps meets it at 888.8 ps with the same uncertainty
+(Dholak-OD specification, section 7.5).
+
 ``pix_out_clk`` comes from the panel-link PLL at 594 MHz with up to 0.5 %
 centre spread, so it is constrained at its highest frequency. The output
 FIFO is sized for the drain rate at that frequency (Dholak-OD
-specification, section 7.2). In scan shift every clock runs at 200 MHz
-(section 4).
+specification, section 7.2). At 1.25 GHz the core passes the input's
+1188 Mpix/s straight on, faster than the slowest output drains, so the
+output FIFO's write side holds the core back and the pixels wait in the
+input FIFO. Each held cycle counts on ``stat_in_stall``. In scan shift every clock runs at 200 MHz (section 4).
 
 Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock arrival from the pin at the block's
-registers and macros on the 3.0 layout, from the earliest to the latest
-sink, is given in the following table (run R17, ``make clock_report``:
-late-derated arrivals with the 5 % derates, one corner a session). On the
-2.0 layout the same report read 256.7 to 278.0 ps on ``core_clk`` at the
-slow corner (run R15), so a chip balanced to 2.0 must take the 3.0
-arrivals when it takes 3.0.
+registers and macros, from the earliest to the latest sink, is given in
+the following table for the 4.0 layout (run R18) and the 3.0 layout
+(run R17), both read by ``make clock_report`` as late-derated arrivals
+with the 5 % derates, one corner a session. The ``core_clk`` arrivals of
+4.0 lie 9 to 14 ps earlier at the slow corner, so a chip balanced to 3.0
+must take the 4.0 arrivals when it takes 4.0.
 
-=============  ===================  ===================
-Clock          Slow corner (ps)     Fast corner (ps)
-=============  ===================  ===================
-core_clk       258.2 to 281.3       151.7 to 173.4
-pix_in_clk     116.0 to 123.5       65.9 to 71.9
-pix_out_clk    71.3 to 78.1         40.5 to 43.9
-mem_clk        108.2 to 114.8       62.0 to 67.4
-=============  ===================  ===================
+=============  ==============  ==============  ==============  ==============
+Clock          Slow, 4.0 (ps)  Slow, 3.0 (ps)  Fast, 4.0 (ps)  Fast, 3.0 (ps)
+=============  ==============  ==============  ==============  ==============
+core_clk       244.6 to 271.9  258.2 to 281.3  148.9 to 165.8  151.7 to 173.4
+pix_in_clk     106.4 to 119.7  116.0 to 123.5  60.0 to 69.7    65.9 to 71.9
+pix_out_clk    78.0 to 80.4    71.3 to 78.1    43.6 to 46.1    40.5 to 43.9
+mem_clk        98.2 to 109.3   108.2 to 114.8  57.1 to 64.8    62.0 to 67.4
+=============  ==============  ==============  ==============  ==============
 
 3. Resets
 =========
@@ -123,20 +132,20 @@ of the domain are cleared on the following edges of its clock. The
 release is taken through the two-flop synchronizer, so the domain leaves
 reset on the second rising edge of its clock after the release. The
 release may come at any phase of that clock. The path from the reset pin
-to its synchronizers is bounded to 800 ps and has no hold check.
+to its synchronizers is bounded to 700 ps and has no hold check.
 
 A reset must be held low for at least eight cycles of the clock of its
 domain, with that clock running. The other clocks need not run. The
 following table gives the minimum lengths.
 
-===============  ============  ======  ===========  ==================
+===============  ============  ======  ===========  ============================
 Reset            Clock         Edge    Cycles       At nominal rate
-===============  ============  ======  ===========  ==================
-core_rst_n       core_clk      north   8            7.1 ns
+===============  ============  ======  ===========  ============================
+core_rst_n       core_clk      north   8            6.4 ns (7.1 ns at 1.125 GHz)
 pix_in_rst_n     pix_in_clk    west    8            13.5 ns
 pix_out_rst_n    pix_out_clk   east    8            13.5 ns
 mem_rst_n        mem_clk       south   8            10.0 ns
-===============  ============  ======  ===========  ==================
+===============  ============  ======  ===========  ============================
 
 The resets may be asserted and released in any order, alone or together.
 What a reset of one domain alone does is given in the Dholak-OD
@@ -155,6 +164,15 @@ progress, and the register slice and the fabric port are reset with it
 (Dholak-OD interface, section 4.6). After a core reset the block is in
 bypass mode and firmware must send its configuration again (section 10).
 
+A reset of ``pix_in_rst_n`` or ``pix_out_rst_n`` alone ends the current
+frame and makes every frame slot invalid when it reaches the core, a few
+core cycles after the reset is asserted. From then on no read burst is
+issued until the next frame start, and bursts already issued complete.
+The first frame after the reset is processed without history and the
+second with frame N-1 alone (Dholak-OD specification, sections 4.1 and
+4.2). Release 3.0 kept the slots valid until the next frame start and went
+on prefetching from them.
+
 4. Scan
 =======
 
@@ -165,23 +183,25 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 2      core_clk       699      Complemented
-3 to 12     core_clk       700      As shifted in
-13          pix_in_clk     114      As shifted in
+0 to 2      core_clk       721      Complemented
+3 to 12     core_clk       722      As shifted in
+13          pix_in_clk     113      Complemented
 14          pix_out_clk    139      Complemented
-15          mem_clk        618      As shifted in
+15          mem_clk        620      As shifted in
 ==========  =============  =======  ==============================
 
-The chains hold 9,968 flops, the 222 spare flops among them (section 11),
-in release 3.0 (run R17). The scan flop has only an inverted output, so
-each flop's QN feeds the next flop's SI and the data inverts at every
-flop. A pattern therefore leaves a chain of odd length complemented.
+The chains hold 10,255 flops, the 222 spare flops among them (section
+11), in release 4.0 (run R18). The scan flop has only an inverted output,
+so each flop's QN feeds the next flop's SI and the data inverts at every
+flop. A pattern therefore leaves a chain of odd length complemented. In
+release 3.0 the chains held 9,968 flops, and chain 13, of even length
+then, left its pattern as shifted in.
 
 The test ports are used as follows:
 
 * ``scan_mode`` is high throughout test and opens every clock gate.
 * ``scan_en`` is high while the chains shift. It drives a tree of 18 and
-  then 409 buffers to the scan flops.
+  then 428 buffers to the scan flops.
 * ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 * In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
@@ -193,8 +213,8 @@ The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
 setup and 8 ps of hold uncertainty. Each scan input and output has an
 input or output delay of 2500 ps on its chain's clock, and the functional
 ports keep their functional budgets. Since no chain mixes clocks, the four
-shift clocks need no phase relation. The longest chain takes 689 cycles,
-3.45 us at 200 MHz, to load. Only shift is constrained in test, and a
+shift clocks need no phase relation. The longest chain takes 722 cycles,
+3.61 us at 200 MHz, to load. Only shift is constrained in test, and a
 capture cycle (``scan_en`` low) has no separate constraint mode.
 
 5. Power
@@ -231,8 +251,12 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
 With these feed points and the workload's activity, runs R11 to R13 and R15
-measured 13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS. The worst point on
-both rails is at the read data FIFO's upper macro, at (73.6, 16.1) um.
+measured 13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS at 1.125 GHz.
+The worst point on both rails is at the read data FIFO's upper macro, at
+(73.6, 16.1) um. The current rises with the core clock, so at 1.25 GHz the
+drop is estimated at about 2.13 % (Dholak-OD specification, section 9.10).
+The 4.0 layout passes the sign-off IR check against the 2.5 % limit
+(run R18).
 
 6. Keep-out
 ===========
@@ -324,7 +348,8 @@ Every input is taken as driven by a BUFx4_ASAP7_75t_R, and every output as
 driving 5 fF. The following table gives the external delays that the
 constraints allow at each port group, counted as in section 2. A budget
 is the time the chip may use outside the block, and the minimum delay is
-0 ps for every group.
+0 ps for every group. The budgets are absolute, so they are the same at
+both ``core_clk`` grades.
 
 ============================  ============  ======  ===============  ==========
 Ports                         Clock         Dir     Functional (ps)  Shift (ps)
@@ -334,15 +359,17 @@ Ports                         Clock         Dir     Functional (ps)  Shift (ps)
 ``m_axi_*`` inputs            mem_clk       in      500              500
 ``m_axi_*`` outputs           mem_clk       out     500              500
 ``stat_*``                    core_clk      out     440              440
-Scan ports, chains 0 to 12    core_clk      both    444              2500
+Scan ports, chains 0 to 12    core_clk      both    400              2500
 Scan ports, chain 13          pix_in_clk    both    840              2500
 Scan ports, chain 14          pix_out_clk   both    835              2500
 Scan ports, chain 15          mem_clk       both    625              2500
 ============================  ============  ======  ===============  ==========
 
 The scan ports carry no data in functional mode. They keep about half a
-period of their chain's clock there, so that their paths stay timed. The resets
-have no input delay and are bounded as in section 3.
+period of their chain's clock there, so that their paths stay timed. For
+chains 0 to 12 that is half of the 800 ps core period, 400 ps, where
+release 3.0 gave them 444 ps. The resets have no input delay and are
+bounded as in section 3.
 ``scan_mode`` and ``scan_en`` are constant in each mode.
 
 8. Estimates from the SRAM views
@@ -358,16 +385,21 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 3.0 into ``build/handoff/``
+``make handoff`` writes the views of release 4.0 into ``build/handoff/``
 and reads the LEF and both Liberty models back against the netlist's
-ports. Release 3.0 is a new layout of the 2.1 function with spare flops
-on every clock branch (section 11). Its outline, pins, pin shapes, pin
-order, keep-out, macro places and grid are those of 1.1 and 2.0, as the
-sign-off command's ``frozen`` check shows against the frame of 1.1, so a
-chip floorplan made for 1.1 or 2.0 takes it in their place. Its standard
-cells, clock tree and routing are new, so its timing views replace
-2.0's and 2.1's. The views of earlier releases are built at their
-commits (README.rst). The views are listed in the following table.
+ports. In run R18 the read-back finds all 50 ports in the netlist, the LEF
+and both models, and the keep-out open on M1 to M4. Release 4.0 is a new
+layout of the 4.0 RTL, closed with ``core_clk`` at 800 ps. Its function is
+that of 3.0 with the configuration-word rule of section 10 and the slot
+rule of section 3. Its interpolator products are kept in carry-save form,
+with results bit for bit those of 3.0. Its outline, pins, pin shapes, pin
+order, keep-out, macro places and grid are those of 1.1 and of every
+release since, as the sign-off command's ``frozen`` check shows against
+the frame of 1.1 (run R18), so a chip floorplan made for 1.1 or any later
+release takes it in that release's place. Its standard cells, clock tree and routing are
+new, so its timing views replace 3.0's. The views of earlier releases are
+built at their commits (README.rst). The views are listed in the
+following table.
 
 =====================  =======================================================
 View                   Content
@@ -391,8 +423,12 @@ The Liberty models are written from the functional constraints without
 every path exception given with ``-through`` or ``-to``. A model holds arcs
 at the ports only, so an exception matters to it only on a port path.
 
+The functional SDC and the models are written with ``core_clk`` at
+800 ps. Every budget and bound in them is absolute, so a chip that runs
+the block at 1.125 GHz uses the same views with its own, longer period.
+
 Three kinds of constraint are not reproduced. The crossing bounds of
-``crossings.sdc`` (800 ps, no hold check) run to the first synchronizer
+``crossings.sdc`` (700 ps, no hold check) run to the first synchronizer
 stage in the input, output and AXI FIFOs, and from the AW and AR command
 entries and the read response flags. The reset bounds of the same file run
 from each of the four reset inputs. The functional constraints also take
@@ -421,14 +457,15 @@ other side's reset. The block bounds the path from each reset pin to
 its synchronizers itself, so the chip bounds only its own reset tree.
 
 An ideal edge costs the inputs hold margin. At the fast corner of the
-2.0 layout (not read again on 3.0), the session that writes the fast model reads 13.5 ps at
-``vin_data[12]`` into the input FIFO's capture flop. With the block's
-drivers the same timer reads 20.6 ps on that path, and 19.1 ps at worst
-over the ``vin_data`` inputs (run R15; in 1.0 the figures were 13.5 ps and
-20.1 ps at ``vin_data[56]``, run R12). The chip should therefore check hold
-at ``vin_*`` on the models, with its own driver and clock arrival, and
-count on 13.5 ps behind the 0 ps minimum delay of section 7.4 rather than
-on the block's own figure.
+4.0 layout, the session that writes the fast model reads a worst hold
+slack of 13.96 ps over the whole block (run R18), so no input path has
+less with an ideal edge. That session does not name the endpoint, and
+the hold at the inputs with the block's drivers was not read on 4.0. On
+earlier layouts the worst such path ran from ``vin_data`` into the input
+FIFO's capture flops. The chip should therefore check hold at ``vin_*``
+on the models, with its own driver and clock arrival, and count on
+13.96 ps behind the 0 ps minimum delay of section 7.4 rather than on a
+figure read with the block's driver.
 
 10. Bring-up and status
 =======================
@@ -442,10 +479,30 @@ traffic. Firmware must then send, in vertical blank:
 4. ``MODE`` = 1
 
 The registers take effect at the next frame start. The first two frames
-in overdrive use the reconstructed current pixel for the missing history,
-so they show the table's diagonal. A whole table is 2,430 configuration
-words, which fits in one vertical blank. A table that is spread over
-several blanks mixes old and new words in the frames between.
+in overdrive use the reconstructed current pixel for the missing history:
+the first frame has none and shows the table's diagonal, and the second
+has frame N-1 alone. A whole table is 2,430 configuration words, which
+fits in one vertical blank. A table that is spread over several blanks
+mixes old and new words in the frames between.
+
+Packets and registers are those of release 3.0. A configuration word
+leaves the input FIFO only once every pixel ahead of it has left the
+input controller, and LUT words are written only while no pixel is in
+the codec and LUT pipelines. Every pixel that arrives before a LUT packet
+therefore uses the table in force before the packet, also while the
+output FIFO holds the core back (section 2). Release 3.0 let
+configuration words pass a held pixel, so at 1.25 GHz a LUT packet right
+behind a short last line could be written before that line's last two
+pixels had passed the table.
+
+A line cut off without ``vin_eol`` is ended by the first configuration
+word behind it, as an early ``vin_sof`` would end it. ``stat_size_error``
+is set, the line's last output word carries no ``vout_eol``, the frame
+ends, and the next frame is processed without history. The packet is
+then decoded as usual, and every input pixel still gives one output pixel
+(Dholak-OD interface, section 2.2). In release 3.0 a LUT packet behind a
+line cut off inside a block of eight pixels waited for ever, and the
+input FIFO overflowed until a reset.
 
 The ``stat_`` flags are driven by flops in ``core_clk`` and are read by the
 chip's status logic in that clock. The error flags are sticky.
@@ -479,16 +536,16 @@ The block carries 37 groups of spare cells for metal-only changes
 in the netlist and the layout: their outputs are open, their inputs are
 tied low through tie cells, and the spare flops sit in the scan chains of
 section 4. A later metal-only release of the block keeps every base layer
-of 3.0, so the chip's masks below the block's metal change only in the
+of 4.0, so the chip's masks below the block's metal change only in the
 block's metal and via layers.
 
 Every logic cell of the block lies within 25 um (Manhattan, cell centre to
 group centre) of a whole group, and every flop within 25 um of a spare
 flop on its own clock branch: one of the five regional gates, the ungated
-``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. In run R17
-the 1,258 spare cells take 2.72 % of the 46,207 standard cells by count
-and 2.36 % by area (171.6 um2), and raise the rows' utilization from
-50.49 % to 51.72 %. The groups are named ``spare_g00`` to ``spare_g36``,
+``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. In run R18
+the 1,258 spare cells take 2.71 % of the 46,344 standard cells by count
+and 2.33 % by area (171.6 um2), and raise the rows' utilization from
+51.26 % to 52.48 %. The groups are named ``spare_g00`` to ``spare_g36``,
 south to north. The map below gives their centres, the clock branches of
 their six flops, and the number of logic cells that have the group as
 their nearest. The hand-off map ``dholak_od_spares.txt`` lists every cell
