@@ -321,7 +321,7 @@ check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/s
 # The same check on the final database with one group removed must fail,
 # on the missing cells and on reach
 # The map of the integration notes, from the plan and the check of a run
-SPARE_MAP_RUN ?= R17
+SPARE_MAP_RUN ?= R18
 spare_map: $(BUILD)/checks/check_spares.log
 	python3 scripts/spare_map.py --plan $(BUILD)/spare_plan.txt --check $< \
 	  --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
