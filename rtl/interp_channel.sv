@@ -153,10 +153,13 @@ module interp_channel #(
   localparam int BLEND_CARRY_TOP  = top_bit(BLEND_MASK[MAX_LEVEL][1], BLEND_BITS);
   localparam int BLEND_CARRY_LOW  = bottom_bit(BLEND_MASK[MAX_LEVEL][1]);
 
-  typedef logic [LERP_SUM_TOP:0]                  lerp_sum_t;
-  typedef logic [LERP_CARRY_TOP:LERP_CARRY_LOW]   lerp_carry_t;
-  typedef logic [BLEND_SUM_TOP:0]                 blend_sum_t;
-  typedef logic [BLEND_CARRY_TOP:BLEND_CARRY_LOW] blend_carry_t;
+  typedef logic [LERP_SUM_TOP:0]                    lerp_sum_t;
+  // The carry rows' lowest bits are always 0, so their registers hold the
+  // bits from the low one up, counted from 0, and the sum stage shifts them
+  // back into place.
+  typedef logic [LERP_CARRY_TOP-LERP_CARRY_LOW:0]   lerp_carry_t;
+  typedef logic [BLEND_SUM_TOP:0]                   blend_sum_t;
+  typedef logic [BLEND_CARRY_TOP-BLEND_CARRY_LOW:0] blend_carry_t;
 
   function automatic logic [9:0] lerp_sum(
     input lerp_sum_t   product_sum,
