@@ -296,6 +296,10 @@ signoff:
 	$(MAKE) status_proof_fault || status=1; \
 	$(MAKE) status_meet || status=1; \
 	$(MAKE) status_meet_fault || status=1; \
+	$(MAKE) interp_equal || status=1; \
+	$(MAKE) interp_equal_fault || status=1; \
+	$(MAKE) hold_level || status=1; \
+	$(MAKE) hold_level_fault || status=1; \
 	$(MAKE) grade_tests || status=1; \
 	$(MAKE) grade_faults_3_0 || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
@@ -545,6 +549,89 @@ status_meet_fault: $(STATUS_MEET_FILES) formal/config_passes_word.sed
 	grep -q 'summary: *failed assertion .*size_error_never_meets_clear' $(FORMAL_FAULT)/status_meet_prove/logfile.txt
 	grep -q 'summary: *failed assertion .*lut_write_behind_pixels' $(FORMAL_FAULT)/status_meet_order/logfile.txt
 	@echo "status_meet_fault: both proofs fail with the 3.0 pop rule, as they must"
+
+# ============================================================================
+# Interpolator and output hold proofs
+# ============================================================================
+
+.PHONY: interp_equal interp_equal_fault hold_level hold_level_fault
+
+# Release 3.0, whose interp_channel the carry-save one must match bit for bit
+INTERP_REFERENCE = 8872273
+INTERP_CHECKS    = 14
+FRAC_WIDTHS      = 7 6 5
+
+# $(call interp_stages,DIR,CANDIDATE): every stage check at every fraction
+# width, each output proved on its own by SAT sweeping. The checks chain
+# release 3.0's product and sum stages to the candidate's (see
+# formal/interp_stages.sv). Anything but UNSATISFIABLE fails.
+define interp_stages
+	rm -rf $(1) && mkdir -p $(1)
+	cp rtl/dholak_pkg.sv formal/interp_stages.sv $(1)/
+	cp $(2) $(1)/interp_channel.sv
+	git show $(INTERP_REFERENCE):rtl/interp_channel.sv \
+	  | sed 's/^module interp_channel #(/module interp_channel_reference #(/' \
+	  > $(1)/interp_channel_reference.sv
+	grep -q '^module interp_channel_reference #(' $(1)/interp_channel_reference.sv
+	status=0; \
+	for width in $(FRAC_WIDTHS); do \
+	  aig=stages_$$width.aig; \
+	  ( cd $(1) && yosys -q -l yosys_$$width.log -p "plugin -i slang; \
+	      read_slang --top interp_stages -G FRAC_BITS=$$width dholak_pkg.sv interp_channel.sv \
+	        interp_channel_reference.sv interp_stages.sv; \
+	      prep -top interp_stages; flatten; techmap; opt -fast; aigmap; write_aiger -zinit $$aig" ) || exit 1; \
+	  outputs=$$(cd $(1) && yosys-abc -c "read $$aig; print_stats" | sed -n 's,.*i/o = *[0-9]*/ *\([0-9]*\).*,\1,p'); \
+	  test "$$outputs" = $(INTERP_CHECKS) || { echo "F=$$width: $$outputs checks, not $(INTERP_CHECKS)"; exit 1; }; \
+	  for check in $$(seq 0 $$(($(INTERP_CHECKS) - 1))); do \
+	    verdict=$$(cd $(1) && yosys-abc -c "read $$aig; strash; cone -O $$check; strash; iprove" \
+	      | grep -o 'UNSATISFIABLE\|SATISFIABLE\|UNDECIDED' | head -1); \
+	    echo "F=$$width check $$check: $${verdict:-no verdict}" | tee -a $(1)/summary.txt; \
+	    test "$$verdict" = UNSATISFIABLE || status=1; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+interp_equal: rtl/dholak_pkg.sv rtl/interp_channel.sv formal/interp_stages.sv
+	$(call interp_stages,$(FORMAL)/interp_equal,rtl/interp_channel.sv)
+	@echo "interp_equal: every stage check holds at F = $(FRAC_WIDTHS)"
+
+# A candidate whose carry register drops its top bit must fail check 5
+interp_equal_fault: rtl/dholak_pkg.sv rtl/interp_channel.sv formal/interp_stages.sv
+	mkdir -p $(FORMAL_FAULT)
+	sed 's/LERP_CARRY_TOP   = top_bit(LERP_MASK\[MAX_LEVEL\]\[1\], SUM_BITS)/LERP_CARRY_TOP   = top_bit(LERP_MASK[MAX_LEVEL][1], SUM_BITS - 1)/' \
+	  rtl/interp_channel.sv > $(FORMAL_FAULT)/interp_channel.sv
+	! cmp -s rtl/interp_channel.sv $(FORMAL_FAULT)/interp_channel.sv
+	! $(MAKE) --no-print-directory interp_stages_run RUN_DIR=$(FORMAL_FAULT)/interp_equal \
+	    RUN_CANDIDATE=$(FORMAL_FAULT)/interp_channel.sv FRAC_WIDTHS=7
+	grep -q 'F=7 check 5: SATISFIABLE' $(FORMAL_FAULT)/interp_equal/summary.txt
+	@echo "interp_equal_fault: check 5 fails with the carry's top bit dropped, as it must"
+
+.PHONY: interp_stages_run
+interp_stages_run:
+	$(call interp_stages,$(RUN_DIR),$(RUN_CANDIDATE))
+
+# The 3.0 compare of the write level against the new window compare, and
+# the flag against a 3.0 flag register, in every state after the write side
+# is cleared
+hold_level: rtl/vout_fifo.sv formal/hold_level.sby formal/hold_level.sv
+	mkdir -p $(FORMAL)
+	cd formal && sby -f -d $(FORMAL)/hold_level hold_level.sby > /dev/null || true
+	grep 'summary: \(engine_0\|  failed\)\|DONE' $(FORMAL)/hold_level/logfile.txt
+	grep -q '^PASS' $(FORMAL)/hold_level/status
+
+# The same proof on a copy whose hold pointer stands one word off must fail
+# on a counterexample
+hold_level_fault: rtl/vout_fifo.sv formal/hold_level.sby formal/hold_level.sv
+	mkdir -p $(FORMAL_FAULT)
+	sed -e "s/HOLD_START = 8'd0 - HOLD_WORDS;/HOLD_START = 8'd1 - HOLD_WORDS;/" rtl/vout_fifo.sv > $(FORMAL_FAULT)/vout_fifo.sv
+	test "$$(grep -c "HOLD_START = 8'd1 - HOLD_WORDS;" $(FORMAL_FAULT)/vout_fifo.sv)" = 1
+	sed -e 's,^\.\./rtl/vout_fifo\.sv,$(FORMAL_FAULT)/vout_fifo.sv,' -e 's,^\.\./,$(CURDIR)/,' \
+	    -e 's,^hold_level\.sv,$(CURDIR)/formal/hold_level.sv,' formal/hold_level.sby > $(FORMAL_FAULT)/hold_level.sby
+	sby -f -d $(FORMAL_FAULT)/hold_level $(FORMAL_FAULT)/hold_level.sby > /dev/null || true
+	grep 'summary: \(engine_0\|  failed\)\|DONE' $(FORMAL_FAULT)/hold_level/logfile.txt
+	grep -q '^FAIL' $(FORMAL_FAULT)/hold_level/status
+	@echo "hold_level_fault: the proof fails with the hold pointer one word off, as it must"
 
 # ============================================================================
 # Testbench at another core period
