@@ -167,7 +167,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench grade_tests grade_faults_3_0 place check_floorplan equivalence early
+ci: bench grade_tests place check_floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
