@@ -329,9 +329,11 @@ it is popped, so an input FIFO that runs dry costs no cycle. The core takes a
 pixel in every cycle in which the input FIFO holds one, except while the
 output hold below is asserted. The testbench's throughput figure is the
 core rate over its measuring window (pixels taken over pixels taken plus
-stall cycles, interface section 1.5), not the block's mean rate. The
-release 3.0 testbench measured 1250.00 Mpix/s with a 0.8 ns core period
-(run R17), and the 4.0 figure is given in run R18.
+stall cycles, interface section 1.5), not the block's mean rate. On
+release 4.0 the testbench measured 1250.0 Mpix/s with a 0.8 ns core period
+in the sign-off command and 1125.10 Mpix/s at 0.8888 ns on the simulator,
+and passed 12 of 12 runs at each period (run R18; 3.0: 1250.00 Mpix/s at
+0.8 ns, run R17).
 
 The output drains at 1182 to 1194 Mpix/s (591 to 597 MHz). A line is
 released once the panel side sees 240 pixels of it in the output FIFO, or
@@ -372,20 +374,23 @@ words, for up to about 36 core cycles (runs ``fifo_limits`` and
 1.125 GHz, each counted on ``stat_in_stall``). The input FIFO takes up to
 about 42 more pixels in that time, within its room.
 
-The table gives the margins measured by the release 3.0 testbench (runs
-``out_rate`` and ``workload``, run R17) at both core clocks. The margin to
-underrun is the least number of words that the panel side sees stored
-inside a line before the line's last word is written. The margin to
-overflow is 128 words less the highest level that the write side sees.
+The table gives the margins measured at both core clocks. At 1.25 GHz
+they come from the directed run ``hold_margin`` of release 4.0 (``make
+grade_tests``, run R18), and at 1.125 GHz from the release 3.0 testbench
+(runs ``out_rate`` and ``workload``, run R17). The 3.0 testbench read the
+same figures at 1.25 GHz (run R17). The margin to underrun is the least
+number of words that the panel side sees stored inside a line before the
+line's last word is written. The margin to overflow is 128 words less the
+highest level that the write side sees.
 
-===========  ===========  ====================  =============  ====================
-Core clock   Output       Margin to underrun    Highest level  Margin to overflow
-===========  ===========  ====================  =============  ====================
-1.25 GHz     597 MHz      109 words             122 words      6 words
-1.25 GHz     591 MHz      111 words             124 words      4 words (8 pixels)
-1.125 GHz    597 MHz      8 words (16 pixels)   122 words      6 words (12 pixels)
-1.125 GHz    591 MHz      28 words              122 words      6 words
-===========  ===========  ====================  =============  ====================
+===========  ===========  ====================  =============  ====================  ====
+Core clock   Output       Margin to underrun    Highest level  Margin to overflow    Run
+===========  ===========  ====================  =============  ====================  ====
+1.25 GHz     597 MHz      109 words             122 words      6 words               R18
+1.25 GHz     591 MHz      111 words             124 words      4 words (8 pixels)    R18
+1.125 GHz    597 MHz      8 words (16 pixels)   122 words      6 words (12 pixels)   R17
+1.125 GHz    591 MHz      28 words              122 words      6 words               R17
+===========  ===========  ====================  =============  ====================  ====
 
 **Hold margin.** The highest level that the write side can see follows
 from the hold level, the latency of the hold and the pixels in flight
@@ -457,9 +462,10 @@ Margin to 128 words (256 pixels)                      1 word        1 word
 ====================================================  ============  ============
 
 At 1.125 GHz the level stays near 122 words in normal operation and the
-hold is not raised. The release 3.0 testbench measured at least 4 words to
-overflow at 591 MHz (run R17), within the bound, and the figures of the 4.0
-testbench are given in run R18.
+hold is not raised. The directed run ``hold_margin`` measured a highest
+level of 124 words at 591 MHz and 122 words at 597 MHz, 4 and 6 words to
+overflow, within the bound (run R18; 3.0: at least 4 words at 591 MHz,
+run R17).
 
 7.3 Memory bandwidth and write buffer
 -------------------------------------
@@ -519,9 +525,9 @@ order when the bound less 45 ps is below the source period less 80 ps:
 3.0 held at 888.8 ps (755 ps against 808.8 ps) but would not at 800 ps.
 The criterion is the period of the clock that launches the crossing, so
 the crossings launched in ``pix_in_clk``, ``pix_out_clk`` and ``mem_clk``
-have far more room. The worst bounded crossing of the 3.0 layout took
-642.5 ps (the AW command entries into ``mem_clk``, run R17), and that of
-the 4.0 layout is given in run R18.
+have far more room. The worst bounded crossing of the 4.0 layout takes
+554.2 ps, 145.8 ps inside the bound (the AW command entries into
+``mem_clk``, run R18; 3.0: 642.5 ps against 800 ps, run R17).
 
 7.5 Both grades on one layout
 -----------------------------
@@ -639,9 +645,12 @@ placement and 45,365 in the routed layout, the 990 spare cells among them,
 with the same taps and macros (48,422 instances). The 3.0 layout (run
 R17) has 37,614 cells after synthesis, 41,747 standard cells after
 placement and 46,207 in the routed layout, the 1,258 spare cells among
-them, with the same taps and macros (49,264 instances). The planned size
-is corrected to these counts. No cell is added to reach the estimate; the
-spare cells are there for later changes (section 9.8).
+them, with the same taps and macros (49,264 instances). The 4.0 layout
+(run R18) has 38,386 cells after synthesis and 46,761 standard cells in
+the routed layout, the 1,258 spare cells among them, with the same taps
+and macros (49,818 instances). The planned size is corrected to these
+counts. No cell is added to reach the estimate; the spare cells are there
+for later changes (section 9.8).
 
 9.3 Memories
 ------------
@@ -676,9 +685,10 @@ prefetch pairs (2 x 84 um and a gap), and the width by the area. The core
 is inset 2.16 um from the die edge, so that the power straps stop short of
 the edge pins. The outline was sized in run R01 (5,536 um2 of cells and
 11,330 um2 of macros) and fixed at RTL freeze. The 1.0 netlist filled it
-to 53.5 % at the floorplan and 56.6 % after placement (run R12), and the
-2.0 netlist with its spare cells to 53.5 % and 57.0 % (run R15), and the
-3.0 netlist to 53.6 % and 57.3 % (run R17).
+to 53.5 % at the floorplan and 56.6 % after placement (run R12), the 2.0
+netlist with its spare cells to 53.5 % and 57.0 % (run R15), the 3.0
+netlist to 53.6 % and 57.3 % (run R17), and the 4.0 netlist to 54.0 % and
+57.8 % (run R18).
 
 =============================  ==============================================
 Item                           Value
@@ -736,11 +746,11 @@ both modes, since the chip reads a block's hold 4 to 6 ps worse than the
 block alone. In the 2.0 layout the trunk reaches the branch point in
 85 ps at the slow corner, the gates' clocks arrive at 88 to 182 ps, and
 the insertion delay is 278 ps with 21.3 ps of skew (run R15; 1.0: 86 ps,
-89 to 203 ps, 291 ps and 21.5 ps, run R12). In the 3.0 layout the
-figures are 85 ps, 88 to 183 ps, 281 ps and 23.1 ps (run R17). The spare
-flops are sinks of their own branches' trees like any other flop: behind
-a regional gate, among the ungated leaves, or on the other three clocks
-(section 9.8).
+89 to 203 ps, 291 ps and 21.5 ps, run R12). In the 4.0 layout the
+figures are 84 ps, 88 to 186 ps, 280 ps and 34.7 ps (run R18; 3.0: 85 ps,
+88 to 183 ps, 281 ps and 23.1 ps, run R17). The spare flops are sinks of
+their own branches' trees like any other flop: behind a regional gate,
+among the ungated leaves, or on the other three clocks (section 9.8).
 
 The block is flat, so flat timing across a hierarchy does not apply: every
 path is timed by the sign-off command on the whole layout.
@@ -883,9 +893,10 @@ global placement, assigns each spare flop to a branch by
 #. A branch is covered at 23 um, the reach less the 2 um margin, from the
    spare flops as placed to its flops as placed. The margin is kept for
    detailed placement and repair, which move flops after the stitch (in
-   run R17 no branch's worst distance grew by more than 0.26 um from the
-   stitch to the final database). The rows are covered at the same 23 um,
-   so any branch can be covered from the groups, whatever its shape.
+   run R18 no branch's worst distance grew by more than 0.44 um from the
+   stitch to the final database, 3.0: 0.26 um, run R17). The rows are
+   covered at the same 23 um, so any branch can be covered from the
+   groups, whatever its shape.
 #. The branches with the fewest flops are covered first, since they have
    the fewest places to take a spare flop from. Each step takes the spare
    flop that brings the most flops of the branch into reach, and of equal
@@ -908,38 +919,39 @@ The count per branch follows from the area its flops cover and from
 where the rows allow the groups. A branch whose flops fill an area A
 would need A / 1,058 um2 spare flops if they could stand anywhere. The
 groups stand where the rows are free, so the cover takes about twice
-that, and four times for the ungated ``core_clk``, whose flops lie in
-small clusters far apart (below). The following table gives the counts of run R17: the flops of each
-branch, the area of the 10 um squares that hold them, the spare flops
-that the cover takes, the spare flops in all with the majority ones, and
-the worst distance from a flop to the nearest spare flop of its branch on
-the final database.
+that for the large branches, and up to five times for the small ones,
+the ungated ``core_clk`` among them, whose flops lie in small clusters
+far apart (below). The following table gives the counts of run R18: the
+flops of each branch, the area of the 10 um squares that hold them, the
+spare flops that the cover takes, the spare flops in all with the
+majority ones, and the worst distance from a flop to the nearest spare
+flop of its branch on the final database.
 
 ===============  =====  ======  =====  ======  =====
 Branch           Flops  Area    Cover  In all  Worst
                         (um2)                  (um)
 ===============  =====  ======  =====  ======  =====
-codec            4,232  10,400  22     97      22.52
-lut              2,011  6,000   12     41      22.19
-stream           1,605  6,000   11     27      22.95
-input            688    2,300   6      9       22.03
-output           130    700     2      8       20.79
-``core_clk``     246    2,700   11     11      23.19
-``pix_in_clk``   106    2,000   7      12      22.41
-``pix_out_clk``  141    800     2      2       21.22
-``mem_clk``      607    1,800   5      15      21.33
+codec            4,232  10,100  20     68      22.73
+lut              2,281  5,800   12     80      22.46
+stream           1,606  5,700   15     24      22.63
+input            688    2,500   6      11      21.55
+output           145    700     2      2       22.49
+``core_clk``     247    3,600   11     11      23.22
+``pix_in_clk``   106    1,400   7      7       22.30
+``pix_out_clk``  141    900     2      2       21.22
+``mem_clk``      607    1,900   7      17      21.92
 ===============  =====  ======  =====  ======  =====
 
-In run R17, 22 of the 37 groups carry flops of two to five branches. A
-trial with five flops a group, on a netlist of this release before its
-last RTL change, left codec flops
-beside the input FIFO out of reach, since six branches meet at the one
-group there (``pix_in_clk``, the ungated synchronizers of the FIFO,
-input, lut, codec and stream), hence six.
+In run R18, 24 of the 37 groups carry flops of two to five branches
+(3.0: 22, run R17). A trial with five flops a group, on a netlist of
+release 3.0 before its last RTL change, left codec flops beside the input
+FIFO out of reach, since six branches meet at the one group there
+(``pix_in_clk``, the ungated synchronizers of the FIFO, input, lut, codec
+and stream), hence six.
 
 The ungated ``core_clk`` flops are few and scattered, in four clusters
 and beside the gates. The following table gives where they lie in run
-R17, after global placement.
+R17 (release 3.0), after global placement.
 
 =====================================================  =====  ===============  ==============
 Cluster                                                Flops  x (um)           y (um)
@@ -955,19 +967,21 @@ The cover still reaches every one of them within 25 um with 11 spare
 flops, so the branch is held to the reach like the others, and no branch
 needs a figure of its own. The check can hold a named branch to its own
 worst distance (``spare_scattered_branch`` in the flow settings) should a
-later netlist scatter one beyond the cover's reach. In run R17 the
-branch's worst flop lies 23.19 um from a spare flop of the branch (the
-output FIFO's underrun synchronizer, moved 0.26 um by detailed placement
-after the stitch).
+later netlist scatter one beyond the cover's reach. In run R18 the
+branch's worst flop, in the input FIFO's write pointer synchronizer, lies
+23.22 um from a spare flop of the branch, 0.44 um further than the
+branch's worst at the stitch (3.0: 23.19 um, run R17).
 
-The spare flops cost clock sinks. In run R17 the 222 spare flops stand
-beside 9,766 other flops: 182 behind the regional gates, 11 on the
-ungated ``core_clk`` and 29 on the other three clocks. That leaves 97.2 %
-of the ``core_clk`` flops (8,848 of 9,105) behind a regional gate
-(release 2.0: 97.4 %). The ``core_clk`` tree has 281.3 ps of insertion
-delay and 23.1 ps of skew at the slow corner (2.0: 278.0 ps and
-21.3 ps). The other clocks' trees take their spare flops as ordinary
-sinks. The following table gives their trees at the slow corner.
+The spare flops cost clock sinks. In run R18 the 222 spare flops stand
+beside 10,053 other flops: 185 behind the regional gates, 11 on the
+ungated ``core_clk`` and 26 on the other three clocks (3.0: 182, 11 and
+29 beside 9,766, run R17). That leaves 97.3 % of the ``core_clk`` flops
+(9,137 of 9,395) behind a regional gate (3.0: 97.2 %, run R17; 2.0:
+97.4 %). The ``core_clk`` tree has 280.3 ps of insertion delay and
+34.7 ps of skew at the slow corner (3.0: 281.3 ps and 23.1 ps, run R17;
+2.0: 278.0 ps and 21.3 ps). The other clocks' trees take their spare
+flops as ordinary sinks. The following table gives their trees at the
+slow corner.
 
 ===============  =======  =====  ===============  =========
 Clock            Layout   Sinks  Insertion delay  Skew (ps)
@@ -975,10 +989,13 @@ Clock            Layout   Sinks  Insertion delay  Skew (ps)
 ===============  =======  =====  ===============  =========
 ``pix_in_clk``   2.0      107    124.0            5.2
 ``pix_in_clk``   R17      119    123.5            7.5
+``pix_in_clk``   R18      114    116.2            4.5
 ``pix_out_clk``  2.0      142    76.5             2.1
 ``pix_out_clk``  R17      144    78.1             6.7
+``pix_out_clk``  R18      144    79.4             6.8
 ``mem_clk``      2.0      611    108.4            7.7
 ``mem_clk``      R17      626    114.8            6.6
+``mem_clk``      R18      628    118.4            7.7
 ===============  =======  =====  ===============  =========
 
 The 2.0 figures are read by the same report from the released 2.0
@@ -1001,9 +1018,10 @@ freed while the trunk and the trees connect their clock pins (the spare
 flops on the ungated ``core_clk`` move below the branch point with the
 other leaves), and are held again at once.
 
-**Share.** In run R17 the 1,258 spare cells are 2.72 % of the 46,207
-standard cells of the final layout (2.36 % of their area). The share must
-stay between 1.5 % and 3 %.
+**Share.** In run R18 the 1,258 spare cells are 2.69 % of the 46,761
+standard cells of the final layout and 2.32 % of their area (3.0: 2.72 %
+of 46,207 and 2.36 %, run R17). The share must stay between 1.5 % and
+3 %.
 
 **Checks.** ``make check_spares`` reads the final database, the plan and
 the branch list of scan stitching (``spare_branches.txt``): every planned
@@ -1047,28 +1065,59 @@ output (section 6), so the time is found within the stages:
   raw-pixel and fraction delay lines still match, and the result is bit
   for bit that of release 3.0.
 * SLVT cells are used on the remaining critical cones, within the limit of
-  32 % of instances (release 3.0 used 4.39 %).
+  32 % of instances. Release 4.0 uses 4.39 % (2,056 of 46,783 instances,
+  run R18), as did 3.0.
 * The interpolators are placed against the LUT banks' outputs, since the
   240-bit corner bus and the 21 lerps are the densest logic.
 * The path of the output hold's level flag, which had +58.8 ps at
   888.8 ps, is shortened.
 
-The figures of the 4.0 layout are given in run R18.
+The 4.0 layout meets 800 ps with +41.9 ps of setup slack at the slow
+corner and +17.4 ps of hold slack at the fast corner in the sign-off
+command (run R18; 3.0 at 888.8 ps: +34.0 ps and +17.0 ps, run R17). The
+worst ``core_clk`` path is no longer an interpolator product. It lies in
+the codec encoder, from a block's low level in the queue to its product
+by 43 in the level unit. The following table gives the worst path of each
+clock group in mode ``func`` (run R18). The bounded crossing is timed
+against its 700 ps bound.
+
+===========  =======================  =========  ===========================================
+Check        Clock group              Slack      Path
+===========  =======================  =========  ===========================================
+Setup, SS    ``core_clk``             +41.9 ps   ``u_encoder.queue_lo`` to ``low_x43`` of
+                                                 ``g_levels[1]``
+Setup, SS    ``core_clk`` to          +145.8 ps  AW command entries (``u_aw_fifo.entries``)
+             ``mem_clk``                         to ``u_axi.w_pending``
+Setup, SS    ``mem_clk``              +256.3 ps  ``m_axi_wready`` to the write FIFO's read
+                                                 pointer
+Setup, SS    ``pix_in_clk``           +613.7 ps  ``scan_in[13]`` to a spare flop
+Setup, SS    ``pix_out_clk``          +473.3 ps  ``u_vout_fifo.vout_data`` to ``scan_out[14]``
+Hold, FF     ``core_clk``             +17.4 ps   Between two spare flops of ``spare_g18``
+Hold, FF     ``mem_clk``              +18.4 ps   ``u_axi.r_data_q`` to ``u_axi.m_axi_wdata``
+Hold, FF     ``pix_in_clk``           +18.6 ps   ``u_vin_fifo.capture_word`` to the input FIFO
+                                                 macro
+Hold, FF     ``pix_out_clk``          +18.8 ps   ``u_vout_fifo.read_ptr`` to the output FIFO
+                                                 macro
+===========  =======================  =========  ===========================================
 
 9.10 Power and clock limits
 ---------------------------
 
-Active power scales with the core clock. The sign-off power of release 3.0
-is 120.78 mW at 1.125 GHz, so at 1.25 GHz it is estimated at
-120.78 x 888.8 / 800 = 134 mW if all of it scales, an upper estimate since
-leakage does not. The static IR drop follows the current, from 1.92 % to an
-estimated 1.92 x 888.8 / 800 = 2.13 % of the 2.5 % limit. Blank power is
-estimated to stay near 10 % of active power (9.41 % in release 3.0),
-within the 15 % limit. These figures rest in part on the SRAM macros'
-typical views and are estimates.
+The sign-off power of release 3.0 is 120.78 mW at 1.125 GHz. The plan
+scaled it with the core clock to 120.78 x 888.8 / 800 = 134 mW at
+1.25 GHz, an upper estimate since leakage does not scale. The sign-off
+command measures 125.37 mW on the 4.0 layout at 1.25 GHz (run R18). The
+plan scaled the static IR drop in the same way, from 1.92 % to
+1.92 x 888.8 / 800 = 2.13 %. The 4.0 layout has 1.96 % on VDD and 1.98 %
+on VSS (run R18; 3.0: 1.90 % and 1.92 %, run R17), within the 2.5 % limit.
+Blank power is 9.62 % of active power (run R18; 3.0: 9.41 %, run R17),
+within the 15 % limit, where the plan expected about 10 %. Power and IR
+drop rest in part on the SRAM macros' typical views and are estimates.
 
 The clock trees keep their absolute limits: insertion delay at most 350 ps
-and skew at most 80 ps for ``core_clk`` (281.3 ps and 23.1 ps in release
-3.0). A regional gate's enable path loses the whole change of period, so
-its worst setup slack, +463.1 ps at 888.8 ps in release 3.0, is estimated
-at 463.1 - 88.8 = +374 ps at 800 ps.
+and skew at most 80 ps for ``core_clk``. The 4.0 layout has 280.3 ps and
+34.7 ps at the slow corner (run R18; 3.0: 281.3 ps and 23.1 ps, run R17).
+A regional gate's enable path loses the whole change of period, so the
+plan took the worst enable setup slack of release 3.0, +463.1 ps at
+888.8 ps, to 463.1 - 88.8 = +374 ps at 800 ps. The worst on the 4.0
+layout is +368.2 ps, at the lut region's gate (run R18).
