@@ -43,6 +43,9 @@ R16    1378cd1    2.1 metal-only   +37.8       0         +17.0        0         
 R17    8872273    3.0 with         +34.0       0         +17.0        0         0           7,254
                   branch spares,
                   make signoff
+R18    e4e671a    3.0 netlist at   +33.2       0         +17.4        0         0           \-
+                  800 ps, routed,
+                  timing only
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -88,3 +91,7 @@ The records of the runs are in this folder:
   with the status-flag proof, the testbench at a 0.8 ns core period and
   its two RTL fixes, spare flops by clock branch, every figure against
   2.0, and the sign-off on a fresh checkout (R17).
+* ``r18_release_4_0.rst``: release 4.0 at 1.25 GHz, 3.0's netlist at 800
+  ps and its failing group, the timing fixes with their slack before and
+  after, the function fixes with their directed runs on 3.0 and 4.0, every
+  figure against 3.0, and the sign-off on a fresh checkout (R18).
