@@ -46,6 +46,8 @@ R17    8872273    3.0 with         +34.0       0         +17.0        0         
 R18    e4e671a    3.0 netlist at   +33.2       0         +17.4        0         0           \-
                   800 ps, routed,
                   timing only
+R18    7fe8f60    4.0 at 800 ps,   +41.9       0         +17.4        0         0           7,383
+                  make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's

@@ -277,3 +277,61 @@ from their lowest non-zero bit (for example ``[17:5]``), and the check's
 reader numbered them from 0, so it paired each bit with the wrong one.
 The registers are now declared from 0 and shifted where they are added
 (same function), and the check passes.
+
+9. Release
+==========
+
+Release 4.0 is commit 7fe8f60. A fresh clone of it, placed beside the
+locked limits with an empty build folder:
+
+* ``make signoff`` (67 minutes with other runs beside it, exit 0):
+  ``SIGNOFF PASS dholak_od: 30 passed`` (record 20 of 20 against the
+  recorded figures, ``frozen`` 5 of 5, ``goals`` 4 of 4), clock report 0
+  misses at both corners, the floorplan check, SPARE CHECK PASS, both
+  spare fault runs failing as they must (7 and 8 items), the status-flag
+  proof and ``status_meet`` PASS with their fault runs failing as they
+  must, ``interp_equal`` and ``hold_level`` PASS with their fault runs
+  failing as they must, ``grade_tests`` 11 of 11, ``grade_faults_3_0``
+  showing both faults on 3.0's RTL, SCAN PASS, the four-state reset on the
+  RTL and the final netlist, SLVT 4.39 % and BLANK POWER PASS. The final
+  DEF and netlist are byte-identical to those of the layout of section 8,
+  and the GDS differs only in its header's date.
+* ``make handoff``: HANDOFF CHECK PASS, 50 ports in the netlist, LEF and both
+  Liberty models, keep-out open.
+* CI, ``.ci/run`` with an empty HOME on the same commit: passed (bench,
+  coverage, mutants, directed tests 11 of 11, placement, floorplan check,
+  equivalence EQUIVALENT, early sign-off), in 16 minutes beside the
+  sign-off run.
+
+10. Not checked
+===============
+
+* Control mutant 94 survives the locked testbench (section 5) and stands
+  in ``tb/pending``. The locked testbench takes no test in this release.
+* ``make interp_equal`` is a combinational proof of each stage pair with
+  ABC, and its lemmas are joined by substitution in the check file. The
+  wiring of the registers between the stages rests on the testbench and
+  the gate simulation. A sequential proof of the whole interpolator
+  against 3.0 did not end within 20 minutes on either engine.
+* The 1.125 GHz grade was not signed off on its own. The 4.0 layout is
+  signed off at 800 ps, every setup check gains 88.8 ps at 888.8 ps, and
+  hold and the crossing bounds do not depend on the period. The testbench
+  passes 12 of 12 runs at 0.8888 ns on the project's simulator, whose
+  random draws differ from the sign-off command's.
+* The directed tests time their stimulus from internal signals of the
+  output FIFO and the hold, and judge only at the ports and by the model.
+  ``reset_in_hold`` resets at one point of each domain, and
+  ``reset_in_blank`` at eight points of ``pix_in_clk`` and
+  ``pix_out_clk`` resets. Resets of all domains together are left to the
+  locked testbench's ``reset_min``.
+* The ``reset_in_blank`` runs were written after the slot fix. Their
+  failing column is the 4.0 RTL just before that fix, not 3.0's.
+* The integration notes give the block's worst hold slack of the fast
+  model session (13.96 ps) for the ``vin_*`` inputs, not a figure for
+  each input.
+* The functional ECO's trial patch is written for the blend of 1.0 and no
+  longer applies to the carry-save interpolator. The functional ECO flow
+  was not run on the 4.0 layout.
+* Placement moves group slacks by up to about 30 ps from one netlist to
+  the next, so the before-and-after table of section 3 compares groups
+  within that spread.
