@@ -383,7 +383,8 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
        input gap and the red LUT packet behind it, at 0.8 ns with
        ``pix_out_clk`` at 591 MHz, every output pixel checked against
        the model. It fails on the 3.0 RTL and passes on 4.0.
-     - run R18
+     - Closed. Fails on 3.0 (frame 0 pixel 7576 with
+       the new table), passes on 4.0 (run R18)
    * - R26
      - Hang after a truncated line. A line ends without ``vin_eol`` after
        8m + 2 pixels, so the encoder's block stays open and
@@ -403,7 +404,9 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
        output pixel per input pixel, the status flags, the table and the
        following frames are checked against the model. It hangs on the
        3.0 RTL and passes on 4.0.
-     - run R18
+     - Closed. Hangs on 3.0 at both core clocks,
+       passes on 4.0 with one output pixel per input
+       pixel (run R18)
    * - R27
      - Crossing bound equal to the new core period. A Gray pointer
        launched in ``core_clk`` can step in consecutive cycles. With an
@@ -419,7 +422,8 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
        clock that launches the crossing.
      - Sign-off timing of every bounded crossing at 700 ps on the 4.0
        layout, with the worst crossing reported.
-     - run R18
+     - Closed. Worst bounded crossing 554.2 ps of
+       700 ps (run R18)
    * - R28
      - Size-error meeting made unreachable by the new pop rule. With
        configuration words leaving the input FIFO only while the word
@@ -434,7 +438,8 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
      - ``make status_meet`` with the new assertion, and ``make
        status_meet_fault``, the same proof on a copy with the 3.0 pop
        rule, which must fail on that assertion.
-     - run R18
+     - Closed. ``status_meet`` PASS, its fault run
+       FAIL as it must (run R18)
    * - R29
      - Resets during the output FIFO hold. At 0.8 ns the hold acts in
        normal operation, and a reset of one domain can fall while it is
@@ -459,4 +464,6 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
        ``pix_out_clk`` resets at eight points of vertical blank while
        the next frame's prefetch runs. The model judges every read and
        write burst and the frames after each reset.
-     - run R18
+     - Closed. pix_in and pix_out runs fail on 3.0
+       (read bursts after the reset), all pass on 4.0
+       (run R18)
