@@ -298,6 +298,10 @@ locked limits with an empty build folder:
   and the GDS differs only in its header's date.
 * ``make handoff``: HANDOFF CHECK PASS, 50 ports in the netlist, LEF and both
   Liberty models, keep-out open.
+* ``signoff run signoff/dholak_od.toml --release`` (beside the run above,
+  69 minutes, exit 0): ``SIGNOFF PASS dholak_od: 30 passed``. The
+  project's own row in ``tb/pending`` (control mutant 94) does not hold
+  the release back, since every check of the command passes.
 * CI, ``.ci/run`` with an empty HOME on the same commit: passed (bench,
   coverage, mutants, directed tests 11 of 11, placement, floorplan check,
   equivalence EQUIVALENT, early sign-off), in 16 minutes beside the
