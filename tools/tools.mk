@@ -94,12 +94,13 @@ eq_run = printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml && \
 # Clock report and hand-off views
 # ----------------------------------------------------------------------------
 
-# $(call run_clock_report,CORNER): flow/clock_report.tcl at one corner
-run_clock_report = CLOCK_CORNER=$(1) laypnr -threads $(THREADS) -exit flow/clock_report.tcl \
-                     > $(BUILD)/clock_report_$(1).log 2>&1; status=$$?; \
-                   sed -n '/^Clock report of/,/^Startpoint/p' $(BUILD)/clock_report_$(1).log \
+# $(call run_clock_report,CORNER[,CORE_PERIOD_PS]): flow/clock_report.tcl at one
+# corner, at the 1.25 GHz grade or at the core period given
+run_clock_report = $(if $(2),CORE_PERIOD_PS=$(2)) CLOCK_CORNER=$(1) laypnr -threads $(THREADS) \
+                     -exit flow/clock_report.tcl > $(BUILD)/clock_report_$(1)$(2).log 2>&1; status=$$?; \
+                   sed -n '/^Clock report of/,/^Startpoint/p' $(BUILD)/clock_report_$(1)$(2).log \
                      | grep -v '^Startpoint'; \
-                   tail -1 $(BUILD)/clock_report_$(1).log; test $$status -eq 0
+                   tail -1 $(BUILD)/clock_report_$(1)$(2).log; test $$status -eq 0
 
 # $(call run_timing_model,CORNER): flow/handoff_model.tcl at one corner
 run_timing_model = HANDOFF_CORNER=$(1) laypnr -threads $(THREADS) -exit flow/handoff_model.tcl \
