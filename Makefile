@@ -18,6 +18,16 @@ ECO_PATCH ?=
 VIEW_BUILD  = $(BUILD)
 SPARE_EDITS =
 
+# The 1.125 GHz grade: the same layout, judged at its own core period
+GRADE_CONFIG    = signoff/$(TOP)_1125.toml
+GRADE_DESIGN    = design_1125.json
+GRADE_PERIOD_NS = 0.8888
+GRADE_PERIOD_PS = 888.8
+
+# The constraints take the core period from CORE_PERIOD_PS. The layout is
+# built at 1.25 GHz only, so the variable reaches just the grade's checks.
+unexport CORE_PERIOD_PS
+
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc
 
@@ -167,7 +177,19 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench grade_tests place check_floorplan equivalence early
+ci: grade_design_check bench grade_tests place check_floorplan equivalence early
+
+# ----------------------------------------------------------------------------
+# Design description of the 1.125 GHz grade
+# ----------------------------------------------------------------------------
+
+.PHONY: grade_design grade_design_check
+
+grade_design:
+	python3 scripts/grade_design.py --design design.json --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DESIGN)
+
+grade_design_check:
+	python3 scripts/grade_design.py --design design.json --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DESIGN) --check
 
 clean:
 	rm -rf $(BUILD)
@@ -178,7 +200,7 @@ FORCE:
 # Clock tree, routing and hand-off views
 # ============================================================================
 
-.PHONY: cts route eco final spef gds picture clock_report signoff
+.PHONY: cts route eco final spef gds picture clock_report clock_report_1125 signoff
 
 cts: $(BUILD)/cts.odb
 
@@ -244,6 +266,10 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow)
 	$(call run_clock_report,fast)
 
+clock_report_1125: $(BUILD)/final.spef flow/clock_report.tcl
+	$(call run_clock_report,slow,$(GRADE_PERIOD_PS))
+	$(call run_clock_report,fast,$(GRADE_PERIOD_PS))
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -279,15 +305,18 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
 	$(call run_timing_model_in,$(VIEW_BUILD),$*)
 
-# A clean build to GDS, then every check, each run even if one before
-# failed, so that a layout that does not extract is still judged. Earlier
-# releases are built and judged from their own commits (README.rst).
+# A clean build to GDS, then every check of both grades, each run even if
+# one before failed, so that a layout that does not extract is still judged.
+# Earlier releases are built and judged from their own commits (README.rst).
 signoff:
 	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) grade_design_check || status=1; \
 	signoff run -j 6 $(CONFIG) || status=1; \
+	signoff run -j 6 $(GRADE_CONFIG) --out build/signoff/$(TOP)_1125 || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) clock_report_1125 || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_spares_fault || status=1; \

@@ -13,8 +13,10 @@
 # The bound is set by the source period. A Gray pointer launched in core_clk
 # can step in consecutive cycles, and its bits stay in order only while the
 # spread of their arrivals is less than the source period less the launch
-# skew. 700 ps plus a clock-to-output of about 45 ps stays under 800 ps less
-# the 80 ps skew limit. The slower source clocks have more room.
+# skew. The spread runs from a clock-to-output of about 45 ps up to the
+# bound, so 700 - 45 = 655 ps must stay under 800 ps less the 80 ps skew
+# limit (720 ps). The 1.125 GHz grade and the slower source clocks have more
+# room.
 
 set crossing_delay 700.0
 

@@ -8,7 +8,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk    -period 800.0  [get_ports core_clk]
+# core_clk grade in ps: 800.0 for 1.25 GHz unless CORE_PERIOD_PS gives
+# 888.8 for 1.125 GHz. The same layout serves both grades.
+set core_period 800.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
+create_clock -name core_clk    -period $core_period [get_ports core_clk]
 create_clock -name pix_in_clk  -period 1683.5 [get_ports pix_in_clk]
 create_clock -name pix_out_clk -period 1675.0 [get_ports pix_out_clk]
 create_clock -name mem_clk     -period 1250.0 [get_ports mem_clk]
@@ -107,10 +114,11 @@ set_output_delay {*}$outside -min 0.0   [get_ports stat_*]
 
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
-set_input_delay {*}$outside -max 400.0 $core_scan_in
-set_input_delay {*}$outside -min 0.0   $core_scan_in
-set_output_delay {*}$outside -max 400.0 $core_scan_out
-set_output_delay {*}$outside -min 0.0   $core_scan_out
+set core_scan_delay [expr {$core_period / 2.0}]
+set_input_delay {*}$outside -max $core_scan_delay $core_scan_in
+set_input_delay {*}$outside -min 0.0              $core_scan_in
+set_output_delay {*}$outside -max $core_scan_delay $core_scan_out
+set_output_delay {*}$outside -min 0.0              $core_scan_out
 
 # ----------------------------------------------------------------------------
 # Crossings and reset inputs
