@@ -204,10 +204,23 @@ run_check_floorplan_in = RESULTS_DIR=$(1) CHECK_STAGE=$(2) laypnr -threads $(THR
                            -exit flow/check_floorplan.tcl > $(1)/check_floorplan.log 2>&1 \
                          || { tail -40 $(1)/check_floorplan.log; exit 1; }
 
-# $(call run_timing_model_in,DIR,CORNER)
-run_timing_model_in = RESULTS_DIR=$(1) HANDOFF_CORNER=$(2) laypnr -threads $(THREADS) \
-                        -exit flow/handoff_model.tcl > $(1)/handoff_model_$(2).log 2>&1 \
-                      || { tail -40 $(1)/handoff_model_$(2).log; exit 1; }
+# $(call run_timing_model_in,DIR,CORNER,GRADE,CORE_PERIOD_PS): one corner at one
+# core_clk grade
+run_timing_model_in = CORE_PERIOD_PS=$(4) RESULTS_DIR=$(1) HANDOFF_CORNER=$(2) HANDOFF_GRADE=$(3) \
+                        laypnr -threads $(THREADS) -exit flow/handoff_model.tcl \
+                        > $(1)/handoff_model_$(2)_$(3).log 2>&1 \
+                      || { tail -40 $(1)/handoff_model_$(2)_$(3).log; exit 1; }
+
+# $(call run_handoff_sdc_in,DIR,GRADE,CORE_PERIOD_PS): both modes' SDC at one grade
+run_handoff_sdc_in = CORE_PERIOD_PS=$(3) RESULTS_DIR=$(1) HANDOFF_GRADE=$(2) \
+                       laypnr -threads $(THREADS) -exit flow/handoff_sdc.tcl \
+                       > $(1)/handoff_sdc_$(2).log 2>&1 \
+                     || { tail -40 $(1)/handoff_sdc_$(2).log; exit 1; }
+
+# $(call run_port_hold,GRADE,CORE_PERIOD_PS): flow/port_hold.tcl, its table on stdout
+run_port_hold = CORE_PERIOD_PS=$(2) PORT_HOLD_GRADE=$(1) laypnr -threads $(THREADS) \
+                  -exit flow/port_hold.tcl > $(BUILD)/port_hold_$(1).log 2>&1; status=$$?; \
+                sed -n '/^Port hold at/,$$p' $(BUILD)/port_hold_$(1).log; test $$status -eq 0
 
 # $(call run_handoff_check_in,DIR)
 run_handoff_check_in = RESULTS_DIR=$(1) laypnr -threads $(THREADS) -exit scripts/check_handoff.tcl \
