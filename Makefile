@@ -276,16 +276,31 @@ clock_report_1125: $(BUILD)/final.spef flow/clock_report.tcl
 
 .PHONY: handoff
 
+# Both core_clk grades ship their own SDC of each mode. The Liberty models
+# are written at each grade and compared, and one set is shipped, since the
+# models take nothing from the period (integration notes, section 9).
+HANDOFF_GRADES = 1250mhz 1125mhz
+GRADE_PERIOD_1250mhz = 800.0
+GRADE_PERIOD_1125mhz = $(GRADE_PERIOD_PS)
+HANDOFF_GRADE_PERIODS = $(foreach grade,$(HANDOFF_GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+
+# Model values within this many ps are taken as equal; the grades' minimum
+# periods differ in the last place of single precision
+MODEL_TOLERANCE = 0.001
+
 HANDOFF_DIR = $(dir $(BUILD))handoff
 export HANDOFF_DIR
+MODEL_DIR      = $(VIEW_BUILD)/handoff_models
+GRADE_MODELS   = $(foreach corner,slow fast,$(foreach grade,$(HANDOFF_GRADES),$(MODEL_DIR)/$(TOP)_$(corner)_$(grade).lib))
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
-HANDOFF_SDC    = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_SDC    = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode)_$(grade).sdc))
 HANDOFF_LIBS   = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
 HANDOFF_SPARES = $(HANDOFF_DIR)/$(TOP)_spares.txt
 
-# Every view, then the LEF and both models read back against the netlist
+# Every view, then the SDCs, the LEF and both models read back against the
+# netlist
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_SPARES)
-	$(call run_handoff_check_in,$(VIEW_BUILD))
+	HANDOFF_GRADES="$(HANDOFF_GRADE_PERIODS)" $(call run_handoff_check_in,$(VIEW_BUILD))
 
 # The spare-cell map: every spare cell by group, master, place and tie, and
 # the connections of those that a metal-only change used
@@ -298,12 +313,26 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(VIEW_BUILD)/final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) &: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_views.tcl $(LAYOUT_INPUTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(VIEW_BUILD)/eco.odb flow/handoff_views.tcl $(LAYOUT_INPUTS)
 	$(call run_layout_in,$(VIEW_BUILD),handoff_views)
 
-# One corner a session
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
-	$(call run_timing_model_in,$(VIEW_BUILD),$*)
+# Both modes at one grade a session
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef \
+    flow/handoff_sdc.tcl $(LAYOUT_INPUTS)
+	$(call run_handoff_sdc_in,$(VIEW_BUILD),$*,$(GRADE_PERIOD_$*))
+
+# One corner and one grade a session: $(MODEL_DIR)/$(TOP)_CORNER_GRADE.lib
+.SECONDARY: $(GRADE_MODELS)
+$(MODEL_DIR)/$(TOP)_%.lib: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/final.spef flow/handoff_model.tcl $(LAYOUT_INPUTS)
+	$(call run_timing_model_in,$(VIEW_BUILD),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(GRADE_PERIOD_$(word 2,$(subst _, ,$*))))
+
+# The first grade's model is shipped once every other grade's equals it
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(foreach grade,$(HANDOFF_GRADES),$(MODEL_DIR)/$(TOP)_%_$(grade).lib) scripts/compare_models.py
+	mkdir -p $(@D)
+	for model in $(wordlist 2,99,$(filter %.lib,$^)); do \
+	  python3 scripts/compare_models.py --tolerance $(MODEL_TOLERANCE) $< $$model || exit 1; \
+	done
+	cp $< $@
 
 # A clean build to GDS, then every check of both grades, each run even if
 # one before failed, so that a layout that does not extract is still judged.

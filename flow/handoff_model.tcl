@@ -15,6 +15,13 @@ if {![dict exists $corner_libs $corner]} {
   error "no corner '$corner', only [dict keys $corner_libs]"
 }
 
+# One core_clk grade a session, its period from CORE_PERIOD_PS as func.sdc
+# reads it
+if {![info exists ::env(HANDOFF_GRADE)]} {
+  error "HANDOFF_GRADE is not set (for example 1250mhz)"
+}
+set grade $::env(HANDOFF_GRADE)
+
 set_thread_count $threads
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -25,11 +32,10 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db [file join $build_dir eco.odb]
 
-set handoff_dir [file join $build_dir handoff]
-if {[info exists ::env(HANDOFF_DIR)]} {
-  set handoff_dir [file normalize $::env(HANDOFF_DIR)]
-}
-file mkdir $handoff_dir
+# Each grade's model is kept in the build, and the hand-off ships one set
+# where the grades give the same models
+set model_dir [file join $build_dir handoff_models]
+file mkdir $model_dir
 
 # ============================================================================
 # Model constraints
@@ -38,7 +44,7 @@ file mkdir $handoff_dir
 # Functional mode without set_driving_cell. The model would count the
 # driver of the clock port into every arc, and the chip would then read
 # hold at the block's ports better than it is.
-set model_sdc [file join $build_dir model_$corner.sdc]
+set model_sdc [file join $model_dir model_${corner}_$grade.sdc]
 set source [open $sdc_file r]
 set target [open $model_sdc w]
 set dropped 0
@@ -62,11 +68,18 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-puts [format "Model timing, %s corner: setup %.2f ps, hold %.2f ps" $corner [worst_slack -max] [worst_slack -min]]
+set core_period [get_property [get_clocks core_clk] period]
+set core_grade [format "%dmhz" [expr {round(1.0e6 / $core_period)}]]
+if {$core_grade ne $grade} {
+  error "core_clk period $core_period ps is grade $core_grade, not $grade"
+}
+
+puts [format "Model timing, %s corner, grade %s (core_clk %.1f ps): setup %.2f ps, hold %.2f ps" \
+  $corner $grade $core_period [worst_slack -max] [worst_slack -min]]
 
 # ============================================================================
 # Timing model
 # ============================================================================
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [file join $handoff_dir ${design}_$corner.lib]
+  [file join $model_dir ${design}_${corner}_$grade.lib]

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_views.tcl  LEF abstract and mode SDCs for the chip
+# handoff_views.tcl  LEF abstract for the chip
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -12,32 +12,6 @@ if {[info exists ::env(HANDOFF_DIR)]} {
   set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 }
 file mkdir $handoff_dir
-
-# ============================================================================
-# Constraints of both modes
-# ============================================================================
-
-# Read as sign-off reads them, on the extracted wires with the clocks
-# propagated, so that each port budget is written against the register
-# clock pin that this layout gives it
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-
-set spef [file join $build_dir final.spef]
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $spef
-}
-
-set ::clock_tree_built 1
-set mode_sdc [dict create func $sdc_file shift [file join $root constraints shift.sdc]]
-dict for {mode sdc} $mode_sdc {
-  set_mode $mode
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -mode $mode [file join $handoff_dir ${design}_$mode.sdc]
-}
 
 # ============================================================================
 # LEF abstract

@@ -21,7 +21,26 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-foreach file [list $netlist_file $lef_file {*}[dict values $lib_files] $def_file] {
+# Every core_clk grade ships both modes' SDC. The grades and their core
+# periods come as grade:period pairs (1250mhz:800.0).
+set grades {}
+if {[info exists ::env(HANDOFF_GRADES)]} {
+  foreach pair $::env(HANDOFF_GRADES) {
+    lassign [split $pair :] grade period
+    dict set grades $grade $period
+  }
+}
+if {![dict size $grades]} {
+  fail "HANDOFF_GRADES names no grade"
+}
+set sdc_files {}
+dict for {grade period} $grades {
+  foreach mode {func shift} {
+    dict set sdc_files ${mode}_$grade [file join $handoff_dir ${design}_${mode}_$grade.sdc]
+  }
+}
+
+foreach file [list $netlist_file $lef_file {*}[dict values $lib_files] {*}[dict values $sdc_files] $def_file] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -73,10 +92,145 @@ if {![dict size $netlist]} {
 }
 
 # ============================================================================
-# LEF abstract
+# Constraints against the netlist
 # ============================================================================
 
 read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $netlist_file
+link_design $design
+
+# The source constraints of each mode, at the default core period, are the
+# reference for what every shipped SDC must constrain
+set references [dict create func $sdc_file shift [file join $root constraints shift.sdc]]
+dict for {mode sdc} $references {
+  read_sdc -mode reference_$mode $sdc
+  define_scene reference_$mode -mode reference_$mode -liberty $slow_libs
+}
+set readable {}
+dict for {name sdc} $sdc_files {
+  if {[catch {read_sdc -mode $name $sdc} message]} {
+    fail "[file tail $sdc] does not read: $message"
+    continue
+  }
+  define_scene $name -mode $name -liberty $slow_libs
+  lappend readable $name
+}
+
+# Ports that check_setup finds without an input or output delay
+proc ports_without {mode option} {
+  set_mode $mode
+  with_output_to_variable text {check_setup -verbose $option}
+  set ports {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      lappend ports $name
+    }
+  }
+  return [lsort $ports]
+}
+
+# Clock name -> {period source ports}
+proc clock_table {mode} {
+  set_mode $mode
+  set clocks {}
+  foreach clock [all_clocks] {
+    set sources [lsort [lmap pin [$clock sources] {get_full_name $pin}]]
+    dict set clocks [get_name $clock] [list [format "%.1f" [get_property $clock period]] $sources]
+  }
+  return $clocks
+}
+
+# Input ports held constant by case analysis, with their values
+proc case_table {mode} {
+  set_mode $mode
+  set values {}
+  foreach port [get_ports -filter "direction == input" *] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      dict set values [get_full_name $port] $value
+    }
+  }
+  return $values
+}
+
+set expected {}
+dict for {mode sdc} $references {
+  dict set expected $mode [dict create \
+    clocks  [clock_table reference_$mode] \
+    inputs  [ports_without reference_$mode -no_input_delay] \
+    outputs [ports_without reference_$mode -no_output_delay] \
+    cases   [case_table reference_$mode]]
+}
+
+puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %s" SDC Mode "core_clk" Clocks Inputs Outputs Constants Bounds]
+foreach name $readable {
+  lassign [split $name _] mode grade
+  set sdc [file tail [dict get $sdc_files $name]]
+  set reference [dict get $expected $mode]
+  set marks {}
+
+  # Clocks, with the grade's core period in functional mode
+  set want_clocks [dict get $reference clocks]
+  if {$mode eq "func"} {
+    dict set want_clocks core_clk [lreplace [dict get $want_clocks core_clk] 0 0 \
+      [format "%.1f" [dict get $grades $grade]]]
+  }
+  set clocks [clock_table $name]
+  if {[lsort -stride 2 -index 0 $clocks] ne [lsort -stride 2 -index 0 $want_clocks]} {
+    fail "$sdc has clocks {$clocks}, expected {$want_clocks}"
+    lappend marks FAIL
+  } else {
+    lappend marks ok
+  }
+  set core_period [expr {[dict exists $clocks core_clk] ? [lindex [dict get $clocks core_clk] 0] : "-"}]
+
+  # Every port constrained as the source constrains it
+  set unbounded {}
+  foreach {kind option} {inputs -no_input_delay outputs -no_output_delay} {
+    set ports [ports_without $name $option]
+    if {$ports ne [dict get $reference $kind]} {
+      fail "$sdc leaves $kind without a delay: [join $ports {, }], the source only [join [dict get $reference $kind] {, }]"
+      lappend marks FAIL
+    } else {
+      lappend marks ok
+    }
+    foreach port $ports {
+      lappend unbounded $port
+    }
+  }
+  set cases [case_table $name]
+  if {[lsort -stride 2 -index 0 $cases] ne [lsort -stride 2 -index 0 [dict get $reference cases]]} {
+    fail "$sdc holds {$cases} constant, the source {[dict get $reference cases]}"
+    lappend marks FAIL
+  } else {
+    lappend marks ok
+  }
+
+  # A port without a delay (the resets) must still be bounded by a maximum delay
+  set bounded 0
+  foreach port $unbounded {
+    set ends [find_timing_paths -path_delay max -from [get_ports $port] -scenes $name -group_path_count 1]
+    if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} {
+      fail "$sdc gives $port neither a delay nor a bound"
+    } else {
+      incr bounded
+    }
+  }
+  lappend marks "$bounded/[llength $unbounded]"
+
+  puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %s" $sdc $mode $core_period {*}$marks]
+}
+
+# ============================================================================
+# LEF abstract
+# ============================================================================
+
 read_lef $lef_file
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
@@ -141,7 +295,8 @@ dict for {corner lib_file} $lib_files {
     dict set lib_pins $corner {}
     continue
   }
-  read_liberty $lib_file
+  # Any scene will do, since only the cell's pins are read
+  read_liberty -corner reference_func $lib_file
   set cell [get_lib_cells -quiet $library/$design]
   if {![llength $cell]} {
     fail "$lib_file has no cell $design"
@@ -262,4 +417,5 @@ if {$failures} {
   puts "HANDOFF CHECK FAIL: $failures faults"
   exit 1
 }
-puts "HANDOFF CHECK PASS: [llength $names] ports in the netlist, LEF and both Liberty models, keep-out open"
+puts "HANDOFF CHECK PASS: [llength $names] ports in the netlist, LEF and both Liberty models,\
+  [llength $readable] SDCs constrain them as the source does, keep-out open"
