@@ -274,7 +274,7 @@ clock_report_1125: $(BUILD)/final.spef flow/clock_report.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff port_hold
 
 # Both core_clk grades ship their own SDC of each mode. The Liberty models
 # are written at each grade and compared, and one set is shipped, since the
@@ -333,6 +333,10 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(foreach grade,$(HANDOFF_GRADES),$(MODEL_DIR)/$(TO
 	  python3 scripts/compare_models.py --tolerance $(MODEL_TOLERANCE) $< $$model || exit 1; \
 	done
 	cp $< $@
+
+# Hold slack at the fast corner by port group, at both grades
+port_hold: $(BUILD)/eco.odb $(BUILD)/final.spef flow/port_hold.tcl
+	$(foreach grade,$(HANDOFF_GRADES),$(call run_port_hold,$(grade),$(GRADE_PERIOD_$(grade)));)
 
 # A clean build to GDS, then every check of both grades, each run even if
 # one before failed, so that a layout that does not extract is still judged.
