@@ -53,6 +53,18 @@ if {$core_grade ne $grade} {
 }
 puts [format "Grade %s: core_clk period %.1f ps" $grade $core_period]
 
+# write_sdc names the slow library on every driving cell, and a session
+# that holds only the fast libraries then cannot read the file. The name is
+# dropped, so that each corner takes the cell from its own library.
 dict for {mode sdc} $mode_sdc {
-  write_sdc -mode $mode [file join $handoff_dir ${design}_${mode}_$grade.sdc]
+  set file_name [file join $handoff_dir ${design}_${mode}_$grade.sdc]
+  write_sdc -mode $mode $file_name
+  set file [open $file_name r]
+  set text [read $file]
+  close $file
+  set dropped [regsub -all -line {^set_driving_cell(.*)\s-library\s+\S+} $text {set_driving_cell\1} text]
+  set file [open $file_name w]
+  puts -nonewline $file $text
+  close $file
+  puts "$mode: library name dropped from $dropped driving cells"
 }

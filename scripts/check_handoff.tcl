@@ -168,7 +168,7 @@ dict for {mode sdc} $references {
     cases   [case_table reference_$mode]]
 }
 
-puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %s" SDC Mode "core_clk" Clocks Inputs Outputs Constants Bounds]
+puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %-8s %s" SDC Mode "core_clk" Clocks Inputs Outputs Constants Drivers Bounds]
 foreach name $readable {
   lassign [split $name _] mode grade
   set sdc [file tail [dict get $sdc_files $name]]
@@ -212,6 +212,18 @@ foreach name $readable {
     lappend marks ok
   }
 
+  # A driving cell tied to one corner's library reads at that corner alone
+  set file [open [dict get $sdc_files $name] r]
+  set text [read $file]
+  close $file
+  set tied [regexp -all -line {^set_driving_cell.* -library } $text]
+  if {$tied} {
+    fail "$sdc ties $tied driving cells to one corner's library"
+    lappend marks FAIL
+  } else {
+    lappend marks ok
+  }
+
   # A port without a delay (the resets) must still be bounded by a maximum delay
   set bounded 0
   foreach port $unbounded {
@@ -224,7 +236,7 @@ foreach name $readable {
   }
   lappend marks "$bounded/[llength $unbounded]"
 
-  puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %s" $sdc $mode $core_period {*}$marks]
+  puts [format "%-34s %-8s %10s  %-7s %-8s %-8s %-9s %-8s %s" $sdc $mode $core_period {*}$marks]
 }
 
 # ============================================================================
