@@ -91,8 +91,10 @@ mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
 
 Release 4.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
 layout also runs at 1.125 GHz (888.8 ps), the grade of releases 1.0 to
-3.0. The chip may clock the block at either grade. Every other value of
-the constraints is absolute and holds at both, and a layout that meets
+3.0. The chip may clock the block at either grade, and each grade has its
+own constraints (section 9). Only the ``core_clk`` period and the budgets
+of the ``core_clk`` scan ports, half that period, differ between them.
+Every other value is absolute and holds at both, and a layout that meets
 setup at 800 ps meets it at 888.8 ps with the same uncertainty
 (Dholak-OD specification, section 7.5).
 
@@ -349,7 +351,8 @@ driving 5 fF. The following table gives the external delays that the
 constraints allow at each port group, counted as in section 2. A budget
 is the time the chip may use outside the block, and the minimum delay is
 0 ps for every group. The budgets are absolute, so they are the same at
-both ``core_clk`` grades.
+both ``core_clk`` grades, except those of the ``core_clk`` scan ports in
+functional mode, which are half the grade's period.
 
 ============================  ============  ======  ===============  ==========
 Ports                         Clock         Dir     Functional (ps)  Shift (ps)
@@ -359,7 +362,7 @@ Ports                         Clock         Dir     Functional (ps)  Shift (ps)
 ``m_axi_*`` inputs            mem_clk       in      500              500
 ``m_axi_*`` outputs           mem_clk       out     500              500
 ``stat_*``                    core_clk      out     440              440
-Scan ports, chains 0 to 12    core_clk      both    400              2500
+Scan ports, chains 0 to 12    core_clk      both    400 (444.4)      2500
 Scan ports, chain 13          pix_in_clk    both    840              2500
 Scan ports, chain 14          pix_out_clk   both    835              2500
 Scan ports, chain 15          mem_clk       both    625              2500
@@ -367,8 +370,9 @@ Scan ports, chain 15          mem_clk       both    625              2500
 
 The scan ports carry no data in functional mode. They keep about half a
 period of their chain's clock there, so that their paths stay timed. For
-chains 0 to 12 that is half of the 800 ps core period, 400 ps, where
-release 3.0 gave them 444 ps. The resets have no input delay and are
+chains 0 to 12 that is half of the 800 ps core period, 400 ps, and
+444.4 ps at the 1.125 GHz grade (in parentheses above), which release 3.0
+also gave them. The resets have no input delay and are
 bounded as in section 3.
 ``scan_mode`` and ``scan_en`` are constant in each mode.
 
@@ -386,10 +390,12 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 =================
 
 ``make handoff`` writes the views of release 4.0 into ``build/handoff/``
-and reads the LEF and both Liberty models back against the netlist's
-ports. In run R18 the read-back finds all 50 ports in the netlist, the LEF
-and both models, and the keep-out open on M1 to M4. Release 4.0 is a new
-layout of the 4.0 RTL, closed with ``core_clk`` at 800 ps. Its function is
+and reads the SDCs, the LEF and both Liberty models back against the
+netlist's ports. In run R19 the read-back finds all 50 ports in the
+netlist, the LEF and both models, every SDC constraining them as the
+source constraints do, with the period of its grade, and the keep-out
+open on M1 to M4. Release 4.0 is a new layout of the 4.0 RTL, closed with
+``core_clk`` at 800 ps. Its function is
 that of 3.0 with the configuration-word rule of section 10 and the slot
 rule of section 3. Its interpolator products are kept in carry-save form,
 with results bit for bit those of 3.0. Its outline, pins, pin shapes, pin
@@ -406,26 +412,71 @@ View                   Content
 =====================  =======================================================
 GDS                    The routed layout
 LEF abstract           Outline, signal and supply pins, obstructions
-Liberty, slow          Timing model at the slow corner, functional mode
-Liberty, fast          Timing model at the fast corner, functional mode
+Liberty, slow          Timing model at the slow corner, functional mode,
+                       for both grades
+Liberty, fast          Timing model at the fast corner, functional mode,
+                       for both grades
 Netlist                The routed netlist, with the scan chains stitched
 SPEF                   Parasitics, one file for both corners (one set of
                        extraction rules)
-SDC, func              Functional mode constraints
-SDC, shift             Scan shift constraints
+SDC                    Functional and scan shift constraints, one file for
+                       each grade and mode (section 9.1)
 Spare-cell map         Every spare cell by group, name, master, place,
                        orientation and tie, each spare flop's clock
                        branch, and its use (``dholak_od_spares.txt``)
 =====================  =======================================================
 
+9.1 Constraints by grade
+------------------------
+
+The SDC files are written by the timer from the source constraints, read
+on the extracted layout with the clocks propagated, so that every port
+budget refers to a register clock pin of this layout. Each grade is
+written in its own session. The chip takes the pair of its part's grade,
+as given in the following table.
+
+===========  ===========  ================================  ==========  ===========
+Grade        Mode         File                              core_clk    Core scan
+                                                            (ps)        ports (ps)
+===========  ===========  ================================  ==========  ===========
+1.25 GHz     Functional   ``dholak_od_func_1250mhz.sdc``    800.0       400.0
+1.25 GHz     Scan shift   ``dholak_od_shift_1250mhz.sdc``   5000.0      2500.0
+1.125 GHz    Functional   ``dholak_od_func_1125mhz.sdc``    888.8       444.4
+1.125 GHz    Scan shift   ``dholak_od_shift_1125mhz.sdc``   5000.0      2500.0
+===========  ===========  ================================  ==========  ===========
+
+The two functional files differ only in the ``core_clk`` period and the
+maximum delays of the 26 ``core_clk`` scan ports. The two shift files are
+the same but for their names, since shift does not depend on the grade.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` without a library name,
+so that each corner takes the cell from its own library.
+
+9.2 Liberty models
+------------------
+
+One pair of models serves both grades. ``make handoff`` writes each
+corner's model at 800 ps and at 888.8 ps, each in its own session, and
+compares them value by value. In run R19 the largest difference is
+0.0002 ps, in the last digit of a minimum period, so the 1.25 GHz pair is
+shipped. The models take nothing from the period. Each clock pin carries a
+minimum period, computed from the worst setup path of its clock on this
+layout, and a chip that clocks the block faster than that fails setup
+inside it. The following table gives the minimum periods against the
+clock periods.
+
+=============  ===========  ===============  ===============
+Clock          Period (ps)  Slow model (ps)  Fast model (ps)
+=============  ===========  ===============  ===============
+core_clk       800.0        764.07           550.32
+pix_in_clk     1683.5       662.51           340.08
+pix_out_clk    1675.0       1086.17          576.19
+mem_clk        1250.0       979.72           515.56
+=============  ===========  ===============  ===============
+
 The Liberty models are written from the functional constraints without
 ``set_driving_cell``, and the timing-model step leaves out, with a warning,
 every path exception given with ``-through`` or ``-to``. A model holds arcs
 at the ports only, so an exception matters to it only on a port path.
-
-The functional SDC and the models are written with ``core_clk`` at
-800 ps. Every budget and bound in them is absolute, so a chip that runs
-the block at 1.125 GHz uses the same views with its own, longer period.
 
 Three kinds of constraint are not reproduced. The crossing bounds of
 ``crossings.sdc`` (700 ps, no hold check) run to the first synchronizer
@@ -456,16 +507,47 @@ against its own clock and ``core_clk``, since each FIFO side catches the
 other side's reset. The block bounds the path from each reset pin to
 its synchronizers itself, so the chip bounds only its own reset tree.
 
-An ideal edge costs the inputs hold margin. At the fast corner of the
-4.0 layout, the session that writes the fast model reads a worst hold
-slack of 13.96 ps over the whole block (run R18), so no input path has
-less with an ideal edge. That session does not name the endpoint, and
-the hold at the inputs with the block's drivers was not read on 4.0. On
-earlier layouts the worst such path ran from ``vin_data`` into the input
-FIFO's capture flops. The chip should therefore check hold at ``vin_*``
-on the models, with its own driver and clock arrival, and count on
-13.96 ps behind the 0 ps minimum delay of section 7.4 rather than on a
-figure read with the block's driver.
+9.3 Hold at the ports
+---------------------
+
+The following table gives the worst hold slack of each port group at the
+fast corner of the 4.0 layout (run R19). It is read by ``make port_hold``
+on the extracted layout with the source constraints, as sign-off reads
+them: the clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input,
+5 fF on every output, the minimum delays of 0 ps of section 7.4, 8 ps of
+hold uncertainty and the 5 % derates. An input figure runs from the port to
+the first register and an output figure from the last register to the
+port.
+
+====================  ==========  ==========  ====================================================
+Ports                 Functional  Scan shift  Worst path (functional)
+                      (ps)        (ps)
+====================  ==========  ==========  ====================================================
+``vin_*`` inputs      19.25       19.25       ``vin_data[24]`` to ``u_vin_fifo.capture_word[24]``
+``m_axi_*`` inputs    21.24       21.24       ``m_axi_rdata[40]`` to ``u_stream_region.u_axi.r_data_q[40]``
+``scan_in``           23.17       23.17       ``scan_in[7]`` to the SI pin of a codec queue flop
+``scan_out``          36.30       36.30       Spare flop ``spare_g33_sdfhx1_5`` to ``scan_out[12]``
+``stat_*``            51.70       51.70       The ``stat_rd_late`` flop to its port
+``vout_*``            52.91       52.91       The ``vout_data[2]`` flop to its port
+``m_axi_*`` outputs   50.30       50.30       The ``m_axi_araddr[23]`` flop to its port
+====================  ==========  ==========  ====================================================
+
+The figures are the same at 800 ps and at 888.8 ps, as a hold check
+compares an edge with itself, and they are the same in both modes. The
+worst hold slack of the whole block is 19.06 ps in both modes. With the
+ideal input edge of the models, the fast model's session reads 13.52 ps
+for the whole block at both grades, so the chip should time hold at the
+inputs with its own drivers.
+
+The sign-off run of release 4.0 (run R18), on its own extraction, reads
+19.16 ps for the worst ``vin_*`` path, the same path as above, and the
+other input groups within 2.6 ps of the table. It reads the output groups
+3.0 to 14.6 ps higher. An output budget refers to the clock pin of the
+register nearest the mean arrival of its clock, and sign-off picks another
+register on its extraction (a codec flop for ``stat_rd_late``, where this
+run takes a stream engine flop), which shares a different part of the
+clock tree with the launching flop. The output figures above are the
+lower ones.
 
 10. Bring-up and status
 =======================
