@@ -278,7 +278,7 @@ clock_report_1125: $(BUILD)/final.spef flow/clock_report.tcl
 
 # Both core_clk grades ship their own SDC of each mode. The Liberty models
 # are written at each grade and compared, and one set is shipped, since the
-# models take nothing from the period (integration notes, section 9).
+# models take nothing from the period (integration notes, section 9.2).
 HANDOFF_GRADES = 1250mhz 1125mhz
 GRADE_PERIOD_1250mhz = 800.0
 GRADE_PERIOD_1125mhz = $(GRADE_PERIOD_PS)

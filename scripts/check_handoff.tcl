@@ -209,7 +209,7 @@ foreach name $readable {
     fail "$sdc holds {$cases} constant, the source {[dict get $reference cases]}"
     lappend marks FAIL
   } else {
-    lappend marks ok
+    lappend marks "ok [dict size $cases]"
   }
 
   # A driving cell tied to one corner's library reads at that corner alone
