@@ -217,10 +217,13 @@ run_handoff_sdc_in = CORE_PERIOD_PS=$(3) RESULTS_DIR=$(1) HANDOFF_GRADE=$(2) \
                        > $(1)/handoff_sdc_$(2).log 2>&1 \
                      || { tail -40 $(1)/handoff_sdc_$(2).log; exit 1; }
 
-# $(call run_port_hold,GRADE,CORE_PERIOD_PS): flow/port_hold.tcl, its table on stdout
-run_port_hold = CORE_PERIOD_PS=$(2) PORT_HOLD_GRADE=$(1) laypnr -threads $(THREADS) \
-                  -exit flow/port_hold.tcl > $(BUILD)/port_hold_$(1).log 2>&1; status=$$?; \
-                sed -n '/^Port hold at/,$$p' $(BUILD)/port_hold_$(1).log; test $$status -eq 0
+# $(call run_port_hold,GRADE,CORE_PERIOD_PS[,SDC_DIR]): flow/port_hold.tcl, its
+# table on stdout, on the source constraints or on the SDCs in SDC_DIR
+run_port_hold = CORE_PERIOD_PS=$(2) PORT_HOLD_GRADE=$(1) $(if $(3),PORT_HOLD_SDC_DIR=$(3)) \
+                  laypnr -threads $(THREADS) -exit flow/port_hold.tcl \
+                  > $(BUILD)/port_hold_$(1)$(if $(3),_handoff).log 2>&1; status=$$?; \
+                sed -n '/^Port hold at/,$$p' $(BUILD)/port_hold_$(1)$(if $(3),_handoff).log; \
+                test $$status -eq 0
 
 # $(call run_handoff_check_in,DIR)
 run_handoff_check_in = RESULTS_DIR=$(1) laypnr -threads $(THREADS) -exit scripts/check_handoff.tcl \
