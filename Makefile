@@ -334,9 +334,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(foreach grade,$(HANDOFF_GRADES),$(MODEL_DIR)/$(TO
 	done
 	cp $< $@
 
-# Hold slack at the fast corner by port group, at both grades
-port_hold: $(BUILD)/eco.odb $(BUILD)/final.spef flow/port_hold.tcl
+# Hold slack at the fast corner by port group, at both grades, on the
+# source constraints as sign-off reads them and on the hand-off SDCs
+port_hold: $(BUILD)/eco.odb $(BUILD)/final.spef flow/port_hold.tcl $(HANDOFF_SDC)
 	$(foreach grade,$(HANDOFF_GRADES),$(call run_port_hold,$(grade),$(GRADE_PERIOD_$(grade)));)
+	$(foreach grade,$(HANDOFF_GRADES),$(call run_port_hold,$(grade),$(GRADE_PERIOD_$(grade)),$(HANDOFF_DIR));)
 
 # A clean build to GDS, then every check of both grades, each run even if
 # one before failed, so that a layout that does not extract is still judged.

@@ -23,8 +23,17 @@ read_db [file join $build_dir eco.odb]
 # Both modes on the extracted layout
 # ============================================================================
 
+# The source constraints, or the hand-off SDCs of the grade where a folder
+# of them is given
 read_spef -name final [file join $build_dir final.spef]
 set mode_sdc [dict create func $sdc_file shift [file join $root constraints shift.sdc]]
+set sdc_source "source constraints"
+if {[info exists ::env(PORT_HOLD_SDC_DIR)]} {
+  set sdc_dir [file normalize $::env(PORT_HOLD_SDC_DIR)]
+  set mode_sdc [dict create func [file join $sdc_dir ${design}_func_$grade.sdc] \
+    shift [file join $sdc_dir ${design}_shift_$grade.sdc]]
+  set sdc_source "hand-off SDCs"
+}
 dict for {mode sdc} $mode_sdc {
   set_mode $mode
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef final
@@ -59,7 +68,7 @@ set groups [list \
   "vout_* outputs"    -to   [get_ports vout_*] \
   "m_axi_* outputs"   -to   [get_ports -filter "direction == output" m_axi_*]]
 
-puts [format "Port hold at the fast corner, grade %s (core_clk %.1f ps)" $grade $core_period]
+puts [format "Port hold at the fast corner, grade %s (core_clk %.1f ps), %s" $grade $core_period $sdc_source]
 puts [format "%-6s %-18s %10s  %-28s %s" Mode Group "Slack (ps)" Startpoint Endpoint]
 set failures 0
 foreach mode [dict keys $mode_sdc] {
