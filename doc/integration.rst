@@ -512,25 +512,26 @@ its synchronizers itself, so the chip bounds only its own reset tree.
 
 The following table gives the worst hold slack of each port group at the
 fast corner of the 4.0 layout (run R19). It is read by ``make port_hold``
-on the extracted layout with the source constraints, as sign-off reads
-them: the clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input,
-5 fF on every output, the minimum delays of 0 ps of section 7.4, 8 ps of
-hold uncertainty and the 5 % derates. An input figure runs from the port to
-the first register and an output figure from the last register to the
-port.
+on the extracted layout, first with the source constraints as sign-off
+reads them and then with the hand-off SDCs: the clocks propagated, a
+``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on every output, the
+minimum delays of 0 ps of section 7.4, 8 ps of hold uncertainty and the
+5 % derates. An input figure runs from the port to the first register and
+an output figure from the last register to the port.
 
-====================  ==========  ==========  ====================================================
-Ports                 Functional  Scan shift  Worst path (functional)
-                      (ps)        (ps)
-====================  ==========  ==========  ====================================================
-``vin_*`` inputs      19.25       19.25       ``vin_data[24]`` to ``u_vin_fifo.capture_word[24]``
-``m_axi_*`` inputs    21.24       21.24       ``m_axi_rdata[40]`` to ``u_stream_region.u_axi.r_data_q[40]``
-``scan_in``           23.17       23.17       ``scan_in[7]`` to the SI pin of a codec queue flop
-``scan_out``          36.30       36.30       Spare flop ``spare_g33_sdfhx1_5`` to ``scan_out[12]``
-``stat_*``            51.70       51.70       The ``stat_rd_late`` flop to its port
-``vout_*``            52.91       52.91       The ``vout_data[2]`` flop to its port
-``m_axi_*`` outputs   50.30       50.30       The ``m_axi_araddr[23]`` flop to its port
-====================  ==========  ==========  ====================================================
+====================  ==========  ==========  ===========  ====================================================
+Ports                 Source,     Source,     Hand-off     Worst path (source, functional)
+                      functional  shift       SDC, both
+                      (ps)        (ps)        modes (ps)
+====================  ==========  ==========  ===========  ====================================================
+``vin_*`` inputs      19.25       19.25       19.46        ``vin_data[24]`` to ``u_vin_fifo.capture_word[24]``
+``m_axi_*`` inputs    21.24       21.24       21.34        ``m_axi_rdata[40]`` to ``u_stream_region.u_axi.r_data_q[40]``
+``scan_in``           23.17       23.17       21.98        ``scan_in[7]`` to the SI pin of a codec queue flop
+``scan_out``          36.30       36.30       39.87        Spare flop ``spare_g33_sdfhx1_5`` to ``scan_out[12]``
+``stat_*``            51.70       51.70       45.86        The ``stat_rd_late`` flop to its port
+``vout_*``            52.91       52.91       52.80        The ``vout_data[2]`` flop to its port
+``m_axi_*`` outputs   50.30       50.30       47.89        The ``m_axi_araddr[23]`` flop to its port
+====================  ==========  ==========  ===========  ====================================================
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
@@ -539,15 +540,20 @@ ideal input edge of the models, the fast model's session reads 13.52 ps
 for the whole block at both grades, so the chip should time hold at the
 inputs with its own drivers.
 
+A port budget refers to the clock pin of the register nearest the mean
+arrival of its clock, and each reading picks that register on its own
+timing. The register shares more or less of the clock tree with the
+launching or capturing flop, so the figures of one group differ by a few
+picoseconds between readings. The hand-off SDCs were written with both
+corners loaded, and refer ``stat_rd_late``, for example, to a codec flop
+where the source constraints at the fast corner alone take a stream
+engine flop. The chip should count on the smaller figure of each group.
+
 The sign-off run of release 4.0 (run R18), on its own extraction, reads
 19.16 ps for the worst ``vin_*`` path, the same path as above, and the
-other input groups within 2.6 ps of the table. It reads the output groups
-3.0 to 14.6 ps higher. An output budget refers to the clock pin of the
-register nearest the mean arrival of its clock, and sign-off picks another
-register on its extraction (a codec flop for ``stat_rd_late``, where this
-run takes a stream engine flop), which shares a different part of the
-clock tree with the launching flop. The output figures above are the
-lower ones.
+other input groups within 2.6 ps of the source column. It reads the
+output groups 3.0 to 14.6 ps higher than the source column, for the same
+reason.
 
 10. Bring-up and status
 =======================
