@@ -18,9 +18,9 @@ from a per-channel 9 x 9 x 9 transition table, indexed by the pixel's value
 in frames N-2, N-1 and N, and then blended with the input.
 
 The block is one flat level, ``dholak_od``, in ASAP7 with 22 SRAM macros.
-Release 4.0 runs ``core_clk`` at 1.25 GHz (SS, 0.63 V, 100 C). The same
-layout also runs at 1.125 GHz, the grade of releases 1.0 to 3.0
-(section 7.5). Ports, registers and packets are given in the interface
+Release 4.0 runs ``core_clk`` at 1.25 GHz (SS, 0.63 V, 100 C). Release
+4.1 is the same layout, signed off at 1.25 GHz and on its own at
+1.125 GHz, the grade of releases 1.0 to 3.0 (section 7.5). Ports, registers and packets are given in the interface
 document, and the design review in its own document.
 
 2. Function
@@ -292,8 +292,9 @@ is set mainly by the output FIFO's release rule.
 7.1 Clocks
 ----------
 
-The table gives the clocks as constrained for release 4.0. All four are
-asynchronous to each other.
+The table gives the clocks as constrained for the 1.25 GHz grade. All
+four are asynchronous to each other. The 1.125 GHz grade has ``core_clk``
+at 888.8 ps with the same uncertainties (section 7.5).
 
 =============  ============  ==========  ==================  ==================
 Clock          Frequency     Period      Setup uncertainty   Hold uncertainty
@@ -502,14 +503,15 @@ Ports                         Clock         Dir     Outside (ps)  Inside (ps)
 ``vout_*``                    pix_out_clk   out     840           835
 ``m_axi_*``                   mem_clk       both    500           750
 ``stat_*``                    core_clk      out     440           360
-Scan ports, chains 0 to 12    core_clk      both    400           400
+Scan ports, chains 0 to 12    core_clk      both    400 (444.4)   400 (444.4)
 Scan ports, chain 13          pix_in_clk    both    840           843.5
 Scan ports, chain 14          pix_out_clk   both    835           840
 Scan ports, chain 15          mem_clk       both    625           625
 ============================  ============  ======  ============  ===========
 
 The scan ports carry no data in mode ``func`` and keep half a period of
-their chain's clock there, so that their paths stay timed. Mode ``shift``
+their chain's clock there, so that their paths stay timed. At 1.125 GHz
+that is 444.4 ps for chains 0 to 12 (in parentheses above). Mode ``shift``
 is unchanged: every clock at 200 MHz, 2500 ps at the scan ports and the
 functional budgets at the others.
 
@@ -536,13 +538,36 @@ One layout serves both core grades. A layout that meets setup at 800 ps
 meets it at 888.8 ps, since every ``core_clk`` setup check gains 88.8 ps
 and the uncertainty is the same 26.7 ps. Hold checks do not depend on the
 period. The crossing bounds are absolute and tighter than 1.125 GHz needs
-(655 ps against 808.8 ps). The port budgets are absolute as well, and the
-400 ps of the ``core_clk`` scan ports is less than the 444 ps that
-1.125 GHz gives them. The function is the same at both grades, and at
-1.125 GHz the output FIFO hold acts only after an output overflow
-(section 7.2). The chip therefore takes release 4.0 in the place of 3.0
-in the same frame: the outline, pins, pin order and macro places of
-release 1.1 (section 9.5).
+(655 ps against 808.8 ps). The port budgets are absolute as well, except
+those of the ``core_clk`` scan ports, which are half the period at each
+grade. The function is the same at both grades, and at 1.125 GHz the
+output FIFO hold acts only after an output overflow (section 7.2). The
+chip therefore takes the 4.0 layout in the place of 3.0 in the same
+frame: the outline, pins, pin order and macro places of release 1.1
+(section 9.5).
+
+Each grade has its own sign-off. The functional constraints take the core
+period from one variable, 800 ps unless the 1.125 GHz grade sets 888.8 ps,
+and derive the scan budgets from it, so the two grades' constraints cannot
+drift apart. Release 4.1 signs off the 4.0 layout at both grades (run
+R19). The following table gives the main figures of each.
+
+=================================  ==============  ==============
+Figure                             1.25 GHz        1.125 GHz
+=================================  ==============  ==============
+``core_clk`` period                800 ps          888.8 ps
+Setup slack, SS                    +41.9 ps        +130.7 ps
+Hold slack, FF                     +17.4 ps        +17.4 ps
+Worst bounded crossing             554.2 ps        554.2 ps
+                                   of 700          of 700
+Gate enable setup, worst           +368.2 ps       +457.0 ps
+Power, typical corner              125.37 mW       121.12 mW
+Static IR drop, worst rail         1.98 %          1.92 %
+Bench throughput                   1250 Mpix/s     1125.1 Mpix/s
+=================================  ==============  ==============
+
+The clock trees, the layout and every check that does not depend on the
+period give the same results at both grades.
 
 8. Resets
 =========
