@@ -67,6 +67,14 @@ vout_sof          out    1       First word of a frame
 vout_eol          out    1       Last word of a line
 ================  =====  ======  ==============================================
 
+A core reset or a reset of ``pix_out_rst_n`` restarts the output FIFO
+(specification, section 8.2), and the words that it holds are lost.
+``vout_valid`` goes low within three ``pix_out_clk`` cycles of the reset's
+assertion. It stays low until a word that carries a frame start reaches
+the head of the FIFO, and the words ahead of that word, such as the rest of
+a frame that the reset cut short, are discarded. The output therefore
+resumes with ``vout_sof``.
+
 1.4 Memory manager (``mem_clk``)
 --------------------------------
 

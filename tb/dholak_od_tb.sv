@@ -330,6 +330,7 @@ module dholak_od_tb;
   int  core_run_edges = 0;
   int  out_run_edges  = 0;
   int  out_reset_edges = 0;
+  int  core_reset_out_edges = 0;
   bit  sink_line_open = 1'b0;
 
   always @(posedge core_clk) begin
@@ -373,6 +374,16 @@ module dholak_od_tb;
         if (!allow_underrun) fail("vout_valid low inside a released line");
       end
     end
+
+    // Output FIFO restart
+    // The read side sees a core reset through its synchronizer, so words
+    // may still leave in the first two cycles and are matched as usual.
+    if (!dut_core_rst_n) begin
+      core_reset_out_edges++;
+    end else begin
+      core_reset_out_edges = 0;
+    end
+    if (out_reset_edges >= 2 || core_reset_out_edges >= 3) model.output_restart();
   end
 
   // ==========================================================================
@@ -2186,10 +2197,11 @@ module dholak_od_tb;
     trials_held    = 0;
 
     // Monitors
-    core_run_edges  = 0;
-    out_run_edges   = 0;
-    out_reset_edges = 0;
-    sink_line_open  = 1'b0;
+    core_run_edges       = 0;
+    out_run_edges        = 0;
+    out_reset_edges      = 0;
+    core_reset_out_edges = 0;
+    sink_line_open       = 1'b0;
 
     // Memory settings
     u_memory.aw_stall_percent  = 20;

@@ -770,6 +770,7 @@ package od_model_pkg;
 
     // Output side
     bit          line_open;
+    bit          await_frame_start;
     int          measured_pixels;
     int          output_words;
 
@@ -818,6 +819,12 @@ package od_model_pkg;
       if (kind == 3) begin
         for (int s = 0; s < 3; s++) slot_writes_open[s] = 0;
       end
+    endfunction
+
+    // The output FIFO has restarted, so its next word must carry vout_sof
+    function void output_restart();
+      await_frame_start = 1;
+      line_open         = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1142,6 +1149,12 @@ package od_model_pkg;
       pixel0 = data[29:0];
       pixel1 = data[59:30];
       output_words++;
+
+      // Words ahead of the first frame start after a restart are discarded
+      if (await_frame_start) begin
+        if (!sof) return $sformatf("output word %015h without vout_sof after the output FIFO restarted", data);
+        await_frame_start = 0;
+      end
 
       // Frame boundaries
       forever begin
