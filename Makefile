@@ -736,6 +736,27 @@ bench_period:
 	exit $$status
 
 # ============================================================================
+# Output FIFO restart fault
+# ============================================================================
+
+# A read side that sends the words ahead of the first frame start after a
+# restart must fail reset_min. The fault is applied to a copy of the RTL.
+FAULT_DIR = build/fault_vout_aligned
+
+.PHONY: fault_vout_aligned
+
+fault_vout_aligned:
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	cp -r rtl $(FAULT_DIR)/rtl
+	patch -s -d $(FAULT_DIR) -p1 < tests/faults/vout_aligned.patch
+	( $(call simulate,dholak_od_tb,$(FAULT_DIR)/reset_min.log,$(addprefix $(FAULT_DIR)/,$(RTL_FILES)) \
+	    models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) \
+	    +verilator+seed+1 +test=reset_min +verilator+rand+reset+2 +period_ns=0.8) ) < /dev/null || true
+	grep -h 'BENCH FAIL' $(FAULT_DIR)/reset_min.log
+	grep -q 'BENCH FAIL.*without vout_sof after the output FIFO restarted' $(FAULT_DIR)/reset_min.log
+	@echo "fault_vout_aligned: reset_min fails on the fault, as it must"
+
+# ============================================================================
 # Directed tests of the faster grade
 # ============================================================================
 
