@@ -757,6 +757,47 @@ fault_vout_aligned:
 	@echo "fault_vout_aligned: reset_min fails on the fault, as it must"
 
 # ============================================================================
+# SRAM macro activity
+# ============================================================================
+
+# Clock edges, reads and writes per microsecond at every macro clock pin, in
+# the workload's active and blank windows and over the whole run, on the RTL
+# with core_clk at PERIOD_NS: make macro_activity PERIOD_NS=0.8888. The
+# edges times the clock-pin energy of the Liberty views give each macro
+# type's clock-pin power in each window. Where POWER_RUN names a sign-off
+# folder, its own Liberty copies are read, and that power is set against
+# each macro's internal power in its report.
+
+.PHONY: macro_activity
+
+MACRO_ACTIVITY_DIR = build/macro_activity_$(PERIOD_NS)
+POWER_RUN         ?=
+
+macro_activity:
+	rm -rf $(MACRO_ACTIVITY_DIR) && mkdir -p $(MACRO_ACTIVITY_DIR)
+	$(call simulate,dholak_od_tb,$(MACRO_ACTIVITY_DIR)/workload.log,\
+	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) scripts/macro_activity.sv \
+	  +verilator+seed+1 +test=workload +period_ns=$(PERIOD_NS) \
+	  +macro_activity=$(MACRO_ACTIVITY_DIR)/events.txt)
+	$(call bench_passed,$(MACRO_ACTIVITY_DIR)/workload.log)
+	python3 scripts/macro_activity.py --events $(MACRO_ACTIVITY_DIR)/events.txt \
+	  --log $(MACRO_ACTIVITY_DIR)/workload.log --out-dir $(MACRO_ACTIVITY_DIR) \
+	  $(if $(POWER_RUN),--power-run $(POWER_RUN),$(addprefix --liberty ,$(MACRO_LIBS)))
+
+# Power by group and the macros' share by type and instance, from sign-off
+# folders given as GRADE=FOLDER. Each macro counts with its Liberty power and
+# the power.macro_mw of the limits, as in the sign-off's own sum.
+
+.PHONY: macro_power
+
+POWER_RUNS ?= 1.25GHz=build/signoff/$(TOP) 1.125GHz=build/signoff/$(TOP)_1125
+
+macro_power:
+	mkdir -p build/macro_power
+	python3 scripts/macro_power.py $(POWER_RUNS) --limits signoff/$(TOP).limits.toml \
+	  --out build/macro_power/macro_power.txt
+
+# ============================================================================
 # Directed tests of the faster grade
 # ============================================================================
 
