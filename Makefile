@@ -366,6 +366,7 @@ signoff:
 	$(MAKE) hold_level_fault || status=1; \
 	$(MAKE) grade_tests || status=1; \
 	$(MAKE) grade_faults_3_0 || status=1; \
+	$(MAKE) fault_vout_aligned || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
