@@ -48,6 +48,13 @@ R18    e4e671a    3.0 netlist at   +33.2       0         +17.4        0         
                   timing only
 R18    7fe8f60    4.0 at 800 ps,   +41.9       0         +17.4        0         0           7,383
                   make signoff
+R19    3cdfa51    4.0 layout       \-          \-        \-           \-        \-          7,383
+                  rebuilt with
+                  grade SDC,
+                  byte-identical
+R19    \-         4.1 at 888.8     +130.7      0         +17.4        0         0           7,383
+                  ps and 800 ps,
+                  make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -97,3 +104,8 @@ The records of the runs are in this folder:
   ps and its failing group, the timing fixes with their slack before and
   after, the function fixes with their directed runs on 3.0 and 4.0, every
   figure against 3.0, and the sign-off on a fresh checkout (R18).
+* ``r19_release_4_1.rst``: release 4.1, the 4.0 layout signed off at
+  1.25 GHz and on its own at 1.125 GHz, the output restart check that
+  catches control mutant 94, the hand-off views of both grades, power by
+  group with the SRAM macros' activity and energy, and the sign-off on a
+  fresh checkout (R19).
