@@ -342,14 +342,18 @@ port_hold: $(BUILD)/eco.odb $(BUILD)/final.spef flow/port_hold.tcl $(HANDOFF_SDC
 
 # A clean build to GDS, then every check of both grades, each run even if
 # one before failed, so that a layout that does not extract is still judged.
+# The two grades' sign-off runs go side by side, each into a log of its own.
 # Earlier releases are built and judged from their own commits (README.rst).
 signoff:
 	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) grade_design_check || status=1; \
-	signoff run -j 6 $(CONFIG) || status=1; \
-	signoff run -j 6 $(GRADE_CONFIG) --out build/signoff/$(TOP)_1125 || status=1; \
+	signoff run -j 6 $(CONFIG) > build/signoff_$(TOP).log 2>&1 & main_run=$$!; \
+	signoff run -j 6 $(GRADE_CONFIG) --out build/signoff/$(TOP)_1125 > build/signoff_$(TOP)_1125.log 2>&1 & grade_run=$$!; \
+	wait $$main_run || status=1; \
+	wait $$grade_run || status=1; \
+	cat build/signoff_$(TOP).log build/signoff_$(TOP)_1125.log; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) clock_report_1125 || status=1; \
 	$(MAKE) check_floorplan || status=1; \
