@@ -1135,6 +1135,12 @@ command measures 125.37 mW on the 4.0 layout at 1.25 GHz (run R18). The
 plan scaled the static IR drop in the same way, from 1.92 % to
 1.92 x 888.8 / 800 = 2.13 %. The 4.0 layout has 1.96 % on VDD and 1.98 %
 on VSS (run R18; 3.0: 1.90 % and 1.92 %, run R17), within the 2.5 % limit.
+At 1.125 GHz the same layout draws 121.12 mW, with 1.90 % and 1.92 % of
+drop (run R19). Of the 125.37 mW at 1.25 GHz, 106.36 mW is the SRAM
+macros, and 41.00 mW of that is the fixed power per macro that the limits
+give for IR drop. The macros' own views charge 2.69 pJ a clock cycle with
+or without an access, so the macro power follows the clock edges and not
+the accesses (run R19).
 Blank power is 9.62 % of active power (run R18; 3.0: 9.41 %, run R17),
 within the 15 % limit, where the plan expected about 10 %. Power and IR
 drop rest in part on the SRAM macros' typical views and are estimates.
