@@ -17,6 +17,24 @@ dholak_od,setup_slack_ns,0.041914
 dholak_od,synth_cells,38386
 dholak_od,timed_endpoints,44018
 dholak_od,wire_length_um,323053
+dholak_od_1125,bench_active_from_ns,91740.3
+dholak_od_1125,bench_active_to_ns,98642.7
+dholak_od_1125,bench_blank_from_ns,63922.2
+dholak_od_1125,bench_blank_to_ns,72922.2
+dholak_od_1125,bench_mpix_per_s,1125.1
+dholak_od_1125,cell_area_um2,7382.82
+dholak_od_1125,core_area_um2,29191.7
+dholak_od_1125,die_area_um2,34012.2
+dholak_od_1125,excepted_endpoints,880
+dholak_od_1125,exceptions,36
+dholak_od_1125,hold_slack_ns,0.017411
+dholak_od_1125,max_delays_ns,0.7
+dholak_od_1125,period_ns,0.8888
+dholak_od_1125,power_mw,121.12
+dholak_od_1125,setup_slack_ns,0.130714
+dholak_od_1125,synth_cells,38386
+dholak_od_1125,timed_endpoints,44018
+dholak_od_1125,wire_length_um,323053
 dholak_od_2_1,bench_active_from_ns,91740.3
 dholak_od_2_1,bench_active_to_ns,98642.7
 dholak_od_2_1,bench_blank_from_ns,63922.2
