@@ -52,7 +52,7 @@ R19    3cdfa51    4.0 layout       \-          \-        \-           \-        
                   rebuilt with
                   grade SDC,
                   byte-identical
-R19    \-         4.1 at 888.8     +130.7      0         +17.4        0         0           7,383
+R19    d773ecc    4.1 at 888.8     +130.7      0         +17.4        0         0           7,383
                   ps and 800 ps,
                   make signoff
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============

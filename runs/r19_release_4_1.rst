@@ -12,7 +12,9 @@ R19: release 4.1, the 4.0 layout signed off at both grades
 Release 4.1 is the 4.0 layout unchanged, signed off at 1.25 GHz (800 ps)
 and on its own at 1.125 GHz (888.8 ps), with the hand-off views of both
 grades and a testbench check that catches control mutant 94 again. The
-RTL and the layout scripts are those of 4.0.
+RTL, the synthesis script and the layout stages' scripts are those of
+4.0. The constraints changed in form only, and the hand-off scripts
+(``flow/handoff_*.tcl``) write the views of both grades.
 
 The functional constraints take the core period from ``CORE_PERIOD_PS``
 (800 ps unless it is set) and give the ``core_clk`` scan ports half of it.
@@ -118,6 +120,20 @@ Bench throughput                   1250 Mpix/s         1125.1 Mpix/s
 ``frozen`` against 1.1's frame     5 of 5              5 of 5
 Mutants, all / control             27/30, 18/20        27/30, 18/20
 =================================  ==================  ==================
+
+The run of the 1.125 GHz configuration on the release's fresh clone
+(section 7) reads, in part::
+
+    PASS  frozen       5 of 5 items passed, 126 s
+    PASS  slack        42 of 42 items passed, 377 s
+    PASS  clocks       28 of 28 items passed, 1266 s
+    PASS  sdc          25 of 25 items passed, 1267 s
+    PASS  power        6 of 6 items passed, 1308 s
+    PASS  ir           2 of 2 items passed, 1544 s
+    PASS  mutants      2 of 2 items passed, 2663 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dholak_od_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every setup check of ``core_clk`` gains 88.8 ps, as the specification
 argued in 4.0 (section 7.5), and every gate enable gains the same. The
@@ -261,10 +277,40 @@ power in the sign-off report when the edges are the sign-off netlist
 run's own, and 99.47 to 100.00 % with the RTL's. Every macro figure rests
 on the abstract views and is an estimate.
 
-7. Sign-off
-===========
+7. Release
+==========
 
-To be completed with the results of the release run.
+Release 4.1 is commit d773ecc. A fresh clone of it, placed beside the
+locked limits with an empty build folder:
+
+* ``make signoff`` (61 minutes, exit 0): the layout from synthesis to
+  GDS, with the synthesized netlist, the final DEF and the final netlist
+  byte-identical to release 4.0's; ``SIGNOFF PASS dholak_od: 30 passed``
+  (record 20 of 20, ``frozen`` 5 of 5, goals 4 of 4, mutants 27 of 30 and
+  18 of 20, bench 32.9 s) and ``SIGNOFF PASS dholak_od_1125: 30 passed``
+  (record 20 of 20, ``frozen`` 5 of 5, goals 3 of 3, mutants 27 of 30 and
+  18 of 20, bench 31.0 s), run side by side; the clock report with 0
+  misses at both corners at 800 ps and at 888.8 ps; the floorplan check
+  (21 items, 0 failed); SPARE CHECK PASS with both fault runs failing as
+  they must (7 and 8 items); the status-flag, status-meeting,
+  interpolator and hold-flag proofs PASS with their four fault runs
+  failing as they must; ``grade_tests`` 11 of 11; ``grade_faults_3_0``
+  showing both faults on 3.0's RTL; ``fault_vout_aligned`` failing on
+  the restart check as it must; SCAN PASS; the four-state reset on the
+  RTL and the final netlist; SLVT 4.39 %; BLANK POWER PASS at 9.62 %.
+* ``make handoff``: the four SDCs, the models compared across the grades
+  (0.00018 ps and 0.00006 ps largest differences) and ``HANDOFF CHECK
+  PASS: 50 ports in the netlist, LEF and both Liberty models, 4 SDCs
+  constrain them as the source does, keep-out open``. ``make port_hold``
+  gave the figures of the integration notes, section 9.3, again.
+* ``signoff run signoff/dholak_od.toml --release`` and ``signoff run
+  signoff/dholak_od_1125.toml --release``, side by side (about 57
+  minutes, exit 0): ``SIGNOFF PASS dholak_od: 30 passed`` and ``SIGNOFF
+  PASS dholak_od_1125: 30 passed``. The open-item list is empty.
+* CI, ``.ci/run`` with an empty HOME on the same commit: passed in 8.7
+  minutes (grade design check, bench, coverage, mutants, directed tests
+  11 of 11, placement, floorplan check, equivalence EQUIVALENT, early
+  sign-off).
 
 8. Not checked
 ==============
