@@ -304,7 +304,7 @@ locked limits with an empty build folder:
   constrain them as the source does, keep-out open``. ``make port_hold``
   gave the figures of the integration notes, section 9.3, again.
 * ``signoff run signoff/dholak_od.toml --release`` and ``signoff run
-  signoff/dholak_od_1125.toml --release``, side by side (about 57
+  signoff/dholak_od_1125.toml --release``, side by side (51
   minutes, exit 0): ``SIGNOFF PASS dholak_od: 30 passed`` and ``SIGNOFF
   PASS dholak_od_1125: 30 passed``. The open-item list is empty.
 * CI, ``.ci/run`` with an empty HOME on the same commit: passed in 8.7
