@@ -789,6 +789,24 @@ macro_activity:
 	  --log $(MACRO_ACTIVITY_DIR)/workload.log --out-dir $(MACRO_ACTIVITY_DIR) \
 	  $(if $(POWER_RUN),--power-run $(POWER_RUN),$(addprefix --liberty ,$(MACRO_LIBS)))
 
+# Share of LUT bank reads that repeat the bank's own last read address with
+# no write to the bank and no core reset between, on the workload at
+# PERIOD_NS, in the active and blank windows
+
+.PHONY: lut_reuse
+
+LUT_REUSE_DIR = build/lut_reuse_$(PERIOD_NS)
+
+lut_reuse:
+	rm -rf $(LUT_REUSE_DIR) && mkdir -p $(LUT_REUSE_DIR)
+	$(call simulate,dholak_od_tb,$(LUT_REUSE_DIR)/workload.log,\
+	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) scripts/lut_reuse.sv \
+	  +verilator+seed+1 +test=workload +period_ns=$(PERIOD_NS) \
+	  +lut_reuse=$(LUT_REUSE_DIR)/events.txt)
+	$(call bench_passed,$(LUT_REUSE_DIR)/workload.log)
+	python3 scripts/lut_reuse.py --events $(LUT_REUSE_DIR)/events.txt \
+	  --log $(LUT_REUSE_DIR)/workload.log --out $(LUT_REUSE_DIR)/lut_reuse.txt
+
 # Power by group and the macros' share by type and instance, from sign-off
 # folders given as GRADE=FOLDER. Each macro counts with its Liberty power and
 # the power.macro_mw of the limits, as in the sign-off's own sum.

@@ -19,7 +19,7 @@
     "rtl/codec_levels.sv",
     "rtl/codec_encoder.sv",
     "rtl/codec_decoder.sv",
-    "rtl/history_align.sv",
+    "rtl/lut_reuse.sv", "rtl/history_align.sv",
     "rtl/codec_region.sv",
     "rtl/beat_fifo.sv",
     "rtl/command_fifo.sv",

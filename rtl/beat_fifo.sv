@@ -25,7 +25,9 @@ module beat_fifo (
   input  logic         read_enable,
   output logic [127:0] read_data,
   output logic         read_flag,
-  output logic [6:0]   read_count
+  output logic [6:0]   read_count,
+
+  input  logic         scan_mode
 );
 
   logic [6:0]  fill_pointer;
@@ -42,24 +44,44 @@ module beat_fifo (
   logic [6:0]  commit_view;
   logic [63:0] flags;
 
+  logic ram_write_clk;
+  logic ram_read_clk;
+
+  // The two halves share every enable, so each side of the pair has one
+  // clock gate, which passes the clock only in a cycle that writes or reads
+  // and on every cycle while scan_mode is high
+  clock_gate u_write_gate (
+    .clk       (write_clk),
+    .enable    (write_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (ram_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (ram_read_clk)
+  );
+
   // Storage
   fifo_ram_64x64 u_ram_low (
-    .wclk  (write_clk),
+    .wclk  (ram_write_clk),
     .wen   (write_enable),
     .waddr (fill_pointer[5:0]),
     .wdata (write_data[63:0]),
-    .rclk  (read_clk),
+    .rclk  (ram_read_clk),
     .ren   (read_enable),
     .raddr (read_pointer[5:0]),
     .rdata (read_data[63:0])
   );
 
   fifo_ram_64x64 u_ram_high (
-    .wclk  (write_clk),
+    .wclk  (ram_write_clk),
     .wen   (write_enable),
     .waddr (fill_pointer[5:0]),
     .wdata (write_data[127:64]),
-    .rclk  (read_clk),
+    .rclk  (ram_read_clk),
     .ren   (read_enable),
     .raddr (read_pointer[5:0]),
     .rdata (read_data[127:64])

@@ -44,6 +44,7 @@ module codec_region
   input  logic                  hmiss_2,
 
   output logic                  al_valid,
+  output logic [11:0]           al_same,
   output logic [PIXEL_BITS-1:0] al_raw,
   output logic [PIXEL_BITS-1:0] al_n0,
   output logic [PIXEL_BITS-1:0] al_n1,
@@ -187,6 +188,7 @@ module codec_region
     .rec_position   (rec_position),
     .rec_request    (rec_request),
     .al_valid       (al_valid),
+    .al_same        (al_same),
     .al_raw         (al_raw),
     .al_n0          (al_n0),
     .al_n1          (al_n1),

@@ -156,6 +156,7 @@ module dholak_od
     .vin_vblank   (vin_vblank),
     .core_clk     (core_clk),
     .clk          (input_clk),
+    .scan_mode    (scan_mode),
     .core_rst_n   (core_rst_sync_n),
     .core_rst_async_n (core_rst_n),
     .rd_valid     (rd_valid),
@@ -271,6 +272,7 @@ module dholak_od
   logic                  hmiss_2;
 
   logic                  al_valid;
+  logic [11:0]           al_same;
   logic [PIXEL_BITS-1:0] al_raw;
   logic [PIXEL_BITS-1:0] al_n0;
   logic [PIXEL_BITS-1:0] al_n1;
@@ -316,6 +318,7 @@ module dholak_od
     .hblk_2         (hblk_2),
     .hmiss_2        (hmiss_2),
     .al_valid       (al_valid),
+    .al_same        (al_same),
     .al_raw         (al_raw),
     .al_n0          (al_n0),
     .al_n1          (al_n1),
@@ -338,6 +341,7 @@ module dholak_od
   stream_region u_stream_region (
     .clk           (stream_clk),
     .core_clk      (core_clk),
+    .scan_mode     (scan_mode),
     .core_rst_n    (core_rst_sync_n),
     .core_rst_async_n (core_rst_n),
     .mem_clk       (mem_clk),
@@ -407,8 +411,10 @@ module dholak_od
   lut_region u_lut_region (
     .clk           (lut_clk),
     .core_clk      (core_clk),
+    .scan_mode     (scan_mode),
     .rst_n         (core_rst_sync_n),
     .al_valid      (al_valid),
+    .al_same       (al_same),
     .al_raw        (al_raw),
     .al_n0         (al_n0),
     .al_n1         (al_n1),
@@ -459,6 +465,7 @@ module dholak_od
   vout_fifo u_vout_fifo (
     .core_clk        (core_clk),
     .clk             (output_clk),
+    .scan_mode       (scan_mode),
     .core_rst_n      (core_rst_sync_n),
     .core_rst_async_n (core_rst_n),
     .wr_valid        (wr_valid),

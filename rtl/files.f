@@ -16,6 +16,7 @@ rtl/input_region.sv
 rtl/codec_levels.sv
 rtl/codec_encoder.sv
 rtl/codec_decoder.sv
+rtl/lut_reuse.sv
 rtl/history_align.sv
 rtl/codec_region.sv
 rtl/beat_fifo.sv

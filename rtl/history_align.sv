@@ -42,6 +42,7 @@ module history_align
   input  logic [1:0]              rec_request,
 
   output logic                    al_valid,
+  output logic [11:0]             al_same,
   output logic [PIXEL_BITS-1:0]   al_raw,
   output logic [PIXEL_BITS-1:0]   al_n0,
   output logic [PIXEL_BITS-1:0]   al_n1,
@@ -211,6 +212,20 @@ module history_align
     al_n1  <= aligned[0];
     al_n2  <= aligned[1];
   end
+
+  // Each LUT bank's address compare for the next aligned pixel, registered
+  // with it
+  lut_reuse u_reuse (
+    .clk     (clk),
+    .al_valid (al_valid),
+    .al_n0   (al_n0),
+    .al_n1   (al_n1),
+    .al_n2   (al_n2),
+    .next_n0 (rec_pixel),
+    .next_n1 (aligned[0]),
+    .next_n2 (aligned[1]),
+    .same    (al_same)
+  );
 
   assign busy = al_valid || al_abort || (queue_busy != 2'b00);
 

@@ -6,8 +6,10 @@ module lut_address #(
   parameter int FRAC_BITS = dholak_pkg::FRAC_BITS
 ) (
   input  logic                      clk,
+  input  logic                      rst_n,
 
   input  logic                      al_valid,
+  input  logic [11:0]               al_same,
   input  logic [29:0]               al_n0,
   input  logic [29:0]               al_n1,
   input  logic [29:0]               al_n2,
@@ -35,6 +37,8 @@ module lut_address #(
   logic [2:0][2:0]      cell_k;
   logic [11:0][7:0]     read_addr;
   logic [11:0]          write_select;
+  logic [11:0]          read_valid;
+  logic [11:0]          skip;
 
   // Bank {pi, pj} holds the corner whose i and j have that parity, at cell
   // row x 5 + column. For an even bank the corner row is (i + 1) >> 1 and for
@@ -67,15 +71,35 @@ module lut_address #(
       // Read address
       assign read_addr[BANK] = {CELLS[{cell_i[c], cell_j[c]}], cell_k[c]};
 
-      // A pixel takes every bank, and a write is made only in a cycle without one
+      // A pixel takes every bank, and a write is made only in a cycle without
+      // one. A bank whose address repeats that of its own last read, with no
+      // write or core reset since, is not read: its read port still holds
+      // the word.
       assign write_select[BANK] = lw_valid && (lw_channel == 2'(c)) && (lw_bank == 2'(b));
+      assign skip[BANK]         = read_valid[BANK] && al_same[BANK];
       assign bank_we[BANK]      = !al_valid && write_select[BANK];
-      assign bank_ce[BANK]      = al_valid || write_select[BANK];
+      assign bank_ce[BANK]      = al_valid ? !skip[BANK] : write_select[BANK];
       assign bank_addr[BANK]    = al_valid ? read_addr[BANK] : lw_addr;
     end
   end
 
   assign bank_wdata = lw_data;
+
+  // Last-read-valid flop of each bank: cleared by a core reset and by a
+  // write to the bank, set by a read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      for (int b = 0; b < 12; b++) begin
+        if (bank_we[b]) begin
+          read_valid[b] <= 1'b0;
+        end else if (al_valid) begin
+          read_valid[b] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // LUT address register, beside the banks' own address latches
   always_ff @(posedge clk) begin

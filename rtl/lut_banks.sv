@@ -4,6 +4,7 @@
 
 module lut_banks (
   input  logic                  clk,
+  input  logic                  scan_mode,
 
   input  logic [11:0]           bank_ce,
   input  logic [11:0]           bank_we,
@@ -21,7 +22,8 @@ module lut_banks (
   // Banks, four per channel, indexed {i[0], j[0]}
   for (genvar b = 0; b < 12; b++) begin : g_bank
     sram_256x32 u_bank (
-      .clk   (clk),
+      .clk       (clk),
+      .scan_mode (scan_mode),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -7,9 +7,11 @@ module lut_region #(
 ) (
   input  logic        clk,
   input  logic        core_clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
 
   input  logic        al_valid,
+  input  logic [11:0] al_same,
   input  logic [29:0] al_raw,
   input  logic [29:0] al_n0,
   input  logic [29:0] al_n1,
@@ -99,7 +101,9 @@ module lut_region #(
     .FRAC_BITS (FRAC_BITS)
   ) u_address (
     .clk         (clk),
+    .rst_n       (rst_n),
     .al_valid    (al_valid),
+    .al_same     (al_same),
     .al_n0       (al_n0),
     .al_n1       (al_n1),
     .al_n2       (al_n2),
@@ -121,6 +125,7 @@ module lut_region #(
 
   lut_banks u_banks (
     .clk        (clk),
+    .scan_mode  (scan_mode),
     .bank_ce    (bank_ce),
     .bank_we    (bank_we),
     .bank_addr  (bank_addr),

@@ -4,6 +4,7 @@
 
 module sram_256x32 (
   input  logic             clk,
+  input  logic             scan_mode,
   input  logic             ce,
   input  logic             we,
   input  logic [7:0]   addr,
@@ -11,8 +12,19 @@ module sram_256x32 (
   output logic [31:0]  rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in a cycle that reads or writes it, and on
+  // every cycle while scan_mode is high
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_mode (scan_mode),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -4,6 +4,7 @@
 
 module stream_reader (
   input  logic         clk,
+  input  logic         scan_mode,
   input  logic         rst_n,
   input  logic         run,
 
@@ -427,7 +428,8 @@ module stream_reader (
     assign odd_write  = fill_valid && (fill_frame == k) && fill_count[k][0] && !stage1_read_odd[k];
 
     sram_256x128 u_even (
-      .clk   (clk),
+      .clk       (clk),
+      .scan_mode (scan_mode),
       .ce    (stage1_read_even[k] || even_write),
       .we    (!stage1_read_even[k]),
       .addr  (stage1_read_even[k] ? stage1_even_address[k] : fill_count[k][8:1]),
@@ -436,7 +438,8 @@ module stream_reader (
     );
 
     sram_256x128 u_odd (
-      .clk   (clk),
+      .clk       (clk),
+      .scan_mode (scan_mode),
       .ce    (stage1_read_odd[k] || odd_write),
       .we    (!stage1_read_odd[k]),
       .addr  (stage1_read_odd[k] ? stage1_odd_address[k] : fill_count[k][8:1]),

@@ -5,6 +5,7 @@
 module stream_region (
   input  logic         clk,
   input  logic         core_clk,
+  input  logic         scan_mode,
   input  logic         core_rst_n,
   input  logic         core_rst_async_n,
   input  logic         mem_clk,
@@ -252,6 +253,7 @@ module stream_region (
 
   stream_reader u_reader (
     .clk             (clk),
+    .scan_mode       (scan_mode),
     .rst_n           (core_rst_n),
     .run             (core_run),
     .history_ready   (history_ready),
@@ -360,7 +362,8 @@ module stream_region (
     .read_enable    (w_read),
     .read_data      (w_data),
     .read_flag      (),
-    .read_count     (w_count)
+    .read_count     (w_count),
+    .scan_mode      (scan_mode)
   );
 
   beat_fifo u_read_fifo (
@@ -383,7 +386,8 @@ module stream_region (
     .read_enable    (fifo_read),
     .read_data      (fifo_read_data),
     .read_flag      (fifo_flag),
-    .read_count     (fifo_count)
+    .read_count     (fifo_count),
+    .scan_mode      (scan_mode)
   );
 
   // Sixteen AW entries hold 48 beats of three-beat bursts, the narrowest

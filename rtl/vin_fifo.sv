@@ -16,6 +16,7 @@ module vin_fifo (
   // Core side
   input  logic        core_clk,
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        core_rst_n,
   input  logic        core_rst_async_n,
   output logic        rd_valid,
@@ -122,7 +123,8 @@ module vin_fifo (
     .rclk  (clk),
     .ren   (fetch),
     .raddr (read_ptr[6:0]),
-    .rdata (fetch_data)
+    .rdata (fetch_data),
+    .scan_mode (scan_mode)
   );
 
   // ==========================================================================

@@ -6,6 +6,7 @@ module vout_fifo (
   // Core side
   input  logic        core_clk,
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        core_rst_n,
   input  logic        core_rst_async_n,
   input  logic        wr_valid,
@@ -237,7 +238,8 @@ module vout_fifo (
     .rclk  (pix_out_clk),
     .ren   (fetch),
     .raddr (read_ptr[6:0]),
-    .rdata (fetch_data)
+    .rdata (fetch_data),
+    .scan_mode (scan_mode)
   );
 
   // ==========================================================================
