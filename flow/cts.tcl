@@ -40,6 +40,145 @@ proc centre_on {inst x y} {
 }
 
 # ============================================================================
+# SRAM clock gates
+# ============================================================================
+
+# A gate whose output reaches only macro clock pins goes to the free row site
+# nearest the mean of those pins and stays there, so the tree builder takes
+# the gate and its output net as the sink's delay. Pins that face a blocked
+# strip have no row beside them, so the site is found by query over the rows
+# rather than by moving the gate onto the pins.
+proc macro_sink_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return {}
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Nearest site of a row segment where a cell of width w at x fits clear of
+# the obstacles, searched outwards from the site closest to x
+proc free_site_in_row {row x width obstacles} {
+  set box   [$row getBBox]
+  set pitch [[$row getSite] getWidth]
+  set x0    [$box xMin]
+  set x1    [expr {[$box xMax] - $width}]
+  if {$x1 < $x0} {
+    return ""
+  }
+  set start [expr {$x0 + round(double(min(max($x, $x0), $x1) - $x0) / $pitch) * $pitch}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set row_obstacles {}
+  foreach obstacle $obstacles {
+    if {[lindex $obstacle 1] < $y1 && $y0 < [lindex $obstacle 3]} {
+      lappend row_obstacles $obstacle
+    }
+  }
+  set limit [expr {($x1 - $x0) / $pitch + 1}]
+  for {set step 0} {$step <= $limit} {incr step} {
+    foreach candidate [list [expr {$start - $step * $pitch}] [expr {$start + $step * $pitch}]] {
+      if {$candidate < $x0 || $candidate > $x1} {
+        continue
+      }
+      set cell [list $candidate $y0 [expr {$candidate + $width}] $y1]
+      set clear 1
+      foreach obstacle $row_obstacles {
+        if {[boxes_overlap $cell $obstacle]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [macro_sink_pins $inst]] > 0} {
+    lappend macro_gates $inst
+  }
+}
+
+# Macros with their halos, blockages and cells that placement may not move
+set halo [expr {int($macro_halo * $dbu)}]
+set obstacles {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} \
+            || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+puts "SRAM clock gates: [llength $macro_gates]"
+foreach gate $macro_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins [macro_sink_pins $gate]
+  foreach iterm $pins {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set target_x [expr {$sum_x / [llength $pins]}]
+  set target_y [expr {$sum_y / [llength $pins]}]
+
+  set master [$gate getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($centre_y - $target_y) > 60 * $dbu} {
+      continue
+    }
+    set x [free_site_in_row $row [expr {int($target_x - $width / 2)}] $width $obstacles]
+    if {$x eq ""} {
+      continue
+    }
+    set distance [expr {abs($x + $width / 2.0 - $target_x) + abs($centre_y - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    error "no free row site within 60 um of the clock pins of [$gate getName]"
+  }
+  lassign $best distance x y orient
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  puts [format "  %-58s %d pins, site %8.3f %8.3f um, %6.3f um from their mean" [$gate getName] \
+    [llength $pins] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$distance / $dbu}]]
+}
+
+# ============================================================================
 # Regional gates
 # ============================================================================
 
