@@ -1,5 +1,5 @@
 # ==============================================================================
-# dholak_od.toml  Dholak-OD sign-off at 1.25 GHz, release 4.1
+# dholak_od.toml  Dholak-OD sign-off at 1.25 GHz, release 5.0
 # ==============================================================================
 
 include  = ["signoff/dholak_od.limits.toml", "signoff/dholak_od.common.toml"]
@@ -31,3 +31,7 @@ max    = 0.8
 [[goal]]
 figure = "bench_mpix_per_s"
 min    = 1249
+
+[[goal]]
+figure = "power_mw"
+max    = 100

@@ -1,5 +1,5 @@
 # ==============================================================================
-# dholak_od_1125.toml  Dholak-OD sign-off at 1.125 GHz, release 4.1
+# dholak_od_1125.toml  Dholak-OD sign-off at 1.125 GHz, release 5.0
 # ==============================================================================
 
 include  = ["signoff/dholak_od.limits.toml", "signoff/dholak_od.common.toml"]
@@ -27,3 +27,7 @@ output_ns = [0.0, 0.444]
 [[goal]]
 figure = "period_ns"
 max    = 0.8888
+
+[[goal]]
+figure = "power_mw"
+max    = 97
