@@ -258,9 +258,9 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 picture: $(BUILD)/final.def $(BUILD)/spare_branches.txt
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --highlight '^spare_g[0-9]+_(?!sdfh)' --highlight-label 'spare group' \
-	  --branches $(BUILD)/spare_branches.txt --out doc/layout.png > $(BUILD)/picture.log 2>&1 \
+	  --branches $(BUILD)/spare_branches.txt --macro-gates --out doc/layout.png > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
-	grep 'cells marked\|spare flops on' $(BUILD)/picture.log
+	grep 'cells marked\|spare flops on\|SRAM clock gates' $(BUILD)/picture.log
 
 clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow)

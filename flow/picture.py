@@ -25,6 +25,8 @@ CORE_FILL   = 0xF2F2F2
 INK         = 0x202020
 TRUNK       = 0xFFFFFF
 GATE_FILL   = 0xE00000
+MACRO_GATE  = 0xFFD400
+MACRO_CLOCK = 0x7A0000
 CHANGE_FILL = 0x000000
 
 # Spare flops by clock branch, as named by the branch assignment
@@ -352,8 +354,34 @@ class Canvas:
         view.save_image_with_options(path, IMAGE_WIDTH, height, 0, 2, 0, box, False)
 
 
+def macro_gate_nets(design):
+    """SRAM clock gates (every clock gate off the regional pattern) and the
+    clock nets from each gate's output down to its macro pins"""
+    gate_regex = re.compile("^" + re.escape(GATE_PATTERN).replace(r"\*", r"[^.]+") + "$")
+    components = design["components"]
+    gates = sorted(name for name, (master, _, _, _) in components.items()
+                   if master.startswith("ICG") and not gate_regex.match(name))
+    output_net = {}
+    for net_name, net in design["nets"].items():
+        for component, pin in net["pins"]:
+            if pin in ("Y", "GCLK"):
+                output_net[component] = net_name
+    nets = []
+    for gate in gates:
+        pending = [output_net.get(gate)]
+        while pending:
+            net_name = pending.pop()
+            if net_name is None:
+                raise SystemExit(f"SRAM clock gate {gate} drives no net")
+            nets.append(net_name)
+            for component, pin in design["nets"][net_name]["pins"]:
+                if pin == "A" and components.get(component, ("",))[0].startswith(("BUF", "CKINV", "INV")):
+                    pending.append(output_net.get(component))
+    return gates, nets
+
+
 def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=(), net_label="ECO net",
-         branches=None):
+         branches=None, macro_gates=None):
     dbu = design["dbu"]
     canvas = Canvas(dbu)
     die = db.Box(*design["die"])
@@ -415,6 +443,20 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
     for gate in gates:
         centre = footprint(design, sizes, gate).center()
         gate_markers.insert(db.Polygon.ellipse(db.Box(centre, centre).enlarged(3 * dbu), 32))
+
+    # SRAM clock gates as small triangles, with their clock nets to the macros
+    macro_gate_markers = canvas.layer(MACRO_GATE, INK, 0, 1)
+    macro_clock_wires = canvas.layer(MACRO_CLOCK)
+    if macro_gates:
+        for net_name in macro_gates[1]:
+            for start, end in wire_segments(design["nets"][net_name]["routing"]):
+                macro_clock_wires.insert(db.Path([db.Point(*start), db.Point(*end)], round(0.45 * dbu)))
+        size = round(1.8 * dbu)
+        for gate in macro_gates[0]:
+            centre = footprint(design, sizes, gate).center()
+            macro_gate_markers.insert(db.Polygon([db.Point(centre.x - size, centre.y - size),
+                                                  db.Point(centre.x + size, centre.y - size),
+                                                  db.Point(centre.x, centre.y + size)]))
 
     # Marked nets, their wires on every layer as one line
     net_wires = canvas.layer(CHANGE_FILL)
@@ -479,6 +521,9 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
     entries.append((None, "core_clk trunk"))
     entries.append((markers, "trunk buffer"))
     entries.append((gate_markers, "regional gate"))
+    if macro_gates:
+        entries.append((macro_gate_markers, "SRAM clock gate"))
+        entries.append((macro_clock_wires, "SRAM gate clock"))
     if changed:
         entries.append((change_markers, label))
     if nets:
@@ -492,7 +537,7 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
             points = [db.Point(x, y - swatch // 2), db.Point(x + swatch, y - swatch // 2)]
             casing.insert(db.Path(points, round(2.6 * dbu)))
             wire.insert(db.Path(points, round(1.6 * dbu)))
-        elif shapes is net_wires:
+        elif shapes is net_wires or shapes is macro_clock_wires:
             points = [db.Point(x, y - swatch // 2), db.Point(x + swatch, y - swatch // 2)]
             shapes.insert(db.Path(points, round(0.8 * dbu)))
         else:
@@ -516,6 +561,8 @@ def main():
     parser.add_argument("--highlight-nets", help="nets whose wires are drawn, by regular expression")
     parser.add_argument("--highlight-nets-label", default="ECO net", help="legend entry of the drawn nets")
     parser.add_argument("--branches", help="spare flop branch list, whose flops are drawn by branch")
+    parser.add_argument("--macro-gates", action="store_true",
+                        help="mark the SRAM clock gates and draw their clock nets")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -551,8 +598,13 @@ def main():
                 branches[words[1]] = words[3]
         if not branches:
             raise SystemExit(f"no spare flop in {args.branches}")
+    macro_gates = None
+    if args.macro_gates:
+        macro_gates = macro_gate_nets(design)
+        if not macro_gates[0]:
+            raise SystemExit("no SRAM clock gate in the layout")
     macros = draw(design, sizes, region, trunk, args.out, changed, args.highlight_label,
-                  nets, args.highlight_nets_label, branches)
+                  nets, args.highlight_nets_label, branches, macro_gates)
 
     counts = [0] * (len(REGIONS) + 1)
     for index in region.values():
@@ -572,6 +624,8 @@ def main():
     for net_name, source, load in trunk_hops + branch_hops:
         print(f"  {net_name:32s} {source} to {load}")
     print(f"regional gates {' '.join(gates)}")
+    if macro_gates:
+        print(f"SRAM clock gates {len(macro_gates[0])}, clock nets below them {len(macro_gates[1])}")
     return 0
 
 
