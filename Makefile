@@ -493,21 +493,35 @@ scan_shift: $(CELL_MODEL_DIR)/cells.f
 # Four-state reset on the RTL
 # ----------------------------------------------------------------------------
 
+# Probes on every clock gate cell sample its enable at each rising clock edge
+# from the moment the testbench starts its own checks. The 24 SRAM clock
+# gates must all be found, and no probed enable may be unknown.
+GATE_ENABLE_FILES = tb/gate_enable_x.sv
+
+# $(call gate_enables_known,LOG): the gates as probed, and their verdict
+gate_enables_known = sed -n '/^Clock gate enables after reset/,/^GATE ENABLES/{/^GATE ENABLES/!p}' $(1); \
+                     grep -h '^GATE ENABLES' $(1); \
+                     grep -q '^GATE ENABLES KNOWN' $(1) && ! grep -q 'GATE ENABLES FAIL' $(1) \
+                     || { echo "$(1): a clock gate enable is unknown after reset, or gates are missing"; exit 1; }
+
 reset_x:
 	mkdir -p $(BUILD)/checks
 	$(call simulate,reset_x_tb,$(BUILD)/checks/reset_x.log,\
-	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv tb/reset_x_tb.sv)
+	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv tb/reset_x_tb.sv $(GATE_ENABLE_FILES))
 	$(call bench_passed,$(BUILD)/checks/reset_x.log)
-	@echo "reset_x: no control output unknown after reset"
+	$(call gate_enables_known,$(BUILD)/checks/reset_x.log)
+	@echo "reset_x: no control output and no clock gate enable unknown after reset"
 
-# The same bench on the netlist of the stage, from unknown flops
+# The same bench on the netlist of the stage, from unknown flops, with probes
+# on every size and flavour of clock gate cell
 reset_x_netlist: $(CELL_MODEL_DIR)/cells.f
 	$(call stage_built,$(CHECK_NETLIST))
 	mkdir -p $(CHECK_DIR)
 	$(call simulate_netlist,reset_x_tb,$(CHECK_DIR)/reset_x.log,\
-	  $(NETLIST_SIM_FILES) tb/reset_x_tb.sv)
+	  $(NETLIST_SIM_FILES) tb/reset_x_tb.sv $(GATE_ENABLE_FILES) tb/gate_enable_cells.sv)
 	$(call bench_passed,$(CHECK_DIR)/reset_x.log)
-	@echo "reset_x_netlist: no control output of $(CHECK_STAGE).v unknown after reset"
+	$(call gate_enables_known,$(CHECK_DIR)/reset_x.log)
+	@echo "reset_x_netlist: no control output and no clock gate enable of $(CHECK_STAGE).v unknown after reset"
 
 # ----------------------------------------------------------------------------
 # Vt mix
