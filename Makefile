@@ -371,6 +371,7 @@ signoff:
 	$(MAKE) grade_tests || status=1; \
 	$(MAKE) grade_faults_3_0 || status=1; \
 	$(MAKE) fault_vout_aligned || status=1; \
+	$(MAKE) fault_read_valid_reset || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
@@ -522,6 +523,26 @@ reset_x_netlist: $(CELL_MODEL_DIR)/cells.f
 	$(call bench_passed,$(CHECK_DIR)/reset_x.log)
 	$(call gate_enables_known,$(CHECK_DIR)/reset_x.log)
 	@echo "reset_x_netlist: no control output and no clock gate enable of $(CHECK_STAGE).v unknown after reset"
+
+# A copy of the RTL whose LUT last-read-valid flops have no reset must fail
+# the gate enable check. The bank address compare has no reset either, so the
+# first pixel after power-up reads an unknown skip into all 12 bank enables.
+READ_VALID_FAULT_DIR = build/fault_read_valid_reset
+
+.PHONY: fault_read_valid_reset
+
+fault_read_valid_reset:
+	rm -rf $(READ_VALID_FAULT_DIR) && mkdir -p $(READ_VALID_FAULT_DIR)
+	cp -r rtl $(READ_VALID_FAULT_DIR)/rtl
+	patch -s -d $(READ_VALID_FAULT_DIR) -p1 < tests/faults/lut_read_valid_reset.patch
+	$(call simulate,reset_x_tb,$(READ_VALID_FAULT_DIR)/reset_x.log,\
+	  $(addprefix $(READ_VALID_FAULT_DIR)/,$(RTL_FILES)) models/*.sv tb/cells/icg_cell.sv \
+	  tb/reset_x_tb.sv $(GATE_ENABLE_FILES))
+	grep -h 'GATE ENABLES' $(READ_VALID_FAULT_DIR)/reset_x.log
+	! grep -q '^GATE ENABLES KNOWN' $(READ_VALID_FAULT_DIR)/reset_x.log
+	test "$$(grep -c '^GATE ENABLES FAIL: .*u_lut_region\.u_banks\.g_bank\[[0-9]*\]\.u_bank\.u_clock_gate\.u_icg enable unknown' \
+	  $(READ_VALID_FAULT_DIR)/reset_x.log)" -eq 12
+	@echo "fault_read_valid_reset: all 12 LUT bank gate enables are unknown after reset on the fault, as they must be"
 
 # ----------------------------------------------------------------------------
 # Vt mix
