@@ -2,8 +2,9 @@
 # hold_level.sby  Unbounded proof of the output FIFO hold flag
 # ============================================================================
 
-# The FIFO macro is a black box, so its read data is free. Every clock is
-# an input of its own, and the core's gated clock is not tied to core_clk.
+# The FIFO macro is a black box, so its read data is free, and its clock
+# gates drive nothing else. Every clock is an input of its own, and the
+# core's gated clock is not tied to core_clk.
 
 [options]
 mode       prove
@@ -14,7 +15,7 @@ abc pdr
 
 [script]
 plugin -i slang
-read_slang --top hold_level --blackboxed-module fakeregfile_128x64 sync_2ff.sv reset_sync.sv fifo_restart.sv fakeregfile_128x64.sv fifo_ram_128x64.sv vout_fifo.sv hold_level.sv
+read_slang --top hold_level --blackboxed-module fakeregfile_128x64 sync_2ff.sv reset_sync.sv fifo_restart.sv fakeregfile_128x64.sv icg_cell.sv clock_gate.sv fifo_ram_128x64.sv vout_fifo.sv hold_level.sv
 prep -top hold_level
 flatten
 delete hold_level/t:fakeregfile_128x64
@@ -24,6 +25,8 @@ delete hold_level/t:fakeregfile_128x64
 ../rtl/reset_sync.sv
 ../rtl/fifo_restart.sv
 ../models/fakeregfile_128x64.sv
+../tb/cells/icg_cell.sv
+../rtl/clock_gate.sv
 ../rtl/fifo_ram_128x64.sv
 ../rtl/vout_fifo.sv
 hold_level.sv

@@ -19,6 +19,7 @@ module hold_level (
   vout_fifo dut (
     .core_clk            (core_clk),
     .clk                 (clk),
+    .scan_mode           (1'b0),
     .core_rst_n          (core_rst_n),
     .core_rst_async_n    (core_rst_async_n),
     .wr_valid            (wr_valid),
