@@ -200,7 +200,7 @@ FORCE:
 # Clock tree, routing and hand-off views
 # ============================================================================
 
-.PHONY: cts route eco final spef gds picture clock_report clock_report_1125 signoff
+.PHONY: cts route eco final spef gds picture clock_report clock_report_1125 clock_report_of signoff
 
 cts: $(BUILD)/cts.odb
 
@@ -269,6 +269,15 @@ clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 clock_report_1125: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow,$(GRADE_PERIOD_PS))
 	$(call run_clock_report,fast,$(GRADE_PERIOD_PS))
+
+# The clock report of another routed build, such as an earlier release's for
+# the LUT read clocks: make clock_report_of RESULTS_DIR=DIR, with
+# MACRO_GATE_COUNT=0 for a layout without SRAM clock gates and
+# REPORT_PERIOD_PS=888.8 for the 1.125 GHz grade. Nothing is built.
+clock_report_of: flow/clock_report.tcl
+	test -f "$(RESULTS_DIR)/eco.odb" && test -f "$(RESULTS_DIR)/final.spef"
+	$(if $(REPORT_PERIOD_PS),CORE_PERIOD_PS=$(REPORT_PERIOD_PS)) $(call run_clock_report_in,$(RESULTS_DIR),slow)
+	$(if $(REPORT_PERIOD_PS),CORE_PERIOD_PS=$(REPORT_PERIOD_PS)) $(call run_clock_report_in,$(RESULTS_DIR),fast)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
