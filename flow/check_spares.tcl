@@ -15,7 +15,8 @@
 #    lies within the reach of the centre of a group whose cells all passed;
 #  - every clock branch with flops has at least spare_branch_least spare
 #    flops that passed, and every flop of it lies within the reach of one
-#    (the scattered branch within its own figure).
+#    (the scattered branch within its own figure); a branch below a clock
+#    gate that drives only SRAM clock pins needs none, and is listed by name.
 # SPARE_DROP_GROUP=NAME removes one group's cells and tie nets first, and
 # SPARE_WRONG_GROUP=NAME with SPARE_WRONG_BRANCH=BRANCH moves one group's
 # spare flops onto another branch's clock: the check must then fail.
@@ -228,6 +229,53 @@ foreach inst [$block getInsts] {
   }
   dict lappend branch_flops [clock_branch $clock_pin] [list [$inst getName] {*}[centre $inst]]
 }
+
+# Clock gates whose output reaches only SRAM clock pins, through buffers,
+# inverters and further gates. Such a branch has no logic for a spare flop to
+# join, so it takes none. A flop on it would be judged as a branch of its own.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set next [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+    } else {
+      lappend loads $iterm
+      continue
+    }
+    if {$next ne "NULL"} {
+      lappend loads {*}[clock_loads $next]
+    }
+  }
+  return $loads
+}
+
+set sram_branches {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set macros {}
+  set others 0
+  foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    } else {
+      incr others
+    }
+  }
+  if {[llength $macros] && $others == 0} {
+    set above [clock_branch [$inst findITerm CLK]]
+    lappend sram_branches [list [string map {\\ {}} [$inst getName]] $above [string map {\\ {}} $macros]]
+  }
+}
+set sram_branches [lsort -dictionary -index 0 $sram_branches]
 
 # ============================================================================
 # The fault: one group's spare flops on a wrong branch
@@ -653,6 +701,12 @@ foreach result $branch_results {
   verdict "branch $name" [expr {$branch ne "" && [llength $spares] >= $spare_branch_least && $outside == 0}] \
     [format "%d flops, %d spare flops, worst %s, %d beyond %.1f um%s" $count [llength $spares] \
       $figure $outside $limit $scattered]
+}
+
+puts "Branches that drive only SRAM clock pins, which need no spare flop: [llength $sram_branches]"
+foreach branch $sram_branches {
+  lassign $branch gate_name above pins
+  puts [format "  %-62s below %-12s %s" $gate_name [expr {$above eq "" ? "(no branch)" : $above}] [join $pins { }]]
 }
 
 if {[llength $given]} {
