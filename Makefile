@@ -833,6 +833,24 @@ macro_activity:
 	  --log $(MACRO_ACTIVITY_DIR)/workload.log --out-dir $(MACRO_ACTIVITY_DIR) \
 	  $(if $(POWER_RUN),--power-run $(POWER_RUN),$(addprefix --liberty ,$(MACRO_LIBS)))
 
+# Two macro_activity folders side by side, such as an earlier release's and
+# this one's at the same period: per pin and per macro type the edges, reads
+# and writes per microsecond in each window, and the clock-pin power by type:
+# make macro_activity_compare BEFORE=DIR AFTER=build/macro_activity_0.8
+
+.PHONY: macro_activity_compare
+
+BEFORE ?=
+AFTER  ?=
+MACRO_COMPARE_DIR = build/macro_activity_compare
+
+macro_activity_compare:
+	test -n "$(BEFORE)" && test -n "$(AFTER)" \
+	  || { echo "macro_activity_compare: give BEFORE= and AFTER=, two make macro_activity folders"; exit 1; }
+	mkdir -p $(MACRO_COMPARE_DIR)
+	python3 scripts/macro_activity_compare.py $(BEFORE) $(AFTER) \
+	  --out $(MACRO_COMPARE_DIR)/$(notdir $(abspath $(AFTER))).txt
+
 # Share of LUT bank reads that repeat the bank's own last read address with
 # no write to the bank and no core reset between, on the workload at
 # PERIOD_NS, in the active and blank windows
