@@ -567,21 +567,29 @@ vt_mix:
 
 # The workload runs on the RTL to learn its power windows, then on the
 # netlist with its activity dumped in them. The netlist must print the same
-# windows. The dump is cut into one file a window for power analysis.
-ACTIVITY_DIR = $(CHECK_DIR)/activity
+# windows. The dump is cut into one file a window for power analysis. Both
+# runs take the bench's own core period, or BLANK_PERIOD_NS where it is
+# given, with a folder of its own: make blank_power BLANK_PERIOD_NS=0.8
+# Power analysis takes the activity of the ungated core_clk pins from the
+# constraints' period rather than from the dump, so with BLANK_PERIOD_NS the
+# constraints are read at that period too.
+BLANK_PERIOD_NS ?=
+ACTIVITY_DIR     = $(CHECK_DIR)/activity$(if $(BLANK_PERIOD_NS),_$(BLANK_PERIOD_NS))
+BLANK_PERIOD_ARG = $(if $(BLANK_PERIOD_NS),+period_ns=$(BLANK_PERIOD_NS))
+BLANK_PERIOD_ENV = $(if $(BLANK_PERIOD_NS),CORE_PERIOD_PS=$$(awk 'BEGIN {print $(BLANK_PERIOD_NS) * 1000}'))
 
 blank_power: $(CELL_MODEL_DIR)/cells.f
 	$(call stage_built,$(CHECK_NETLIST) $(BUILD)/$(CHECK_STAGE).def)
 	rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
 	$(call simulate,dholak_od_tb,$(ACTIVITY_DIR)/workload_rtl.log,\
-	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) +test=workload)
+	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) +test=workload $(BLANK_PERIOD_ARG))
 	$(call bench_passed,$(ACTIVITY_DIR)/workload_rtl.log)
 	awk '$$1 == "FIGURE" && $$2 ~ /_ns$$/ {print $$2, $$3}' $(ACTIVITY_DIR)/workload_rtl.log \
 	  > $(ACTIVITY_DIR)/windows.txt
 	cat $(ACTIVITY_DIR)/windows.txt
 	test $$(wc -l < $(ACTIVITY_DIR)/windows.txt) -eq 4
 	$(call simulate_netlist,dholak_od_tb,$(ACTIVITY_DIR)/workload_netlist.log,\
-	  $(NETLIST_SIM_FILES) $(BENCH_FILES) tb/activity_window.sv +test=workload \
+	  $(NETLIST_SIM_FILES) $(BENCH_FILES) tb/activity_window.sv +test=workload $(BLANK_PERIOD_ARG) \
 	  +activity=$(ACTIVITY_DIR)/activity.vcd \
 	  $$(awk '{printf "+%s=%s ", $$1, $$2}' $(ACTIVITY_DIR)/windows.txt))
 	$(call bench_passed,$(ACTIVITY_DIR)/workload_netlist.log)
@@ -592,7 +600,7 @@ blank_power: $(CELL_MODEL_DIR)/cells.f
 	    time["active_from_ns"], time["active_to_ns"], time["blank_from_ns"], time["blank_to_ns"]}' \
 	    $(ACTIVITY_DIR)/windows.txt)
 	rm $(ACTIVITY_DIR)/activity.vcd
-	$(call run_power,$(CHECK_STAGE),$(ACTIVITY_DIR),$(BLANK_POWER_MAX_PERCENT))
+	$(BLANK_PERIOD_ENV) $(call run_power,$(CHECK_STAGE),$(ACTIVITY_DIR),$(BLANK_POWER_MAX_PERCENT))
 
 # ============================================================================
 # Status-flag proof

@@ -31,7 +31,9 @@ if {$core_clock_loads < 100} {
 
 # design_power gives internal, switching, leakage and total for the design,
 # then the same four for the sequential, combinational, clock, macro and pad
-# groups. Standard-cell power is the total less macros and pads.
+# groups. Standard-cell power is the total less macros and pads. The macros
+# count with their Liberty power alone, without the fixed per-macro budget
+# that the sign-off adds.
 set activity_dir            $::env(ACTIVITY_DIR)
 set scope                   dholak_od_tb/dut
 set least_annotated_percent 99.0
@@ -78,6 +80,20 @@ foreach window {active blank} {
     set spare_leakage($window) [expr {$spare_leakage($window) + [lindex $figures 2]}]
   }
   set spare_count [llength $spare_cells]
+
+  # Macro power by type
+  set macro_internal($window) [lindex $power 16]
+  set macro_leakage($window)  [lindex $power 18]
+  set macro_total($window)    $macro_power
+  foreach master $macro_masters {
+    set type_power($window,$master) 0.0
+    set macros [get_cells -quiet -filter "ref_name == $master" *]
+    set type_count($master) [llength $macros]
+    foreach inst $macros {
+      set figures [sta::instance_power $inst [sta::cmd_scene]]
+      set type_power($window,$master) [expr {$type_power($window,$master) + [lindex $figures 3]}]
+    }
+  }
 }
 
 # ============================================================================
@@ -103,6 +119,35 @@ if {$spare_count > 0} {
       [expr {100.0 * $spare_power($window) / $cell_power($window)}]]
   }
 }
+
+# Cells, macros and block
+puts ""
+puts [format "%-8s %14s %14s %14s %14s %14s" Window "Cells (mW)" "Macros (mW)" "internal" "leakage" "Block (mW)"]
+foreach window {active blank} {
+  puts [format "%-8s %14.4f %14.4f %14.4f %14.4f %14.4f" $window [expr {$cell_power($window) * 1e3}] \
+    [expr {$macro_total($window) * 1e3}] [expr {$macro_internal($window) * 1e3}] \
+    [expr {$macro_leakage($window) * 1e3}] [expr {($cell_power($window) + $macro_total($window)) * 1e3}]]
+}
+
+# Macros by type
+puts ""
+puts [format "%-20s %6s %14s %14s" Macro Count "Active (mW)" "Blank (mW)"]
+set all_count 0
+foreach window {active blank} {
+  set all_power($window) 0.0
+}
+foreach master $macro_masters {
+  puts [format "%-20s %6d %14.4f %14.4f" $master $type_count($master) \
+    [expr {$type_power(active,$master) * 1e3}] [expr {$type_power(blank,$master) * 1e3}]]
+  incr all_count $type_count($master)
+  foreach window {active blank} {
+    set all_power($window) [expr {$all_power($window) + $type_power($window,$master)}]
+  }
+}
+puts [format "%-20s %6d %14.4f %14.4f" all $all_count [expr {$all_power(active) * 1e3}] [expr {$all_power(blank) * 1e3}]]
+
+puts ""
+puts [format "core_clk period %g ps in the constraints" [get_property [get_clocks core_clk] period]]
 puts [format "blank_power_percent %.2f (limit %g)" $percent $limit]
 if {$percent > $limit} {
   puts "BLANK POWER FAIL"
