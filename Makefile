@@ -177,7 +177,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: grade_design_check bench grade_tests place check_floorplan equivalence early
+ci: grade_design_check bench grade_tests macro_checks place check_floorplan equivalence early
 
 # ----------------------------------------------------------------------------
 # Design description of the 1.125 GHz grade
@@ -381,6 +381,9 @@ signoff:
 	$(MAKE) grade_faults_3_0 || status=1; \
 	$(MAKE) fault_vout_aligned || status=1; \
 	$(MAKE) fault_read_valid_reset || status=1; \
+	$(MAKE) macro_checks || status=1; \
+	$(MAKE) fault_macro_gate || status=1; \
+	$(MAKE) fault_lut_reuse_off || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
@@ -449,7 +452,8 @@ CELL_MODEL_DIR = $(BUILD)/checks/cells
 SLVT_MAX_PERCENT        = 32
 BLANK_POWER_MAX_PERCENT = 15
 
-BENCH_FILES = tb/od_model_pkg.sv tb/od_stimulus_pkg.sv tb/od_axi_memory.sv tb/dholak_od_tb.sv
+BENCH_FILES = tb/od_model_pkg.sv tb/od_stimulus_pkg.sv tb/od_axi_memory.sv tb/dholak_od_tb.sv \
+              tb/od_macro_checks.sv
 
 checks: scan_shift reset_x vt_mix blank_power
 
@@ -812,6 +816,49 @@ fault_vout_aligned:
 	grep -h 'BENCH FAIL' $(FAULT_DIR)/reset_min.log
 	grep -q 'BENCH FAIL.*without vout_sof after the output FIFO restarted' $(FAULT_DIR)/reset_min.log
 	@echo "fault_vout_aligned: reset_min fails on the fault, as it must"
+
+# ============================================================================
+# SRAM macro access checks
+# ============================================================================
+
+# tb/od_macro_checks.sv, bound to the macro models in the testbench, fails a
+# run on a macro clock edge without an access at that pin, and on a LUT bank
+# read that repeats the bank's own last read with no write to the bank or
+# core reset between. Each fault below is a patch in tests/faults/ applied to
+# a copy of the RTL, and the run on it must fail on the named check.
+
+.PHONY: macro_checks fault_macro_gate fault_lut_reuse_off
+
+# The sign-off design check refuses a bind in design.json's bench, so the
+# checks run here, on every run of that bench at both grades
+macro_checks:
+	$(MAKE) --no-print-directory bench_period PERIOD_NS=0.8
+	$(MAKE) --no-print-directory bench_period PERIOD_NS=$(GRADE_PERIOD_NS)
+
+# $(call patched_rtl,NAME): build/fault_NAME/rtl, patched with tests/faults/NAME.patch
+patched_rtl = rm -rf build/fault_$(1) && mkdir -p build/fault_$(1) && cp -r rtl build/fault_$(1)/rtl && \
+              patch -s -d build/fault_$(1) -p1 < tests/faults/$(1).patch
+
+# $(call bench_fault,NAME,PLUSARGS,FAILURE): one testbench run on the patched
+# copy, whose log must hold FAILURE
+bench_fault = $(call patched_rtl,$(1)) && \
+              { ( $(call simulate,dholak_od_tb,build/fault_$(1)/run.log,$(addprefix build/fault_$(1)/,$(RTL_FILES)) \
+                    models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) +verilator+seed+1 $(2) +period_ns=0.8) ) \
+                  < /dev/null > /dev/null || true; } && \
+              { grep -h -m 1 'FAIL' build/fault_$(1)/run.log || echo "$(1): the run did not fail"; } && \
+              grep -q '$(3)' build/fault_$(1)/run.log
+
+# One LUT bank gate, and the output FIFO's read gate on pix_out_clk, each
+# with its enable tied high
+fault_macro_gate:
+	@$(call bench_fault,lut_gate_open,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[5\].u_bank.u_macro.u_lut_bank_check: clk edge at [0-9.]* ns without an access (ce_in 0))
+	@$(call bench_fault,vout_read_gate_open,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_vout_fifo.u_ram.u_macro.u_read_clock_check: rclk edge at [0-9.]* ns without an access (ren_in 0))
+	@echo "fault_macro_gate: both runs fail on the clock edge check, as they must"
+
+# The LUT banks read every pixel again
+fault_lut_reuse_off:
+	@$(call bench_fault,lut_reuse_off,+test=malformed_video,LUT READ FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[[0-9]*\].u_bank.u_macro.u_lut_bank_check: read of address [0-9]* at [0-9.]* ns repeats the bank)
+	@echo "fault_lut_reuse_off: the run fails on the repeated read check, as it must"
 
 # ============================================================================
 # SRAM macro activity
