@@ -177,7 +177,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: grade_design_check bench grade_tests macro_checks place check_floorplan equivalence early
+ci: grade_design_check bench grade_tests macro_checks reuse_rewrite place check_floorplan equivalence early
 
 # ----------------------------------------------------------------------------
 # Design description of the 1.125 GHz grade
@@ -384,6 +384,8 @@ signoff:
 	$(MAKE) macro_checks || status=1; \
 	$(MAKE) fault_macro_gate || status=1; \
 	$(MAKE) fault_lut_reuse_off || status=1; \
+	$(MAKE) reuse_rewrite || status=1; \
+	$(MAKE) fault_reuse_rewrite || status=1; \
 	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
@@ -818,7 +820,7 @@ fault_vout_aligned:
 	@echo "fault_vout_aligned: reset_min fails on the fault, as it must"
 
 # ============================================================================
-# SRAM macro access checks
+# SRAM macro access checks and LUT read reuse
 # ============================================================================
 
 # tb/od_macro_checks.sv, bound to the macro models in the testbench, fails a
@@ -827,7 +829,7 @@ fault_vout_aligned:
 # core reset between. Each fault below is a patch in tests/faults/ applied to
 # a copy of the RTL, and the run on it must fail on the named check.
 
-.PHONY: macro_checks fault_macro_gate fault_lut_reuse_off
+.PHONY: macro_checks fault_macro_gate fault_lut_reuse_off reuse_rewrite fault_reuse_rewrite
 
 # The sign-off design check refuses a bind in design.json's bench, so the
 # checks run here, on every run of that bench at both grades
@@ -859,6 +861,38 @@ fault_macro_gate:
 fault_lut_reuse_off:
 	@$(call bench_fault,lut_reuse_off,+test=malformed_video,LUT READ FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[[0-9]*\].u_bank.u_macro.u_lut_bank_check: read of address [0-9]* at [0-9.]* ns repeats the bank)
 	@echo "fault_lut_reuse_off: the run fails on the repeated read check, as it must"
+
+# A flat field, a LUT packet that rewrites its cell, then the same field, in
+# tb/od_reuse_tb.sv. It must fail on two patched copies: where a LUT write
+# leaves the bank's last-read-valid flop set, at the first pixel after the
+# packet, and where the reuse is off, on the count of bank reads.
+REUSE_FILES = models/*.sv tb/cells/icg_cell.sv tb/od_model_pkg.sv tb/od_stimulus_pkg.sv tb/od_axi_memory.sv \
+              tb/od_reuse_tb.sv
+
+# $(call reuse_run,RTL_DIR,LOG)
+reuse_run = ( $(call simulate,od_reuse_tb,$(2),$(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(REUSE_FILES) \
+                +verilator+seed+1 +test=flat_rewrite +period_ns=0.8) ) < /dev/null > /dev/null; \
+            status=$$?; \
+            grep -h '^[0-9.]* ns: \|^BENCH' $(2) | cut -c1-240; \
+            test $$status -eq 0 && test "$$(tail -n 1 $(2))" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(2)
+
+reuse_rewrite:
+	@mkdir -p build/reuse
+	@$(call reuse_run,rtl,build/reuse/flat_rewrite.log)
+
+fault_reuse_rewrite:
+	@$(call patched_rtl,lut_write_keeps_valid)
+	@if $(call reuse_run,build/fault_lut_write_keeps_valid/rtl,build/fault_lut_write_keeps_valid/flat_rewrite.log); then \
+	  echo "fault_reuse_rewrite: flat_rewrite passes with the write leaving the flop set"; exit 1; \
+	fi
+	@grep -q 'BENCH FAIL [0-9.]* ns: frame 2 pixel 0 (x 0, y 0): seen' build/fault_lut_write_keeps_valid/flat_rewrite.log
+	@$(call patched_rtl,lut_reuse_off)
+	@if $(call reuse_run,build/fault_lut_reuse_off/rtl,build/fault_lut_reuse_off/flat_rewrite.log); then \
+	  echo "fault_reuse_rewrite: flat_rewrite passes with the reuse off"; exit 1; \
+	fi
+	@grep -q 'BENCH FAIL [0-9.]* ns: four banks of each channel rewritten: [0-9]* bank reads in the flat frame after 12 banks were written' \
+	  build/fault_lut_reuse_off/flat_rewrite.log
+	@echo "fault_reuse_rewrite: flat_rewrite fails on both faults, as it must"
 
 # ============================================================================
 # SRAM macro activity
