@@ -851,11 +851,13 @@ bench_fault = $(call patched_rtl,$(1)) && \
               grep -q '$(3)' build/fault_$(1)/run.log
 
 # One LUT bank gate, and the output FIFO's read gate on pix_out_clk, each
-# with its enable tied high
+# with its enable tied high, and one prefetch gate clocked on the falling
+# edge of core_clk
 fault_macro_gate:
-	@$(call bench_fault,lut_gate_open,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[5\].u_bank.u_macro.u_lut_bank_check: clk edge at [0-9.]* ns without an access (ce_in 0))
+	@$(call bench_fault,lut_gate_open,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[5\].u_bank.u_macro.u_lut_bank_check.u_clock_check: clk edge at [0-9.]* ns without an access (ce_in 0))
 	@$(call bench_fault,vout_read_gate_open,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_vout_fifo.u_ram.u_macro.u_read_clock_check: rclk edge at [0-9.]* ns without an access (ren_in 0))
-	@echo "fault_macro_gate: both runs fail on the clock edge check, as they must"
+	@$(call bench_fault,prefetch_clock_inverted,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_stream_region.u_reader.g_frame\[1\].u_odd.u_macro.u_clock_check: clk edge at [0-9.]* ns off the rising edge of its clock)
+	@echo "fault_macro_gate: the three runs fail on the clock edge checks, as they must"
 
 # The LUT banks read every pixel again
 fault_lut_reuse_off:

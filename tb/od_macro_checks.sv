@@ -57,14 +57,16 @@ module od_bench_resets (
 endmodule
 
 // ============================================================================
-// Clock edges without an access
+// Clock edges
 // ============================================================================
 
-// In func every macro clock edge must come with that pin's own access. The
-// check stands aside while scan_mode is high, since every gate is then open.
-// A failure ends the run, as the testbench's own checks do, so that the log
-// stays short.
-module od_clock_access_check #(
+// In func every macro clock edge must come with that pin's own access, and
+// must fall at a rising edge of the pin's clock, so that clock is high at
+// every edge. The bench clocks that were high at every edge so far are kept,
+// and none may be left. Both checks stand aside while scan_mode is high,
+// since every gate is then open. A failure ends the run, as the testbench's
+// own checks do, so that the log stays short.
+module od_clock_edge_check #(
   parameter string PIN    = "clk",
   parameter string ACCESS = "ce_in"
 ) (
@@ -72,7 +74,8 @@ module od_clock_access_check #(
   input logic access
 );
 
-  logic armed;
+  logic       armed;
+  logic [3:0] high_at_edges = 4'b1111;
 
   od_bench_resets u_resets (
     .armed         (armed),
@@ -80,10 +83,20 @@ module od_clock_access_check #(
   );
 
   always @(posedge clock) begin
-    if (armed && dholak_od_tb.dut_scan_mode === 1'b0 && access !== 1'b1) begin
-      $error("MACRO CLOCK FAIL %m: %s edge at %0.3f ns without an access (%s %b)", PIN, $realtime, ACCESS,
-             access);
-      $finish;
+    if (armed && dholak_od_tb.dut_scan_mode === 1'b0) begin
+      if (access !== 1'b1) begin
+        $error("MACRO CLOCK FAIL %m: %s edge at %0.3f ns without an access (%s %b)", PIN, $realtime, ACCESS,
+               access);
+        $finish;
+      end
+
+      high_at_edges &= {dholak_od_tb.core_clk, dholak_od_tb.pix_in_clk, dholak_od_tb.pix_out_clk,
+                        dholak_od_tb.mem_clk};
+      if (high_at_edges == 4'b0000) begin
+        $error("MACRO CLOCK FAIL %m: %s edge at %0.3f ns off the rising edge of its clock, since no bench clock was high at it and at every earlier edge",
+               PIN, $realtime);
+        $finish;
+      end
     end
   end
 
@@ -116,29 +129,30 @@ module od_lut_bank_check (
     .core_settling (core_settling)
   );
 
+  od_clock_edge_check #(
+    .PIN    ("clk"),
+    .ACCESS ("ce_in")
+  ) u_clock_check (
+    .clock  (clock),
+    .access (enable)
+  );
+
   always @(negedge dholak_od_tb.dut_core_rst_n) last_valid = 1'b0;
 
   always @(posedge clock) begin
     core_reset = dholak_od_tb.dut_core_rst_n !== 1'b1 || core_settling;
     if (dholak_od_tb.dut_scan_mode !== 1'b0) begin
       last_valid = 1'b0;
-    end else begin
-      if (armed && enable !== 1'b1) begin
-        $error("MACRO CLOCK FAIL %m: clk edge at %0.3f ns without an access (ce_in %b)", $realtime, enable);
+    end else if (enable === 1'b1 && write === 1'b0) begin
+      if (armed && !core_reset && last_valid && address == last_address) begin
+        $error("LUT READ FAIL %m: read of address %0d at %0.3f ns repeats the bank's own last read with no write to the bank or core reset between",
+               address, $realtime);
         $finish;
       end
-
-      if (enable === 1'b1 && write === 1'b0) begin
-        if (armed && !core_reset && last_valid && address == last_address) begin
-          $error("LUT READ FAIL %m: read of address %0d at %0.3f ns repeats the bank's own last read with no write to the bank or core reset between",
-                 address, $realtime);
-          $finish;
-        end
-        last_valid   = !core_reset;
-        last_address = address;
-      end else if (enable === 1'b1 || core_reset) begin
-        last_valid = 1'b0;
-      end
+      last_valid   = !core_reset;
+      last_address = address;
+    end else if (enable === 1'b1 || core_reset) begin
+      last_valid = 1'b0;
     end
   end
 
@@ -155,7 +169,7 @@ bind fakeram7_256x32 od_lut_bank_check u_lut_bank_check (
   .address (addr_in)
 );
 
-bind fakeram_256x128 od_clock_access_check #(
+bind fakeram_256x128 od_clock_edge_check #(
   .PIN    ("clk"),
   .ACCESS ("ce_in")
 ) u_clock_check (
@@ -163,7 +177,7 @@ bind fakeram_256x128 od_clock_access_check #(
   .access (ce_in)
 );
 
-bind fakeregfile_64x64 od_clock_access_check #(
+bind fakeregfile_64x64 od_clock_edge_check #(
   .PIN    ("wclk"),
   .ACCESS ("wen_in")
 ) u_write_clock_check (
@@ -171,7 +185,7 @@ bind fakeregfile_64x64 od_clock_access_check #(
   .access (wen_in)
 );
 
-bind fakeregfile_64x64 od_clock_access_check #(
+bind fakeregfile_64x64 od_clock_edge_check #(
   .PIN    ("rclk"),
   .ACCESS ("ren_in")
 ) u_read_clock_check (
@@ -179,7 +193,7 @@ bind fakeregfile_64x64 od_clock_access_check #(
   .access (ren_in)
 );
 
-bind fakeregfile_128x64 od_clock_access_check #(
+bind fakeregfile_128x64 od_clock_edge_check #(
   .PIN    ("wclk"),
   .ACCESS ("wen_in")
 ) u_write_clock_check (
@@ -187,7 +201,7 @@ bind fakeregfile_128x64 od_clock_access_check #(
   .access (wen_in)
 );
 
-bind fakeregfile_128x64 od_clock_access_check #(
+bind fakeregfile_128x64 od_clock_edge_check #(
   .PIN    ("rclk"),
   .ACCESS ("ren_in")
 ) u_read_clock_check (
