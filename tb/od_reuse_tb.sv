@@ -2,6 +2,39 @@
 // od_reuse_tb.sv  Directed test of LUT read reuse across table writes
 // ============================================================================
 
+// ============================================================================
+// LUT bank reads
+// ============================================================================
+
+// Counted by a module bound to the LUT bank macro model, at its own clock,
+// so that no path inside the block is named and a flattened netlist serves
+// as well as the RTL
+package od_reuse_pkg;
+  int bank_reads = 0;
+endpackage
+
+module od_bank_read_count (
+  input logic clock,
+  input logic enable,
+  input logic write
+);
+
+  always @(posedge clock) begin
+    if (enable === 1'b1 && write === 1'b0) od_reuse_pkg::bank_reads++;
+  end
+
+endmodule
+
+bind fakeram7_256x32 od_bank_read_count u_read_count (
+  .clock  (clk),
+  .enable (ce_in),
+  .write  (we_in)
+);
+
+// ============================================================================
+// Testbench
+// ============================================================================
+
 module od_reuse_tb;
 
   import dholak_pkg::*;
@@ -333,20 +366,6 @@ module od_reuse_tb;
     end
   end
 
-  // LUT bank reads, counted at each macro's own clock. They are read inside
-  // the block only to show that the banks skip their reads on a flat field;
-  // every verdict on the output rests on the ports and the model.
-  int  bank_reads = 0;
-
-  for (genvar b = 0; b < 12; b++) begin : g_bank_reads
-    always @(posedge dut.u_lut_region.u_banks.g_bank[b].u_bank.macro_clk) begin
-      if (dut.u_lut_region.u_banks.g_bank[b].u_bank.ce === 1'b1 &&
-          dut.u_lut_region.u_banks.g_bank[b].u_bank.we === 1'b0) begin
-        bank_reads++;
-      end
-    end
-  end
-
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -526,7 +545,7 @@ module od_reuse_tb;
     stimulus.add_words(packets);
     blank(1500.0);
 
-    reads_before = bank_reads;
+    reads_before = od_reuse_pkg::bank_reads;
     send_flat_frame(level);
     frame = last_frame();
     blank(1500.0);
@@ -538,12 +557,12 @@ module od_reuse_tb;
     with_old  = model.expected_pixel(frame, 0, 0);
     frame.lut = own_lut;
     $display("%0.3f ns: %s: frame %0d, %0d packets, first pixel %08h with the new table and %08h with the old, %0d bank reads for %0d pixels",
-             $realtime, what, frame.id, banks_written, with_new, with_old, bank_reads - reads_before,
+             $realtime, what, frame.id, banks_written, with_new, with_old, od_reuse_pkg::bank_reads - reads_before,
              frame.pixel.size());
     if (with_new == with_old) fail($sformatf("%s: the new points change no output pixel, so the case shows nothing", what));
-    if (bank_reads - reads_before != banks_written) begin
+    if (od_reuse_pkg::bank_reads - reads_before != banks_written) begin
       fail($sformatf("%s: %0d bank reads in the flat frame after %0d banks were written", what,
-                     bank_reads - reads_before, banks_written));
+                     od_reuse_pkg::bank_reads - reads_before, banks_written));
     end
   endtask
 
