@@ -91,10 +91,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Global placement leaves some flops in the channels between macros, which
+# have no rows, and legalization then moves them tens of microns. The cover
+# therefore takes each flop where a trial legalization puts it, and the
+# global placement is restored afterwards.
+set global_places {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend global_places [list $inst {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+detailed_placement
+
 # Flops by branch, and the clock net that most of each branch's flops share
 set places_file [file join $build_dir spare_places.txt]
 set places [open $places_file w]
-puts $places "# flop NAME BRANCH X Y and spare NAME GROUP X Y, cell centres in um after global placement"
+puts $places "# flop NAME BRANCH X Y and spare NAME GROUP X Y, cell centres in um after a trial legalization"
 set net_votes [dict create]
 set spare_insts {}
 foreach inst [$block getInsts] {
@@ -118,6 +130,12 @@ foreach inst [$block getInsts] {
   puts $places [format "flop %s %s %.3f %.3f" [string map {" " _} [$inst getName]] $branch {*}$place]
 }
 close $places
+foreach place $global_places {
+  lassign $place inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 if {[dict size $moved] == 0} {
   error "no enable flop found behind the regional gates"
 }

@@ -55,8 +55,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
 # Floorplan
 # ============================================================================
 
-# Cells and macros over the core less the keep-out
-set core_utilization  0.53
+# Cells and macros over the core less the keep-out. The outline is frozen, so
+# this follows the netlist: 53 % up to release 4.1, 54 % with the SRAM clock
+# gates and the LUT read reuse of 5.0.
+set core_utilization  0.54
 set aspect_limit      1.3
 
 # Outline fixed at RTL freeze: die 194.400 x 174.960 um
@@ -123,12 +125,13 @@ set m6_m7_cut_pitch   {0.078 0.078}
 # ============================================================================
 
 # One group's content, by master and count; each row of a group has a tie
-# cell that holds the inputs of the cells beside it low. All are of the
+# cell that holds the inputs of the cells beside it low. Seven branches meet
+# at some groups, so a group holds seven spare flops. All are of the
 # threshold flavour that synthesis maps first, so that a patch that
 # synthesis computes maps onto them as it stands.
 set spare_cells {
   INVx1 4  INVx2 2  BUFx2 2  BUFx4 1  NAND2x1 2  NOR2x1 2  AND4x1 1  OR4x1 1
-  AO21x1 1  AO22x1 2  AO32x1 2  OA21x2 1  OA22x2 1  XOR2x1 1  XNOR2x1 1  SDFHx1 6
+  AO21x1 1  AO22x1 2  AO32x1 2  OA21x2 1  OA22x2 1  XOR2x1 1  XNOR2x1 1  SDFHx1 7
 }
 set spare_flop        SDFHx1
 set spare_tie         TIELOx1
