@@ -424,9 +424,8 @@ check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chain
 
 # The same check with one group's spare flops moved onto another branch's
 # clock must fail, on the flops' branch and on the branch that lost them: the
-# group beside the output FIFO holds one of the two spare flops of pix_out_clk
-# and the output region's one in reach of its flops by the output gate
-SPARE_WRONG_GROUP  = spare_g12
+# group south of the output FIFO holds both spare flops of the output region
+SPARE_WRONG_GROUP  = spare_g09
 SPARE_WRONG_BRANCH = codec
 
 check_spares_branch_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(BUILD)/spare_branches.txt
