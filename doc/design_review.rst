@@ -17,6 +17,10 @@ run that produced it. The faster core grade of release 4.0 (``core_clk`` at
 1.25 GHz on the same layout) was reviewed the same way, at the faster core,
 at limits and mode changes, and against the budgets. Rows R26 to R28 are
 its findings, and row R29 covers a case that release 3.0 left unsimulated.
+The power recovery of release 5.0 (a clock gate on every SRAM clock pin and
+LUT read reuse) was reviewed by working cases in ordinary operation, at
+resets, writes and mode changes, and against the budgets. Rows P1 to P3
+are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +471,61 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
      - Closed. pix_in and pix_out runs fail on 3.0
        (read bursts after the reset), all pass on 4.0
        (run R18)
+   * - P1
+     - Reuse decided per channel and checked per bank. Pixel A at
+       (N-2, N-1, N) = (300, 400, 520) is cell (2, 3, 4) and pixel B at
+       (390, 400, 520) is cell (3, 3, 4). The odd-i banks keep their
+       words and the even-i banks change, so a per-channel decision reads
+       all four and the odd-i banks repeat their last read, which a
+       per-bank check rejects on a correct design.
+     - high
+     - The decision is made for each bank: a bank skips its read when its
+       own address repeats and it was not written or reset since
+       (specification, section 5.4). The check exempts a core reset and a
+       write to that bank.
+     - ``tb/od_macro_checks.sv``, bound to every macro model, in ``make
+       macro_checks`` (all twelve bench runs at 0.8 and 0.8888 ns) and as
+       an extra bench of the sign-off's coverage and mutants; ``make
+       fault_lut_reuse_off`` (the skip never taken) must fail on the
+       repeated-read check; the sustained run's repeated-read share by
+       ``make lut_reuse``.
+     - Closed. 37.8 % of reads repeat on 4.1's RTL, none on 5.0's; the
+       fault run fails as it must (run R20)
+   * - P2
+     - The equal flag alone. After a LUT packet rewrites the table in
+       blank, the first black pixel of the next frame compares equal with
+       the address left by the last black pixel of the frame before, so
+       the read is skipped and the border uses the old table's corners.
+       In four-state simulation the address register is unknown after
+       reset, and so are the compare and the bank's gate enable.
+     - high
+     - A last-read-valid flop per bank, cleared by a core reset and by any
+       write to that bank and set by a read. A read is skipped only while
+       it is set and the address is equal.
+     - ``make reuse_rewrite`` (``tb/od_reuse_tb.sv``): a flat field, a LUT
+       packet that changes that cell's points, then the same field, every
+       pixel judged by the model; ``make fault_reuse_rewrite`` with a
+       write that leaves the flop set must fail. ``make reset_x`` and
+       ``make reset_x_netlist`` with ``tb/gate_enable_x.sv``: no clock
+       gate enable unknown after reset; ``make fault_read_valid_reset``
+       without the flop's reset must fail.
+     - Closed. Directed run passes, its fault run fails on the first
+       pixel; 24 macro gate enables known on the RTL and the final
+       netlist (run R20)
+   * - P3
+     - Some gates cannot sit at their pins. The prefetch pairs fill 33.44
+       of 44 um, so one pin of each pair faces a strip under 14 um or the
+       die edge, both without rows, and the nearest row is about 27 um
+       away. A gate fixed at the pin coordinates lies off every row and
+       legalization fails. The LUT columns are alike.
+     - low
+     - Each gate goes to the free row site nearest its pins, found by a
+       query over the rows, and is fixed before the tree is built
+       (``flow/cts.tcl``). Its output net may run over the neighbouring
+       macro on M5 and above. The tree builder balances the gate and its
+       net as the sink's delay.
+     - ``make clock_report`` and ``make clock_report_1125``: every SRAM
+       pin within the insertion and skew limits, each macro gate's output
+       net length and enable slack at its own clock arrival, the gating
+       levels of every SRAM pin.
+     - Closed. See run R20 for the figures

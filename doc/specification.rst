@@ -631,6 +631,31 @@ the other domains' clocks do not enter this length. An access in the first cycle
 is dropped until the handshake is complete. No port accepts a transfer
 while the logic behind it is in reset.
 
+5.4 Read reuse
+--------------
+
+A bank is read only when its word can have changed. Each bank keeps a
+last-read-valid flag, which a core reset and any write to that bank clear
+and which a read sets. While the flag is set and the bank's address for the
+next pixel equals that of its own last read, the bank is not enabled and
+its read port still holds the word. The decision is made for each bank
+alone, since a pixel whose i or j crosses a cell edge changes the address
+of only two of a channel's four banks.
+
+The address compare is made from the values entering the aligned-pixel
+register and is registered with it (``lut_reuse``), so the read stage
+gains only the flag and a gate. The last read address is kept on the
+aligned stage's clock, which is clocked on the edge that follows every
+valid aligned pixel, and the flag on the LUT region's clock, which is
+clocked for every read and write. After a reset the flag is clear, so each
+bank enable is known from the first cycle although the compare registers
+have no reset.
+
+On the sustained workload at 0.8 ns, 37.8 % of the LUT bank reads in the
+active window (44.3 % over the whole run) repeat the bank's last read
+address with no write or reset between (``make lut_reuse``, run R20), and
+the same count on the 5.0 RTL finds none.
+
 9. Implementation
 =================
 
@@ -656,6 +681,14 @@ In vertical blank only the input region (configuration), the lut region
 (LUT writes) and the stream region (first-line prefetch) wake, and only
 while they have work. The reset synchronizers, the FIFO pointer
 synchronizers and the enable flops are always clocked.
+
+Inside its region each SRAM macro clock pin has a gate of its own, which
+passes only the cycles in which that pin reads or writes (section 9.3).
+A macro pin on ``core_clk`` therefore sees two gating levels and a flop
+one. The macros on ``mem_clk``, ``pix_in_clk`` and ``pix_out_clk`` see
+one level. In vertical blank no macro clock pin toggles on the workload,
+where in release 4.1 the ``mem_clk``, ``pix_in_clk`` and ``pix_out_clk``
+pins ran throughout.
 
 9.2 Fraction width
 ------------------
@@ -692,6 +725,30 @@ Count  Macro                   Wrapper          Use
                                                 each
 2      fakeregfile_128x64      fifo_ram_128x64  Input and output pixel FIFOs
 =====  ======================  ===============  ===================================
+
+Every macro clock pin is clocked through a clock gate (``clock_gate``)
+whose enable is that pin's own access enable and which passes every edge
+while ``scan_mode`` is high. The two halves of an AXI FIFO share their
+enables and so share a gate on each side. There are 24 macro gates, listed
+in the following table.
+
+=====  ====================  =============================================
+Gates  Clock                 Macro pins
+=====  ====================  =============================================
+12     ``lut_clk``           LUT banks, enabled by ``ce``
+4      ``stream_clk``        Prefetch buffers, enabled by ``ce``
+2      ``stream_clk``        AXI FIFO core sides (write FIFO ``wen``, read
+                             FIFO ``ren``), two macros each
+1      ``input_clk``         Input FIFO read side, ``ren``
+1      ``output_clk``        Output FIFO write side, ``wen``
+2      ``mem_clk``           AXI FIFO memory sides, two macros each
+1      ``pix_in_clk``        Input FIFO write side, ``wen``
+1      ``pix_out_clk``       Output FIFO read side, ``ren``
+=====  ====================  =============================================
+
+A ``core_clk`` macro pin is therefore behind two gates, its region's and
+its own, and a flop behind one. A macro model holds its read data while it
+is not enabled, so the gates change no function.
 
 9.4 Scan
 --------
