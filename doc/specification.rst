@@ -887,7 +887,7 @@ are planned on the floorplan, placed and fixed before global placement,
 and kept from repair, resizing, buffering and sweeps through to the final
 database. Their cells are named ``spare_gNN_*``.
 
-**Content.** Every group holds the same 34 cells, all of the RVT flavour
+**Content.** Every group holds the same 35 cells, all of the RVT flavour
 that synthesis maps first, so that a patch that synthesis computes maps
 onto them as it stands:
 
@@ -917,15 +917,15 @@ OA22x2       1      OR-AND, the dual of AO22.
 XOR2x1       1      A comparison with a constant or another field, a parity
                     or a counter bit.
 XNOR2x1      1      An equality bit.
-SDFHx1       6      New state or pipeline bits, as scan flops so that the
-                    chains and their test stay whole. Six, because up to six
-                    clock branches meet at a group that alone serves its part
-                    of the core (below, "Spare flops").
+SDFHx1       7      New state or pipeline bits, as scan flops so that the
+                    chains and their test stay whole. Seven, because up to
+                    seven clock branches meet at a group that alone serves
+                    its part of the core (below, "Spare flops").
 TIELOx1      4      One in each row of the group, holding low the inputs of
                     the cells beside it.
 ===========  =====  ===========================================================
 
-A group is 30 spare cells and 4 tie cells, 4.32 x 1.08 um in four rows.
+A group is 31 spare cells and 4 tie cells, 4.70 x 1.08 um in four rows.
 
 **Reach.** Every logic cell of the block (taps, fillers, tie cells and the
 clock trunk aside) lies within 25 um, Manhattan, from its centre to the
@@ -935,18 +935,20 @@ whole group, and a state bit on the right clock, within a short wire. The
 groups are planned on the rows rather than on the cells as placed, so
 that the reach holds for any placement. The rows are covered at 23 um,
 2 um inside the reach, because the branches are covered from the groups
-after global placement and their flops still move in detailed placement
-and repair (below). The rows take 14,027 um2, and a 23 um reach covers a
+at scan stitching and their flops still move in detailed placement and
+repair (below). The rows take 14,027 um2, and a 23 um reach covers a
 diamond of 1,058 um2, so 14 groups would do on an open core. The macros,
 the keep-out and the strips between them leave rows of many shapes, the
 narrow channels of the LUT banks and the rows along the edges among them,
-and the plan needs 37 groups. It is drawn by ``scripts/spare_plan.py``: in
+and the plan needs 36 groups. It is drawn by ``scripts/spare_plan.py``: in
 coordinates u = x + y and v = x - y a Manhattan ball is a square, so the
 rows are covered by squares in strips, each group is moved to the nearest
 place where its four rows are free, the rows are sampled again at 23 um,
 and groups that no point needs are dropped. The cover is tried at reaches
-from 23 um down to 20 um, so that the moves keep every point in reach, and
-the plan with the fewest groups is kept.
+from 23 um down to 20 um, with the strips along u and along v, so that the
+moves keep every point in reach, and the plan with the fewest groups is
+kept (in run R20 that is 20 um with strips along v). In run R20 every one
+of the 46,738 logic cells lies within 22.98 um of a whole group.
 
 The groups therefore follow the row area, which follows the data flow:
 the codec, stream and interpolation logic in the middle and south of the
@@ -964,21 +966,27 @@ later metal-only change rewires only D and Q and finds the flop on its
 own clock, enable and chain, with the tree balanced around it. The chains
 still do not mix clocks, and the 16 chain ports are unchanged: the spare
 flops on ``pix_in_clk``, ``pix_out_clk`` and ``mem_clk`` lengthen the one
-chain of each of those clocks. Their D pins are tied low.
+chain of each of those clocks. Their D pins are tied low. The 24 SRAM
+clock gates (section 9.3) drive macro pins only, so their branches have no
+logic for a spare flop to join and take none.
 
 The branch of a flop is known only after global placement, and the spare
 flops must be fixed before it, so the two steps are split. The spare
-plan gives every group six flops and no clock. Scan stitching, after
+plan gives every group seven flops and no clock. Scan stitching, after
 global placement, assigns each spare flop to a branch by
 ``scripts/spare_branches.py``, with the following rules:
 
 #. A branch is covered at 23 um, the reach less the 2 um margin, from the
-   spare flops as placed to its flops as placed. The margin is kept for
-   detailed placement and repair, which move flops after the stitch (in
-   run R18 no branch's worst distance grew by more than 0.44 um from the
-   stitch to the final database, 3.0: 0.26 um, run R17). The rows are
-   covered at the same 23 um, so any branch can be covered from the
-   groups, whatever its shape.
+   spare flops to its flops as a trial legalization places them. Global
+   placement leaves some flops in the channels between macros, which have
+   no rows, and legalization then moves them by tens of microns. The
+   stitch therefore legalizes the placement, takes every position, and
+   restores the global placement for the stages that follow. The margin is
+   kept for detailed placement and repair, which move flops after the
+   stitch (in run R20 no branch's worst distance grew by more than
+   0.97 um from the stitch to the final database, 4.1: 0.44 um, run R18).
+   The rows are covered at the same 23 um, so any branch can be covered
+   from the groups, whatever its shape.
 #. The branches with the fewest flops are covered first, since they have
    the fewest places to take a spare flop from. Each step takes the spare
    flop that brings the most flops of the branch into reach, and of equal
@@ -997,13 +1005,22 @@ global placement, assigns each spare flop to a branch by
 #. The five enable flops are taken at the centre of their gate's clock
    pins, where the clock tree stage puts them beside the gate.
 
+The stitch applies the last rule to every clock gate on ``core_clk``,
+the SRAM clock gates included. A macro gate's enable is formed by logic,
+and the flop found behind it (``u_cfg_decoder.lw_bank[0]``, for example)
+is then taken at the macro's clock pin, where it is not placed. In run
+R20 this put three flops of the input region, two of the stream region
+and one of the codec region 28.5 to 80.3 um from their branches' spare
+flops at the stitch, which reports them as beyond reach. On the final
+database every one of them is within reach (below).
+
 The count per branch follows from the area its flops cover and from
 where the rows allow the groups. A branch whose flops fill an area A
 would need A / 1,058 um2 spare flops if they could stand anywhere. The
 groups stand where the rows are free, so the cover takes about twice
 that for the large branches, and up to five times for the small ones,
 the ungated ``core_clk`` among them, whose flops lie in small clusters
-far apart (below). The following table gives the counts of run R18: the
+far apart (below). The following table gives the counts of run R20: the
 flops of each branch, the area of the 10 um squares that hold them, the
 spare flops that the cover takes, the spare flops in all with the
 majority ones, and the worst distance from a flop to the nearest spare
@@ -1013,57 +1030,61 @@ flop of its branch on the final database.
 Branch           Flops  Area    Cover  In all  Worst
                         (um2)                  (um)
 ===============  =====  ======  =====  ======  =====
-codec            4,232  10,100  20     68      22.73
-lut              2,281  5,800   12     80      22.46
-stream           1,606  5,700   15     24      22.63
-input            688    2,500   6      11      21.55
-output           145    700     2      2       22.49
-``core_clk``     247    3,600   11     11      23.22
-``pix_in_clk``   106    1,400   7      7       22.30
-``pix_out_clk``  141    900     2      2       21.22
-``mem_clk``      607    1,900   7      17      21.92
+codec            4,352  11,100  23     117     22.14
+lut              2,293  6,300   14     66      22.19
+stream           1,606  5,300   11     22      21.98
+input            688    3,000   8      8       22.25
+output           145    700     2      2       19.01
+``core_clk``     247    3,300   12     12      20.25
+``pix_in_clk``   106    1,400   7      13      21.60
+``pix_out_clk``  141    1,100   3      3       18.85
+``mem_clk``      607    1,800   5      9       19.98
 ===============  =====  ======  =====  ======  =====
 
-In run R18, 24 of the 37 groups carry flops of two to five branches
-(3.0: 22, run R17). A trial with five flops a group, on a netlist of
-release 3.0 before its last RTL change, left codec flops beside the input
-FIFO out of reach, since six branches meet at the one group there
-(``pix_in_clk``, the ungated synchronizers of the FIFO, input, lut, codec
-and stream), hence six.
+In run R20, 25 of the 36 groups carry flops of two to five branches
+(4.1: 24 of 37, run R18). Six flops a group served releases 3.0 to 4.1,
+where six branches met at the one group beside the input FIFO. On the
+first layout of release 5.0 the codec encoder flops had moved into the
+crossroads at x 110 to 135 um and y 30 to 60 um. Seven branches then met
+at group ``spare_g11``, whose six flops had gone to the other six, and
+the check found 252 codec flops beyond 25 um (worst 37.7 um), hence
+seven. With seven, a later trial failed on one flop only,
+``u_codec_region.u_align.al_n2[7]``, which global placement had left in a
+LUT bank channel and legalization moved by 86 um, hence the trial
+legalization of the first rule.
 
 The ungated ``core_clk`` flops are few and scattered, in four clusters
 and beside the gates. The following table gives where they lie in run
-R17 (release 3.0), after global placement.
+R20, as the trial legalization of scan stitching places them.
 
 =====================================================  =====  ===============  ==============
 Cluster                                                Flops  x (um)           y (um)
 =====================================================  =====  ===============  ==============
-AXI FIFO synchronizers, stream error and wake flops    156    100 to 128       16 to 56
-Output FIFO read pointer synchronizer, level flag      38     163 to 180       42 to 70
-Status flags, input control, decoder, core reset       23     78 to 116        64 to 92
-Input FIFO pointer synchronizers                       24     78 to 95         92 to 164
+AXI FIFO synchronizers, stream error and wake flops    160    96 to 124        14 to 69
+Output FIFO read pointer synchronizer, restart, level  38     150 to 178       44 to 60
+Status flags, input control, decoder, core reset       20     78 to 137        51 to 123
+Input FIFO pointer synchronizers                       24     74 to 102        84 to 158
 Enable flops, each beside its regional gate            5      \-               \-
 =====================================================  =====  ===============  ==============
 
-The cover still reaches every one of them within 25 um with 11 spare
+The cover still reaches every one of them within 25 um with 12 spare
 flops, so the branch is held to the reach like the others, and no branch
 needs a figure of its own. The check can hold a named branch to its own
 worst distance (``spare_scattered_branch`` in the flow settings) should a
-later netlist scatter one beyond the cover's reach. In run R18 the
-branch's worst flop, in the input FIFO's write pointer synchronizer, lies
-23.22 um from a spare flop of the branch, 0.44 um further than the
-branch's worst at the stitch (3.0: 23.19 um, run R17).
+later netlist scatter one beyond the cover's reach. In run R20 the
+branch's worst flop, the output FIFO write side's restart flag
+(``u_vout_fifo.u_write_restart.ready``), lies 20.25 um from a spare flop
+of the branch (4.1: 23.22 um, run R18).
 
-The spare flops cost clock sinks. In run R18 the 222 spare flops stand
-beside 10,053 other flops: 185 behind the regional gates, 11 on the
-ungated ``core_clk`` and 26 on the other three clocks (3.0: 182, 11 and
-29 beside 9,766, run R17). That leaves 97.3 % of the ``core_clk`` flops
-(9,137 of 9,395) behind a regional gate (3.0: 97.2 %, run R17; 2.0:
-97.4 %). The ``core_clk`` tree has 280.3 ps of insertion delay and
-34.7 ps of skew at the slow corner (3.0: 281.3 ps and 23.1 ps, run R17;
-2.0: 278.0 ps and 21.3 ps). The other clocks' trees take their spare
-flops as ordinary sinks. The following table gives their trees at the
-slow corner.
+The spare flops cost clock sinks. In run R20, 215 spare flops are behind
+the regional gates, 12 on the ungated ``core_clk`` and 25 on the other
+three clocks, beside 10,185 other flops (4.1: 185, 11 and 26 beside
+10,053, run R18). That leaves 97.3 % of the ``core_clk`` flops (9,299 of
+9,558) behind a regional gate, as in 4.1. With the SRAM clock gates, the
+``core_clk`` tree has 315.1 ps of insertion delay, at a LUT bank's clock
+pin, and 44.1 ps of skew at the slow corner (4.1: 280.3 ps and 34.7 ps,
+run R18). The other clocks' trees take their spare flops as ordinary
+sinks. The following table gives their trees at the slow corner.
 
 ===============  =======  =====  ===============  =========
 Clock            Layout   Sinks  Insertion delay  Skew (ps)
@@ -1072,17 +1093,20 @@ Clock            Layout   Sinks  Insertion delay  Skew (ps)
 ``pix_in_clk``   2.0      107    124.0            5.2
 ``pix_in_clk``   R17      119    123.5            7.5
 ``pix_in_clk``   R18      114    116.2            4.5
+``pix_in_clk``   R20      120    127.1            4.9
 ``pix_out_clk``  2.0      142    76.5             2.1
 ``pix_out_clk``  R17      144    78.1             6.7
 ``pix_out_clk``  R18      144    79.4             6.8
+``pix_out_clk``  R20      145    94.4             2.5
 ``mem_clk``      2.0      611    108.4            7.7
 ``mem_clk``      R17      626    114.8            6.6
 ``mem_clk``      R18      628    118.4            7.7
+``mem_clk``      R20      620    129.5            8.0
 ===============  =======  =====  ===============  =========
 
 The 2.0 figures are read by the same report from the released 2.0
 layout, which has no spare flops on these clocks. The sinks include the
-FIFO macros' clock pins.
+FIFO macros' clock pins, which in run R20 are behind their own gates.
 
 In the chains, shift tests each spare flop's scan path and clock. Their
 tied D pins and the spare gates, whose outputs are open, cannot be
@@ -1100,9 +1124,9 @@ freed while the trunk and the trees connect their clock pins (the spare
 flops on the ungated ``core_clk`` move below the branch point with the
 other leaves), and are held again at once.
 
-**Share.** In run R18 the 1,258 spare cells are 2.69 % of the 46,761
-standard cells of the final layout and 2.32 % of their area (3.0: 2.72 %
-of 46,207 and 2.36 %, run R17). The share must stay between 1.5 % and
+**Share.** In run R20 the 1,260 spare cells are 2.63 % of the 47,998
+standard cells of the final layout and 2.39 % of their area (4.1: 2.69 %
+of 46,761 and 2.32 %, run R18). The share must stay between 1.5 % and
 3 %.
 
 **Checks.** ``make check_spares`` reads the final database, the plan and
@@ -1115,16 +1139,20 @@ cell; the share; and for each branch its spare flops and the worst
 distance from a flop of the branch to its nearest spare flop of that
 branch. It fails where a branch with flops has fewer than two spare
 flops, or where a flop lies beyond 25 um (a branch named as scattered
-beyond its own figure). ``make check_spares_fault`` removes one group from
-the database and sees the check fail on the missing cells and on reach.
-``make check_spares_branch_fault`` moves the six spare flops of
-``spare_g12``, which holds one of the two spare flops of ``pix_out_clk``
-and the output region's spare flop that reaches its flops by the output
-gate, onto the codec clock. The check then fails on the flops' branch, on the group,
-which is no longer whole, and on the branches that lose spare flops
-there: ``pix_out_clk`` with one spare flop left, and the output region,
-the LUT region and the ungated ``core_clk`` on reach.
-All three run in ``make signoff``.
+beyond its own figure). A branch below a clock gate that drives only SRAM
+clock pins needs no spare flop, and the check lists each such gate by
+name (24 in run R20). ``make check_spares_fault`` removes one group
+(``spare_g15``) from the database and sees the check fail on the missing
+cells and on reach. ``make check_spares_branch_fault`` moves the seven
+spare flops of ``spare_g09``, which holds both spare flops of the output
+region, one of the three of ``pix_out_clk``, one of the ungated
+``core_clk`` and three of the LUT region, onto the codec clock. The check
+then fails on the flops' branch, on the ``pix_out_clk`` chain that now
+holds a ``core_clk`` flop, on the group, which is no longer whole, and on
+the branches that lose spare flops there: the output region with none
+left, and ``pix_out_clk``, the LUT region and the ungated ``core_clk`` on
+reach. In run R20 both fault runs fail in this way. All three run in
+``make signoff``.
 
 9.9 Timing at 800 ps
 --------------------
