@@ -9,7 +9,7 @@ Dholak-OD integration notes
 Dholak-OD is one flat hard block of 194.40 x 174.96 um, placed between the
 receiver's video pipeline (west) and the panel-link transmitter (east),
 with the NoC register slice against its south edge. These notes describe
-release 4.0. Coordinates in this document are in um from the lower-left
+release 5.0. Coordinates in this document are in um from the lower-left
 corner of the die. The core is inset 2.16 um from the die edge. The block
 uses M1 to M7, and the layers above M7 are the chip's.
 
@@ -89,7 +89,7 @@ pix_out_clk  east   M6     194.400, 67.344  597 MHz    1675.0  50.3   8
 mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
 ===========  =====  =====  ===============  =========  ======  =====  ====
 
-Release 4.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
+Release 5.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
 layout also runs at 1.125 GHz (888.8 ps), the grade of releases 1.0 to
 3.0. The chip may clock the block at either grade, and each grade has its
 own constraints (section 9). Only the ``core_clk`` period and the budgets
@@ -110,20 +110,58 @@ Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock arrival from the pin at the block's
 registers and macros, from the earliest to the latest sink, is given in
-the following table for the 4.0 layout (run R18) and the 3.0 layout
-(run R17), both read by ``make clock_report`` as late-derated arrivals
-with the 5 % derates, one corner a session. The ``core_clk`` arrivals of
-4.0 lie 9 to 14 ps earlier at the slow corner, so a chip balanced to 3.0
-must take the 4.0 arrivals when it takes 4.0.
+the following table for the 5.0 layout (run R20) and the layout of 4.0
+and 4.1 (run R18), both read by ``make clock_report`` as late-derated
+arrivals with the 5 % derates, one corner a session.
 
 =============  ==============  ==============  ==============  ==============
-Clock          Slow, 4.0 (ps)  Slow, 3.0 (ps)  Fast, 4.0 (ps)  Fast, 3.0 (ps)
+Clock          Slow, 5.0 (ps)  Slow, 4.1 (ps)  Fast, 5.0 (ps)  Fast, 4.1 (ps)
 =============  ==============  ==============  ==============  ==============
-core_clk       244.6 to 271.9  258.2 to 281.3  148.9 to 165.8  151.7 to 173.4
-pix_in_clk     106.4 to 119.7  116.0 to 123.5  60.0 to 69.7    65.9 to 71.9
-pix_out_clk    78.0 to 80.4    71.3 to 78.1    43.6 to 46.1    40.5 to 43.9
-mem_clk        98.2 to 109.3   108.2 to 114.8  57.1 to 64.8    62.0 to 67.4
+core_clk       271.0 to 315.1  244.6 to 271.9  160.0 to 188.9  148.9 to 165.8
+pix_in_clk     122.2 to 127.1  106.4 to 119.7  68.7 to 73.0    60.0 to 69.7
+pix_out_clk    91.9 to 94.4    78.0 to 80.4    52.2 to 54.6    43.6 to 46.1
+mem_clk        121.5 to 129.5  98.2 to 109.3   68.1 to 74.3    57.1 to 64.8
 =============  ==============  ==============  ==============  ==============
+
+The latest ``core_clk`` sinks of 5.0 are LUT bank clock pins behind their
+own gates (section 2.1). The ``core_clk`` flops alone lie between
+271.0 ps and 293.8 ps at the slow corner and between 160.0 ps and
+183.8 ps at the fast corner. The 5.0 arrivals of every clock are later
+than those of 4.1, by 26 to 43 ps for ``core_clk`` and by 7 to 23 ps for
+the other clocks at the slow corner, so a chip balanced to 4.1 must take
+the 5.0 arrivals when it takes 5.0.
+
+2.1 SRAM clock gates
+--------------------
+
+Every SRAM macro clock pin is clocked through a clock gate whose enable
+is that pin's access enable, so a macro pin sees a clock edge only in a
+cycle in which it is read or written. The two macros of each AXI FIFO
+side share their enables and a gate. The following table gives the 24
+gates.
+
+=============  =====  ====================================================  =======
+Clock          Gates  Macro pins                                            Gating
+                                                                            levels
+=============  =====  ====================================================  =======
+core_clk       20     12 LUT banks, 4 prefetch buffers, the AXI FIFOs'      2
+                      core sides, input FIFO read, output FIFO write
+mem_clk        2      The AXI FIFOs' memory sides                           1
+pix_in_clk     1      Input FIFO write                                      1
+pix_out_clk    1      Output FIFO read                                      1
+=============  =====  ====================================================  =======
+
+A ``core_clk`` macro pin is behind its region's gate and its own, two
+gating levels, while a flop is behind one at most. The clock report of
+run R20 finds all 28 macro clock pins behind their gates, 22 of them at
+two levels. While ``scan_mode`` is high every gate passes the clock, so
+in test the macros are clocked as in release 4.1. On the sustained
+workload at 1.25 GHz no macro clock pin sees an edge in the vertical
+blank window (``make macro_activity``), where in 4.1 the ``mem_clk``,
+``pix_in_clk`` and ``pix_out_clk`` pins ran throughout. Configuration
+packets, LUT writes and the first line's prefetch do fall in vertical
+blank, and clock the macros that they access. The gates and their
+enables are inside the block and need nothing from the chip.
 
 3. Resets
 =========
@@ -185,25 +223,26 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 2      core_clk       721      Complemented
-3 to 12     core_clk       722      As shifted in
-13          pix_in_clk     113      Complemented
-14          pix_out_clk    139      Complemented
-15          mem_clk        620      As shifted in
+0 to 4      core_clk       734      As shifted in
+5 to 12     core_clk       735      Complemented
+13          pix_in_clk     115      Complemented
+14          pix_out_clk    140      As shifted in
+15          mem_clk        612      As shifted in
 ==========  =============  =======  ==============================
 
-The chains hold 10,255 flops, the 222 spare flops among them (section
-11), in release 4.0 (run R18). The scan flop has only an inverted output,
+The chains hold 10,417 flops, the 252 spare flops among them (section
+11), in release 5.0 (run R20). The scan flop has only an inverted output,
 so each flop's QN feeds the next flop's SI and the data inverts at every
-flop. A pattern therefore leaves a chain of odd length complemented. In
-release 3.0 the chains held 9,968 flops, and chain 13, of even length
-then, left its pattern as shifted in.
+flop. A pattern therefore leaves a chain of odd length complemented.
+The chain lengths differ from release 4.1, and so does the polarity of
+several chains, so patterns made for 4.1 do not apply to 5.0.
 
 The test ports are used as follows:
 
-* ``scan_mode`` is high throughout test and opens every clock gate.
-* ``scan_en`` is high while the chains shift. It drives a tree of 18 and
-  then 428 buffers to the scan flops.
+* ``scan_mode`` is high throughout test and opens every clock gate, the
+  SRAM clock gates included.
+* ``scan_en`` is high while the chains shift. It drives a tree of 19 and
+  then 435 buffers to the scan flops.
 * ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 * In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
@@ -215,8 +254,8 @@ The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
 setup and 8 ps of hold uncertainty. Each scan input and output has an
 input or output delay of 2500 ps on its chain's clock, and the functional
 ports keep their functional budgets. Since no chain mixes clocks, the four
-shift clocks need no phase relation. The longest chain takes 722 cycles,
-3.61 us at 200 MHz, to load. Only shift is constrained in test, and a
+shift clocks need no phase relation. The longest chain takes 735 cycles,
+3.68 us at 200 MHz, to load. Only shift is constrained in test, and a
 capture cycle (``scan_en`` low) has no separate constraint mode.
 
 5. Power
@@ -252,13 +291,16 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 17.5 mV of the 0.7 V typical supply at which it is judged, counted from the
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
-With these feed points and the workload's activity, runs R11 to R13 and R15
-measured 13.3 mV (1.90 %) on VDD and 13.4 mV (1.92 %) on VSS at 1.125 GHz.
-The worst point on both rails is at the read data FIFO's upper macro, at
-(73.6, 16.1) um. The current rises with the core clock, so at 1.25 GHz the
-drop is estimated at about 2.13 % (Dholak-OD specification, section 9.10).
-The 4.0 layout passes the sign-off IR check against the 2.5 % limit
-(run R18).
+With these feed points and the workload's activity, the sign-off IR check
+of release 5.0 (run R20) measures IR_1250 % at 1.25 GHz and IR_1125 % at
+1.125 GHz, against the 2.5 % limit (release 4.1: 1.98 % and 1.92 % on the
+worse rail, runs R18 and R19).
+
+On the sustained workload the sign-off command reads the block's power at
+the typical corner as POWER_1250 mW at 1.25 GHz and POWER_1125 mW at
+1.125 GHz (run R20), against 125.37 mW and 121.12 mW for release 4.1
+(run R19). Power and IR drop rest in part on the SRAM macros' views and
+are estimates (section 8).
 
 6. Keep-out
 ===========
@@ -389,23 +431,22 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 4.0 into ``build/handoff/``
+``make handoff`` writes the views of release 5.0 into ``build/handoff/``
 and reads the SDCs, the LEF and both Liberty models back against the
-netlist's ports. In run R19 the read-back finds all 50 ports in the
-netlist, the LEF and both models, every SDC constraining them as the
-source constraints do, with the period of its grade, and the keep-out
-open on M1 to M4. Release 4.0 is a new layout of the 4.0 RTL, closed with
-``core_clk`` at 800 ps. Its function is
-that of 3.0 with the configuration-word rule of section 10 and the slot
-rule of section 3. Its interpolator products are kept in carry-save form,
-with results bit for bit those of 3.0. Its outline, pins, pin shapes, pin
-order, keep-out, macro places and grid are those of 1.1 and of every
-release since, as the sign-off command's ``frozen`` check shows against
-the frame of 1.1 (run R18), so a chip floorplan made for 1.1 or any later
-release takes it in that release's place. Its standard cells, clock tree and routing are
-new, so its timing views replace 3.0's. The views of earlier releases are
-built at their commits (README.rst). The views are listed in the
-following table.
+netlist's ports. In run R20 the read-back finds PLACEHOLDER_HANDOFF.
+
+Release 5.0 is a new layout of the 5.0 RTL, closed with ``core_clk`` at
+800 ps. Its function is that of 4.1. The SRAM clock gates (section 2.1)
+and the LUT read reuse, which leaves a LUT bank unread while its address
+repeats (Dholak-OD specification, section 5.4), change when the macros
+are clocked and not what the block computes. Its outline, pins, pin
+shapes, pin order, keep-out, macro places and grid are those of 1.1 and
+of every release since, as the sign-off command's ``frozen`` check shows
+against the frame of 1.1 (run R20), so a chip floorplan made for 1.1 or
+any later release takes it in that release's place. Its standard cells,
+clock tree and routing are new, so its timing views replace 4.1's. The
+views of earlier releases are built at their commits (README.rst). The
+views are listed in the following table.
 
 =====================  =======================================================
 View                   Content
@@ -456,22 +497,22 @@ so that each corner takes the cell from its own library.
 
 One pair of models serves both grades. ``make handoff`` writes each
 corner's model at 800 ps and at 888.8 ps, each in its own session, and
-compares them value by value. In run R19 the largest difference is
-0.0002 ps, in the last digit of a minimum period, so the 1.25 GHz pair is
-shipped. The models take nothing from the period. Each clock pin carries a
-minimum period, computed from the worst setup path of its clock on this
-layout, and a chip that clocks the block faster than that fails setup
-inside it. The following table gives the minimum periods against the
-clock periods.
+compares them value by value. The 1.25 GHz pair is shipped only if
+every value of the other pair is within 0.001 ps of it. In run R20 the
+largest difference is PLACEHOLDER_HANDOFF. The models take nothing from
+the period. Each clock pin carries a minimum period, computed from the
+worst setup path of its clock on this layout, and a chip that clocks the
+block faster than that fails setup inside it. The following table gives
+the minimum periods against the clock periods.
 
-=============  ===========  ===============  ===============
-Clock          Period (ps)  Slow model (ps)  Fast model (ps)
-=============  ===========  ===============  ===============
-core_clk       800.0        764.07           550.32
-pix_in_clk     1683.5       662.51           340.08
-pix_out_clk    1675.0       1086.17          576.19
-mem_clk        1250.0       979.72           515.56
-=============  ===========  ===============  ===============
+=============  ===========  ===================  ===================
+Clock          Period (ps)  Slow model (ps)      Fast model (ps)
+=============  ===========  ===================  ===================
+core_clk       800.0        PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
+pix_in_clk     1683.5       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
+pix_out_clk    1675.0       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
+mem_clk        1250.0       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
+=============  ===========  ===================  ===================
 
 The Liberty models are written from the functional constraints without
 ``set_driving_cell``, and the timing-model step leaves out, with a warning,
@@ -511,13 +552,13 @@ its synchronizers itself, so the chip bounds only its own reset tree.
 ---------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 4.0 layout (run R19). It is read by ``make port_hold``
-on the extracted layout, first with the source constraints as sign-off
-reads them and then with the hand-off SDCs: the clocks propagated, a
-``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on every output, the
-minimum delays of 0 ps of section 7.4, 8 ps of hold uncertainty and the
-5 % derates. An input figure runs from the port to the first register and
-an output figure from the last register to the port.
+fast corner of the 5.0 layout (run PLACEHOLDER_PORT_HOLD). It is read by
+``make port_hold`` on the extracted layout, first with the source
+constraints as sign-off reads them and then with the hand-off SDCs: the
+clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on
+every output, the minimum delays of 0 ps of section 7.4, 8 ps of hold
+uncertainty and the 5 % derates. An input figure runs from the port to the
+first register and an output figure from the last register to the port.
 
 ====================  ==========  ==========  ===========  ====================================================
 Ports                 Source,     Source,     Hand-off     Worst path (source, functional)
@@ -535,10 +576,10 @@ Ports                 Source,     Source,     Hand-off     Worst path (source, f
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
-worst hold slack of the whole block is 19.06 ps in both modes. With the
-ideal input edge of the models, the fast model's session reads 13.52 ps
-for the whole block at both grades, so the chip should time hold at the
-inputs with its own drivers.
+worst hold slack of the whole block is PLACEHOLDER_PORT_HOLD in both
+modes. With the ideal input edge of the models, the fast model's session
+reads PLACEHOLDER_HANDOFF for the whole block at both grades, so the chip
+should time hold at the inputs with its own drivers.
 
 A port budget refers to the clock pin of the register nearest the mean
 arrival of its clock, and each reading picks that register on its own
@@ -549,11 +590,8 @@ corners loaded, and refer ``stat_rd_late``, for example, to a codec flop
 where the source constraints at the fast corner alone take a stream
 engine flop. The chip should count on the smaller figure of each group.
 
-The sign-off run of release 4.0 (run R18), on its own extraction, reads
-19.16 ps for the worst ``vin_*`` path, the same path as above, and the
-other input groups within 2.6 ps of the source column. It reads the
-output groups 3.0 to 14.6 ps higher than the source column, for the same
-reason.
+The sign-off run of release 5.0 (run R20), on its own extraction, reads
+PLACEHOLDER_PORT_HOLD.
 
 10. Bring-up and status
 =======================
@@ -619,25 +657,26 @@ seen on the next read.
 11. Spare cells
 ===============
 
-The block carries 37 groups of spare cells for metal-only changes
+The block carries 36 groups of spare cells for metal-only changes
 (Dholak-OD specification, section 9.8). The chip sees them only as cells
 in the netlist and the layout: their outputs are open, their inputs are
 tied low through tie cells, and the spare flops sit in the scan chains of
 section 4. A later metal-only release of the block keeps every base layer
-of 4.0, so the chip's masks below the block's metal change only in the
+of 5.0, so the chip's masks below the block's metal change only in the
 block's metal and via layers.
 
 Every logic cell of the block lies within 25 um (Manhattan, cell centre to
 group centre) of a whole group, and every flop within 25 um of a spare
 flop on its own clock branch: one of the five regional gates, the ungated
-``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. In run R18
-the 1,258 spare cells take 2.71 % of the 46,344 standard cells by count
-and 2.33 % by area (171.6 um2), and raise the rows' utilization from
-51.26 % to 52.48 %. The groups are named ``spare_g00`` to ``spare_g36``,
-south to north. The map below gives their centres, the clock branches of
-their six flops, and the number of logic cells that have the group as
-their nearest. The hand-off map ``dholak_od_spares.txt`` lists every cell
-and each spare flop's branch.
+``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. The SRAM
+clock gates drive macro pins only and take no spare flop. In run R20 the
+1,260 spare cells take 2.63 % of the 47,998 standard cells by count and
+2.39 % by area (180.03 um2), and raise the rows' utilization from
+52.42 % to 53.70 %. Each group holds seven spare flops, 252 in all. The
+groups are named ``spare_g00`` to ``spare_g35``, south to north. The map
+below gives their centres, the clock branches of their seven flops, and
+the number of logic cells that have the group as their nearest. The
+hand-off map ``dholak_od_spares.txt`` lists every cell and each spare
+flop's branch.
 
 .. include:: spare_map.rst
-
