@@ -395,8 +395,9 @@ signoff:
 
 .PHONY: check_spares check_spares_fault check_spares_branch_fault spare_map
 
-# The group whose removal the check must catch: the one beside the codec
-# gate, without which codec cells and flops fall out of reach
+# The group whose removal the check must catch: the one beside the input
+# gate, without which logic cells and flops of several branches fall out of
+# reach
 SPARE_FAULT_GROUP = spare_g15
 
 check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/scan_chains.txt \
