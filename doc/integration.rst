@@ -292,12 +292,12 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
 With these feed points and the workload's activity, the sign-off IR check
-of release 5.0 (run R20) measures IR_1250 % at 1.25 GHz and IR_1125 % at
-1.125 GHz, against the 2.5 % limit (release 4.1: 1.98 % and 1.92 % on the
+of release 5.0 (run R20) measures 0.69 % at 1.25 GHz and 0.69 % at
+1.125 GHz on the worse rail (VSS), against the 2.5 % limit (release 4.1: 1.98 % and 1.92 % on the
 worse rail, runs R18 and R19).
 
 On the sustained workload the sign-off command reads the block's power at
-the typical corner as POWER_1250 mW at 1.25 GHz and POWER_1125 mW at
+the typical corner as 81.55 mW at 1.25 GHz and 80.44 mW at
 1.125 GHz (run R20), against 125.37 mW and 121.12 mW for release 4.1
 (run R19). Power and IR drop rest in part on the SRAM macros' views and
 are estimates (section 8).
@@ -433,7 +433,10 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 
 ``make handoff`` writes the views of release 5.0 into ``build/handoff/``
 and reads the SDCs, the LEF and both Liberty models back against the
-netlist's ports. In run R20 the read-back finds PLACEHOLDER_HANDOFF.
+netlist's ports. In run R20 the read-back finds all 50 ports in the
+netlist, the LEF and both models, every SDC constraining them as the
+source constraints do, with the period of its grade, and the keep-out
+open on M1 to M4.
 
 Release 5.0 is a new layout of the 5.0 RTL, closed with ``core_clk`` at
 800 ps. Its function is that of 4.1. The SRAM clock gates (section 2.1)
@@ -499,7 +502,8 @@ One pair of models serves both grades. ``make handoff`` writes each
 corner's model at 800 ps and at 888.8 ps, each in its own session, and
 compares them value by value. The 1.25 GHz pair is shipped only if
 every value of the other pair is within 0.001 ps of it. In run R20 the
-largest difference is PLACEHOLDER_HANDOFF. The models take nothing from
+largest difference is 0.00006 ps, in the last digit of the
+``core_clk`` minimum period of the slow model. The models take nothing from
 the period. Each clock pin carries a minimum period, computed from the
 worst setup path of its clock on this layout, and a chip that clocks the
 block faster than that fails setup inside it. The following table gives
@@ -508,10 +512,10 @@ the minimum periods against the clock periods.
 =============  ===========  ===================  ===================
 Clock          Period (ps)  Slow model (ps)      Fast model (ps)
 =============  ===========  ===================  ===================
-core_clk       800.0        PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
-pix_in_clk     1683.5       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
-pix_out_clk    1675.0       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
-mem_clk        1250.0       PLACEHOLDER_HANDOFF  PLACEHOLDER_HANDOFF
+core_clk       800.0        761.77               505.61
+pix_in_clk     1683.5       665.42               340.76
+pix_out_clk    1675.0       1018.32              539.96
+mem_clk        1250.0       932.63               489.73
 =============  ===========  ===================  ===================
 
 The Liberty models are written from the functional constraints without
@@ -552,7 +556,7 @@ its synchronizers itself, so the chip bounds only its own reset tree.
 ---------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 5.0 layout (run PLACEHOLDER_PORT_HOLD). It is read by
+fast corner of the 5.0 layout (run R20). It is read by
 ``make port_hold`` on the extracted layout, first with the source
 constraints as sign-off reads them and then with the hand-off SDCs: the
 clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on
@@ -565,20 +569,20 @@ Ports                 Source,     Source,     Hand-off     Worst path (source, f
                       functional  shift       SDC, both
                       (ps)        (ps)        modes (ps)
 ====================  ==========  ==========  ===========  ====================================================
-``vin_*`` inputs      19.25       19.25       19.46        ``vin_data[24]`` to ``u_vin_fifo.capture_word[24]``
-``m_axi_*`` inputs    21.24       21.24       21.34        ``m_axi_rdata[40]`` to ``u_stream_region.u_axi.r_data_q[40]``
-``scan_in``           23.17       23.17       21.98        ``scan_in[7]`` to the SI pin of a codec queue flop
-``scan_out``          36.30       36.30       39.87        Spare flop ``spare_g33_sdfhx1_5`` to ``scan_out[12]``
-``stat_*``            51.70       51.70       45.86        The ``stat_rd_late`` flop to its port
-``vout_*``            52.91       52.91       52.80        The ``vout_data[2]`` flop to its port
-``m_axi_*`` outputs   50.30       50.30       47.89        The ``m_axi_araddr[23]`` flop to its port
+``vin_*`` inputs      18.50       18.50       19.04        ``vin_data[18]`` to ``u_vin_fifo.capture_word[18]``
+``m_axi_*`` inputs    19.21       19.21       19.12        ``m_axi_rdata[119]`` to ``u_stream_region.u_axi.r_data_q[119]``
+``scan_in``           20.56       20.56       19.76        ``scan_in[0]`` to the SI pin of spare flop ``spare_g02_sdfhx1_2``
+``scan_out``          46.17       46.17       43.06        Spare flop ``spare_g32_sdfhx1_6`` to ``scan_out[12]``
+``stat_*``            49.57       49.57       49.19        The ``stat_in_stall`` flop to its port
+``vout_*``            50.46       50.46       52.29        The ``vout_data[4]`` flop to its port
+``m_axi_*`` outputs   47.35       47.35       47.46        The ``m_axi_awaddr[18]`` flop to its port
 ====================  ==========  ==========  ===========  ====================================================
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
-worst hold slack of the whole block is PLACEHOLDER_PORT_HOLD in both
+worst hold slack of the whole block is 18.50 ps in both
 modes. With the ideal input edge of the models, the fast model's session
-reads PLACEHOLDER_HANDOFF for the whole block at both grades, so the chip
+reads 12.62 ps for the whole block at both grades, so the chip
 should time hold at the inputs with its own drivers.
 
 A port budget refers to the clock pin of the register nearest the mean
@@ -586,12 +590,12 @@ arrival of its clock, and each reading picks that register on its own
 timing. The register shares more or less of the clock tree with the
 launching or capturing flop, so the figures of one group differ by a few
 picoseconds between readings. The hand-off SDCs were written with both
-corners loaded, and refer ``stat_rd_late``, for example, to a codec flop
-where the source constraints at the fast corner alone take a stream
-engine flop. The chip should count on the smaller figure of each group.
+corners loaded, so their reference register can differ from the one that
+the source constraints take at the fast corner alone. The chip should
+count on the smaller figure of each group.
 
-The sign-off run of release 5.0 (run R20), on its own extraction, reads
-PLACEHOLDER_PORT_HOLD.
+The sign-off runs of release 5.0 (run R20), on their own extraction, read
+16.57 ps of hold slack for the whole block at both grades.
 
 10. Bring-up and status
 =======================

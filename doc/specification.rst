@@ -18,10 +18,13 @@ from a per-channel 9 x 9 x 9 transition table, indexed by the pixel's value
 in frames N-2, N-1 and N, and then blended with the input.
 
 The block is one flat level, ``dholak_od``, in ASAP7 with 22 SRAM macros.
-Release 4.0 runs ``core_clk`` at 1.25 GHz (SS, 0.63 V, 100 C). Release
-4.1 is the same layout, signed off at 1.25 GHz and on its own at
-1.125 GHz, the grade of releases 1.0 to 3.0 (section 7.5). Ports, registers and packets are given in the interface
-document, and the design review in its own document.
+Release 4.0 runs ``core_clk`` at 1.25 GHz (SS, 0.63 V, 100 C), and
+release 4.1 signed the same layout off at 1.25 GHz and on its own at
+1.125 GHz, the grade of releases 1.0 to 3.0 (section 7.5). Release 5.0
+keeps the function and both grades and clocks every SRAM macro pin only
+when it is read or written (sections 5.4, 9.3 and 9.10). Ports,
+registers and packets are given in the interface document, and the design
+review in its own document.
 
 2. Function
 ===========
@@ -549,20 +552,22 @@ frame: the outline, pins, pin order and macro places of release 1.1
 Each grade has its own sign-off. The functional constraints take the core
 period from one variable, 800 ps unless the 1.125 GHz grade sets 888.8 ps,
 and derive the scan budgets from it, so the two grades' constraints cannot
-drift apart. Release 4.1 signs off the 4.0 layout at both grades (run
-R19). The following table gives the main figures of each.
+drift apart. Release 4.1 signed off the 4.0 layout at both grades (run
+R19), and release 5.0 signs off its own layout at both (run R20). The
+following table gives the main figures of 5.0 at each grade.
 
 =================================  ==============  ==============
 Figure                             1.25 GHz        1.125 GHz
 =================================  ==============  ==============
 ``core_clk`` period                800 ps          888.8 ps
-Setup slack, SS                    +41.9 ps        +130.7 ps
-Hold slack, FF                     +17.4 ps        +17.4 ps
-Worst bounded crossing             554.2 ps        554.2 ps
+Setup slack, SS                    +42.4 ps        +131.2 ps
+Hold slack, FF                     +16.6 ps        +16.6 ps
+Worst bounded crossing             550.2 ps        550.2 ps
                                    of 700          of 700
-Gate enable setup, worst           +368.2 ps       +457.0 ps
-Power, typical corner              125.37 mW       121.12 mW
-Static IR drop, worst rail         1.98 %          1.92 %
+SRAM gate enable setup, worst      +147.1 ps       +235.9 ps
+Regional gate enable setup         +370.8 ps       +459.6 ps
+Power, typical corner              81.55 mW        80.44 mW
+Static IR drop, worst rail         0.69 %          0.69 %
 Bench throughput                   1250 Mpix/s     1125.1 Mpix/s
 =================================  ==============  ==============
 
@@ -833,6 +838,22 @@ figures are 84 ps, 88 to 186 ps, 280 ps and 34.7 ps (run R18; 3.0: 85 ps,
 88 to 183 ps, 281 ps and 23.1 ps, run R17). The spare flops are sinks of
 their own branches' trees like any other flop: behind a regional gate,
 among the ungated leaves, or on the other three clocks (section 9.8).
+
+Each SRAM clock gate is placed before the tree is built, at the free row
+site nearest the mean of its macro clock pins, found by a query over the
+rows clear of the macros' halos, the blockages, the taps and fixed cells,
+and is then fixed. A pin that faces a strip without rows, such as the
+west pin of the frame-1 prefetch pair, gets its gate up to 30 um away,
+and the gate's clock net runs over the neighbouring macro on M5 and
+above. The tree builder takes each gate as a sink that carries the gate's
+own delay and its output net, and hangs one buffer below each gate (two
+levels below each AXI FIFO gate, one buffer for each macro). In the 5.0
+layout the ``core_clk`` tree has 315.1 ps of insertion delay and 44.1 ps
+of skew at the slow corner, flops and SRAM pins together (run R20). The
+latest sink is a LUT bank's clock pin, and the SRAM pins arrive at 276.5
+to 315.1 ps against 271.0 to 293.8 ps for the flops. The longest gate
+clock net is 44.3 um. Every SRAM gate enable meets setup at its own clock
+arrival with +147.1 ps or more at 800 ps.
 
 The block is flat, so flat timing across a hierarchy does not apply: every
 path is timed by the sign-off command on the whole layout.
@@ -1213,27 +1234,37 @@ Hold, FF     ``pix_out_clk``          +18.8 ps   ``u_vout_fifo.read_ptr`` to the
 9.10 Power and clock limits
 ---------------------------
 
-The sign-off power of release 3.0 is 120.78 mW at 1.125 GHz. The plan
-scaled it with the core clock to 120.78 x 888.8 / 800 = 134 mW at
-1.25 GHz, an upper estimate since leakage does not scale. The sign-off
-command measures 125.37 mW on the 4.0 layout at 1.25 GHz (run R18). The
-plan scaled the static IR drop in the same way, from 1.92 % to
-1.92 x 888.8 / 800 = 2.13 %. The 4.0 layout has 1.96 % on VDD and 1.98 %
-on VSS (run R18; 3.0: 1.90 % and 1.92 %, run R17), within the 2.5 % limit.
-At 1.125 GHz the same layout draws 121.12 mW, with 1.90 % and 1.92 % of
-drop (run R19). Of the 125.37 mW at 1.25 GHz, 106.36 mW is the SRAM
-macros, and 41.00 mW of that is the fixed power per macro that the limits
-give for IR drop. The macros' own views charge 2.69 pJ a clock cycle with
-or without an access, so the macro power follows the clock edges and not
-the accesses (run R19).
-Blank power is 9.62 % of active power (run R18; 3.0: 9.41 %, run R17),
-within the 15 % limit, where the plan expected about 10 %. Power and IR
-drop rest in part on the SRAM macros' typical views and are estimates.
+Most of the block's power is in the SRAM macros. Their views charge
+2.69 pJ for every clock cycle of a pin, with or without an access, so a
+macro's power follows its clock edges, and the limits add a fixed
+``power.macro_mw`` to every macro for IR drop (1.5 mW for each
+``fakeram7_256x32`` and two-clock macro, 3.5 mW for each
+``fakeram_256x128``, 41.00 mW in all) whatever the activity. In release
+4.1, 106.36 mW of the 125.37 mW at 1.25 GHz was the macros (run R19).
 
-The clock trees keep their absolute limits: insertion delay at most 350 ps
-and skew at most 80 ps for ``core_clk``. The 4.0 layout has 280.3 ps and
-34.7 ps at the slow corner (run R18; 3.0: 281.3 ps and 23.1 ps, run R17).
-A regional gate's enable path loses the whole change of period, so the
-plan took the worst enable setup slack of release 3.0, +463.1 ps at
-888.8 ps, to 463.1 - 88.8 = +374 ps at 800 ps. The worst on the 4.0
-layout is +368.2 ps, at the lut region's gate (run R18).
+Release 5.0 clocks each macro pin only when it reads or writes (section
+9.3) and skips LUT reads that repeat (section 5.4). The sign-off command
+measures 81.55 mW at 1.25 GHz and 80.44 mW at 1.125 GHz on the sustained
+workload (run R20), against goals of 100 mW and 97 mW. Of the 81.55 mW,
+62.49 mW is the macros, 41.00 mW of it the fixed budget and 18.49 mW
+their internal power (62.34 mW in 4.1). Registers draw 11.25 mW, the
+clock network 4.79 mW and combinational logic 3.03 mW. The macros' clock
+pins draw 31.52 mW in the workload's active window and nothing in its
+blank window (80.87 mW and 11.81 mW in 4.1). The static IR drop is
+0.68 % on VDD and 0.69 % on VSS at either grade, within the 2.5 % limit
+(4.1: 1.96 % and 1.98 % at 1.25 GHz).
+
+The standard cells' blank power is 9.16 % of their active power, within
+the 15 % limit (4.1: 9.62 %). With the macros' own power and without the
+fixed budget, the block draws 54.87 mW active and 4.75 mW in blank on the
+workload at 0.8888 ns (4.1: 99.75 mW and 16.66 mW), so a longer blank
+from variable refresh costs little. Power and IR drop rest in part on the
+SRAM macros' typical views and are estimates.
+
+The clock trees keep their absolute limits: insertion delay at most
+350 ps and skew at most 80 ps for ``core_clk``, SRAM pins included, at
+both corners, and at most two gating levels. The 5.0 layout has 315.1 ps
+and 44.1 ps at the slow corner, the latest sink a LUT bank's clock pin
+behind its two gates (run R20; 4.1: 280.3 ps and 34.7 ps). Every SRAM
+gate's enable meets setup at its own clock arrival with +147.1 ps or more
+at 800 ps, and the regional gates' with +370.8 ps or more.

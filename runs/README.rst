@@ -55,6 +55,12 @@ R19    3cdfa51    4.0 layout       \-          \-        \-           \-        
 R19    d773ecc    4.1 at 888.8     +130.7      0         +17.4        0         0           7,383
                   ps and 800 ps,
                   make signoff
+R20    fbe2d7f    5.0 first        +36.1       0         +17.9        0         0           7,490
+                  layout, both
+                  grades
+R20    14eee2a    5.0 release      +42.4       0         +16.6        0         0           7,533
+                  layout, both
+                  grades, record
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -109,3 +115,9 @@ The records of the runs are in this folder:
   catches control mutant 94, the hand-off views of both grades, power by
   group with the SRAM macros' activity and energy, and the sign-off on a
   fresh checkout (R19).
+* ``r20_release_5_0.rst``: release 5.0, the LUT read repeat share and the
+  decision to build the reuse, the SRAM clock gates placed by query, the
+  first layout's spare, floorplan and proof faults and their fixes, the
+  clock tree and the LUT read clocks against 4.1, the checks that see
+  power with their fault runs, power by group and window against 4.1, and
+  the sign-off on a fresh checkout (R20).
