@@ -265,7 +265,44 @@ upper macro as before (4.1: 1.96 % and 1.98 %, 1.90 % and 1.92 %).
 8. Release
 ==========
 
-RELEASE_RUNS
+Release 5.0 is commit 30c0367. A fresh clone of it, placed beside the
+locked limits with an empty build folder:
+
+* ``make signoff`` (61 minutes, exit 0): the layout from synthesis to
+  GDS, with the synthesized netlist, the final DEF and the final netlist
+  byte-identical to the project build's; ``SIGNOFF PASS dholak_od: 30
+  passed`` (record 20 of 20, ``frozen`` 5 of 5, goals 5 of 5, mutants
+  28 of 30 and 18 of 20, 27 and 16 by the design bench alone) and
+  ``SIGNOFF PASS dholak_od_1125: 30 passed`` (record 20 of 20, ``frozen``
+  5 of 5, goals 4 of 4, the same mutants), run side by side; the clock
+  report with 0 misses at both corners at 800 ps and at 888.8 ps; the
+  floorplan check (21 items, 0 failed); SPARE CHECK PASS with both fault
+  runs failing as they must (7 and 8 items); the status-flag,
+  status-meeting, interpolator and hold-flag proofs PASS with their
+  fault runs failing as they must; ``grade_tests`` 11 of 11;
+  ``grade_faults_3_0``; ``fault_vout_aligned``; ``macro_checks`` 12 of 12
+  at 0.8 and at 0.8888 ns; ``fault_macro_gate``, ``fault_lut_reuse_off``,
+  ``fault_reuse_rewrite`` and ``fault_read_valid_reset`` failing as they
+  must; ``reuse_rewrite`` passing; SCAN PASS; the four-state reset with
+  every gate enable known on the RTL and the final netlist; SLVT 3.21 %;
+  BLANK POWER PASS at 9.16 %. The sign-off bench's twelve runs took 46 s
+  beside the other runs.
+* CI, ``.ci/run`` with an empty HOME on the same commit: passed in 11.2
+  minutes (grade design check, lock, design, bench, coverage, mutants,
+  directed tests 11 of 11, macro checks 12 of 12 at both periods, LUT
+  rewrite test, placement, floorplan check, equivalence EQUIVALENT,
+  early sign-off).
+* ``make handoff``: the four SDCs, the models compared across the grades
+  (largest difference 0.00006 ps, in the slow model's ``core_clk``
+  minimum period) and ``HANDOFF CHECK PASS: 50 ports in the netlist, LEF
+  and both Liberty models, 4 SDCs constrain them as the source does,
+  keep-out open``. ``make port_hold`` gives the figures of the
+  integration notes, section 9.3.
+* ``signoff run signoff/dholak_od.toml --release`` and ``signoff run
+  signoff/dholak_od_1125.toml --release``, side by side (44 minutes, exit
+  0): ``SIGNOFF PASS dholak_od: 30 passed`` and ``SIGNOFF PASS
+  dholak_od_1125: 30 passed``. ``signoff lock``: LOCK PASS. The open-item
+  list is empty.
 
 9. Not checked
 ==============
