@@ -3,9 +3,19 @@
 # ============================================================================
 
 TOP    = dholak_od
-BUILD  = build/$(TOP)
-STAMPS = $(BUILD)/stamps
-CONFIG = signoff/$(TOP).toml
+
+# A derivative layout of the same netlist reads one settings file after the
+# main line's: make place LAYOUT_SETTINGS=flow/settings_compact.tcl builds
+# build/dholak_od_compact and judges it with signoff/dholak_od_compact.toml
+LAYOUT_SETTINGS ?=
+VARIANT = $(patsubst flow/settings_%.tcl,_%,$(LAYOUT_SETTINGS))
+BUILD   = build/$(TOP)$(VARIANT)
+STAMPS  = $(BUILD)/stamps
+CONFIG  = signoff/$(TOP)$(VARIANT).toml
+ifneq ($(LAYOUT_SETTINGS),)
+export LAYOUT_SETTINGS
+export RESULTS_DIR := $(abspath $(BUILD))
+endif
 MACROS = fakeram7_256x32 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
 # A functional ECO on the routed layout: ECO_PATCH names the change
@@ -34,7 +44,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sd
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn spares scan_swap global_place scan_stitch detail_place place \
-        check_floorplan endpoint_slack equivalence early bench ci clean FORCE
+        check_floorplan congestion endpoint_slack equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,7 +77,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 # Layout stages
 # ----------------------------------------------------------------------------
 
-LAYOUT_INPUTS = flow/settings.tcl $(SDC_FILES)
+LAYOUT_INPUTS = flow/settings.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 
 floorplan: $(BUILD)/floorplan.odb
 
@@ -142,6 +152,14 @@ $(BUILD)/words.v: $(BUILD)/synth.v
 
 check_floorplan: $(BUILD)/place.odb
 	$(call run_layout,check_floorplan)
+
+# Overflow by layer and the congestion map of a trial global route on the
+# placed stage, into reports/congestion_place.rpt
+congestion: $(BUILD)/place.odb flow/congestion.tcl
+	$(call run_layout,congestion)
+	grep -A12 'Final congestion report' $(BUILD)/congestion.log
+	grep -h 'Tightest area' $(BUILD)/congestion.log
+	grep -h '^worst slack\|^tns' $(BUILD)/congestion.log
 
 # Every core_clk endpoint under SLACK_LIMIT ps on the placed stage, into
 # reports/endpoints_place.txt

@@ -292,6 +292,11 @@ puts "Macros:"
 set north_y [snap_down [expr {$core_y1 - $prefetch_h}] $macro_step_y]
 set west_x  [clear_of_tracks [list [list [lindex $prefetch 0] MY]] $core_x0 1]
 set east_x  [clear_of_tracks [list [list [lindex $prefetch 1] MY]] [expr {$core_x0 + $prefetch_w + $prefetch_channel}] 0]
+
+# A channel wide enough for rows is held at its width from the west macro
+if {$prefetch_channel >= $narrow_strip && $east_x - $west_x - $prefetch_w < $prefetch_channel} {
+  set east_x [clear_of_tracks [list [list [lindex $prefetch 1] MY]] [expr {$west_x + $prefetch_w + $prefetch_channel}] 1]
+}
 put_group [list [list [lindex $prefetch 0] MY]] $west_x $core_y0
 put_group [list [list [lindex $prefetch 1] MY]] $east_x $core_y0
 put_group [list [list [lindex $prefetch 2] MY]] $west_x $north_y
@@ -356,7 +361,11 @@ foreach item $lut_groups {
 lassign [macro_size [lindex $axi_fifos 0]] axi_w axi_h
 set lower_group [list [list [lindex $axi_fifos 0] R0] [list [lindex $axi_fifos 1] MY]]
 set upper_group [list [list [lindex $axi_fifos 2] R0] [list [lindex $axi_fifos 3] MY]]
-set axi_x [clear_of_tracks $lower_group [expr {($keepout_x0 + $keepout_x1) / 2 - $axi_w}] 0]
+if {$axi_prefetch_clearance eq ""} {
+  set axi_x [clear_of_tracks $lower_group [expr {($keepout_x0 + $keepout_x1) / 2 - $axi_w}] 0]
+} else {
+  set axi_x [clear_of_tracks $lower_group [expr {$prefetch_east + $axi_prefetch_clearance}] 1]
+}
 set axi_y $core_y0
 set axi_upper_y [snap_up [expr {$axi_y + $axi_h}] $macro_step_y]
 put_group $lower_group $axi_x $axi_y
@@ -447,6 +456,55 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ============================================================================
+# Short rows
+# ============================================================================
+
+# Taps cut the rows at the macro halos, which can leave islands between a
+# halo and the keep-out or a blocked strip that the strip rule does not see
+proc touches {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - 0.06 && $x <= $x1 + 0.06 && $y > $y0 - 1e-3 && $y < $y1 + 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$short_row_length ne ""} {
+  set fences [concat [list $keepout] $strips]
+  foreach macro $placed {
+    lassign $macro name x0 y0 x1 y1
+    lappend fences [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                         [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+  }
+  puts "Short rows:"
+  set short_rows 0
+  foreach row [$block getRows] {
+    lassign [list [um [[$row getBBox] xMin]] [um [[$row getBBox] yMin]] \
+                  [um [[$row getBBox] xMax]] [um [[$row getBBox] yMax]]] x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2}]
+    if {$x1 - $x0 >= $short_row_length || !([touches $x0 $y $fences] || [touches $x1 $y $fences])} {
+      continue
+    }
+    set row_box [$row getBBox]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst getMaster] ne "NULL" && [string match TAPCELL* [[$inst getMaster] getName]] \
+          && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] \
+          && [$box yMin] == [$row_box yMin]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+    incr short_rows
+    puts [format "  row %8.3f %8.3f %8.3f %8.3f" $x0 $y0 $x1 $y1]
+  }
+  puts "Short rows removed: $short_rows"
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 
@@ -464,8 +522,13 @@ proc ports_matching {args} {
   return $names
 }
 
-# Video in, west, in the channel between the prefetch pairs
-set video_in_y [expr {($core_y0 + $prefetch_h + $north_y) / 2}]
+# Video in, west, in the channel between the prefetch pairs or over the
+# prefetch column into the band north of the keep-out
+if {$video_in_band eq "north_of_keepout"} {
+  set video_in_y [expr {($keepout_y1 + $core_y1) / 2}]
+} else {
+  set video_in_y [expr {($core_y0 + $prefetch_h + $north_y) / 2}]
+}
 set_io_pin_constraint -pin_names [ports_matching {*}[dict get $pin_sides left]] \
   -region left:[expr {$video_in_y - $video_in_span / 2}]-[expr {$video_in_y + $video_in_span / 2}]
 
@@ -486,6 +549,85 @@ set_io_pin_constraint -pin_names $north_pins \
   -region top:[expr {$prefetch_east + $north_margin}]-[expr {$vin_x - $north_margin}]
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+
+# ============================================================================
+# Pin order of a frame
+# ============================================================================
+
+# The placer's pin places on each edge are handed to the ports in the order
+# that the frame's pins have along that edge, so a new outline keeps the
+# chip's pin order. The clock pin keeps its own place.
+proc edge_of {box} {
+  global die_w die_h
+  lassign $box x0 y0 x1 y1
+  if {$x0 <= 1e-3} {return left}
+  if {$x1 >= $die_w - 1e-3} {return right}
+  if {$y0 <= 1e-3} {return bottom}
+  return top
+}
+
+proc along_edge {side box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$side in {left right} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+}
+
+if {$pin_frame eq "" && $pin_order_frame ne ""} {
+  set frame_order [dict create]
+  set handle [open [file join $root $pin_order_frame] r]
+  set text [read $handle]
+  close $handle
+  regexp {\nPINS [0-9]+ ;\n(.*)\nEND PINS} $text -> section
+  foreach statement [split [string map {";\n" "\x01"} $section] "\x01"] {
+    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $statement -> name] || [regexp {USE (POWER|GROUND)} $statement]} {
+      continue
+    }
+    if {![regexp {\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+            $statement -> bx0 by0 bx1 by1 status px py]} {
+      error "unread frame pin: $statement"
+    }
+    set name [string map {\\ {}} $name]
+    set frame_box [list [expr {$px + $bx0}] [expr {$py + $by0}] [expr {$px + $bx1}] [expr {$py + $by1}]]
+    dict set frame_order $name $frame_box
+  }
+
+  foreach side {left right bottom top} {
+    set ports {}
+    set slots {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} {
+        continue
+      }
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [$bpin getBBox]
+      set here [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      if {[edge_of $here] ne $side} {
+        continue
+      }
+      if {![dict exists $frame_order $name]} {
+        error "port $name has no pin in $pin_order_frame"
+      }
+      lassign [dict get $frame_order $name] gx0 gy0 gx1 gy1
+      set frame_place [expr {$side in {left right} ? ($gy0 + $gy1) / 2.0 : ($gx0 + $gx1) / 2.0}]
+      lappend ports [list $frame_place $bterm]
+      set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+      lappend slots [list [along_edge $side $here] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set ports [lsort -real -index 0 $ports]
+    set slots [lsort -real -index 0 $slots]
+    foreach port $ports slot $slots {
+      set bterm [lindex $port 1]
+      lassign $slot place layer x0 y0 x1 y1
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+      $bpin setPlacementStatus PLACED
+    }
+    puts "Pins: [llength $ports] on the $side edge in the order of $pin_order_frame"
+  }
+}
 
 # ============================================================================
 # Pins of the released frame

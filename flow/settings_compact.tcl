@@ -1,0 +1,50 @@
+# ============================================================================
+# settings_compact.tcl  Compact derivative: outline, arrangement and pins
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+# Built and judged at the 1.125 GHz grade only
+set core_period_ps    888.8
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die 165.456 x 174.960 um. The prefetch column sets the height as in the main
+# line, so only the width is cut. The utilization is what this outline gives.
+set frozen_core_width 161.136
+set core_utilization  0.64
+
+# The prefetch pairs' inner channel holds the decoders' read logic, so it is
+# wide enough for rows after the pin columns are cleared of the M5 tracks
+set prefetch_channel  14.0
+
+# No trunk channel east of the keep-out: the LUT pin channels take the room
+set trunk_channel     0.0
+
+# The AXI FIFO pairs stand clear of the N-1 prefetch pins, so the rows
+# between them take cells
+set axi_prefetch_clearance 14.0
+
+# Islands left by the tap halos beside the keep-out and the blocked strips
+# take no cells: rows shorter than a 14 um strip less both halos
+set short_row_length  10.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# The derivative's own pins, in release 1.1's order along each edge
+set pin_frame         {}
+set pin_order_frame   signoff/frame_1_1.def
+set video_in_band     north_of_keepout
+set axi_span          40.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.70
