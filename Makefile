@@ -44,7 +44,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/crossings.sd
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn spares scan_swap global_place scan_stitch detail_place place \
-        check_floorplan congestion endpoint_slack equivalence early bench ci clean FORCE
+        check_floorplan check_floorplan_short_row_fault congestion endpoint_slack frame equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,8 +70,22 @@ synth: $(BUILD)/synth.v
 $(STAMPS)/synth.sha: rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/crossings.sdc FORCE
 	$(update_stamp)
 
+ifeq ($(LAYOUT_SETTINGS),)
 $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	$(RUN_SYNTH)
+else
+# A derivative lays out the main line's netlist as it stands, copied where
+# its content changed
+MAIN_BUILD = build/$(TOP)
+
+$(BUILD)/synth.v: FORCE
+	env -u LAYOUT_SETTINGS -u RESULTS_DIR $(MAKE) --no-print-directory synth LAYOUT_SETTINGS=
+	mkdir -p $(@D)
+	for file in synth.v words.v; do \
+	  cmp -s $(MAIN_BUILD)/$$file $(@D)/$$file || cp $(MAIN_BUILD)/$$file $(@D)/$$file; \
+	done
+	rm -rf $(@D)/synth_stages && cp -r $(MAIN_BUILD)/synth_stages $(@D)/
+endif
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -153,6 +167,19 @@ $(BUILD)/words.v: $(BUILD)/synth.v
 check_floorplan: $(BUILD)/place.odb
 	$(call run_layout,check_floorplan)
 
+# A floorplan with its short rows left in must fail the floorplan check on
+# them: the derivative's has an island beside the keep-out
+SHORT_ROW_FAULT = build/fault_short_rows
+
+check_floorplan_short_row_fault: $(BUILD)/synth.v
+	rm -rf $(SHORT_ROW_FAULT) && mkdir -p $(SHORT_ROW_FAULT)
+	cp $(BUILD)/synth.v $(SHORT_ROW_FAULT)/
+	KEEP_SHORT_ROWS=1 $(call run_layout_in,$(abspath $(SHORT_ROW_FAULT)),floorplan)
+	( $(call run_check_floorplan_in,$(abspath $(SHORT_ROW_FAULT)),floorplan) ) > /dev/null || true
+	grep -h 'short rows' $(SHORT_ROW_FAULT)/check_floorplan.log
+	grep -q '^  short rows  *FAIL' $(SHORT_ROW_FAULT)/check_floorplan.log
+	@echo "check_floorplan_short_row_fault: the check fails on the short rows left beside the keep-out, as it must"
+
 # Overflow by layer and the congestion map of a trial global route on the
 # placed stage, into reports/congestion_place.rpt
 congestion: $(BUILD)/place.odb flow/congestion.tcl
@@ -191,11 +218,28 @@ early: $(BUILD)/place.def
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
+# The frame of a derivative, once its outline and pins are fixed, from its
+# routed DEF: make frame LAYOUT_SETTINGS=flow/settings_NAME.tcl
+FRAME_TITLE ?= Frame of the $(patsubst _%,%,$(VARIANT)) derivative, from $(BUILD)/final.def
+
+frame: $(BUILD)/final.def scripts/frame_def.py
+	test -n "$(LAYOUT_SETTINGS)" || { echo "the main line holds the frame of release 1.1"; exit 1; }
+	python3 scripts/frame_def.py --def $< $(addprefix --macro ,$(MACROS)) --title "$(FRAME_TITLE)" \
+	  --out signoff/frame$(VARIANT).def
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: grade_design_check bench grade_tests macro_checks reuse_rewrite place check_floorplan equivalence early
+ci: grade_design_check bench grade_tests macro_checks reuse_rewrite place check_floorplan equivalence early ci_compact
+
+# The compact derivative through placement, its floorplan check, equivalence
+# and early sign-off
+COMPACT_SETTINGS = flow/settings_compact.tcl
+
+.PHONY: ci_compact
+ci_compact: place
+	$(MAKE) --no-print-directory -k place check_floorplan equivalence early LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Design description of the 1.125 GHz grade
@@ -303,10 +347,11 @@ clock_report_of: flow/clock_report.tcl
 
 .PHONY: handoff port_hold
 
-# Both core_clk grades ship their own SDC of each mode. The Liberty models
-# are written at each grade and compared, and one set is shipped, since the
-# models take nothing from the period (integration notes, section 9.2).
-HANDOFF_GRADES = 1250mhz 1125mhz
+# Both core_clk grades ship their own SDC of each mode, and a derivative its
+# own grade's. The Liberty models are written at each grade and compared, and
+# one set is shipped, since the models take nothing from the period
+# (integration notes, section 9.2).
+HANDOFF_GRADES = $(if $(LAYOUT_SETTINGS),1125mhz,1250mhz 1125mhz)
 GRADE_PERIOD_1250mhz = 800.0
 GRADE_PERIOD_1125mhz = $(GRADE_PERIOD_PS)
 HANDOFF_GRADE_PERIODS = $(foreach grade,$(HANDOFF_GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
@@ -315,7 +360,7 @@ HANDOFF_GRADE_PERIODS = $(foreach grade,$(HANDOFF_GRADES),$(grade):$(GRADE_PERIO
 # periods differ in the last place of single precision
 MODEL_TOLERANCE = 0.001
 
-HANDOFF_DIR = $(dir $(BUILD))handoff
+HANDOFF_DIR = $(dir $(BUILD))handoff$(VARIANT)
 export HANDOFF_DIR
 MODEL_DIR      = $(VIEW_BUILD)/handoff_models
 GRADE_MODELS   = $(foreach corner,slow fast,$(foreach grade,$(HANDOFF_GRADES),$(MODEL_DIR)/$(TOP)_$(corner)_$(grade).lib))
@@ -367,26 +412,42 @@ port_hold: $(BUILD)/eco.odb $(BUILD)/final.spef flow/port_hold.tcl $(HANDOFF_SDC
 	$(foreach grade,$(HANDOFF_GRADES),$(call run_port_hold,$(grade),$(GRADE_PERIOD_$(grade)));)
 	$(foreach grade,$(HANDOFF_GRADES),$(call run_port_hold,$(grade),$(GRADE_PERIOD_$(grade)),$(HANDOFF_DIR));)
 
-# A clean build to GDS, then every check of both grades, each run even if
-# one before failed, so that a layout that does not extract is still judged.
-# The two grades' sign-off runs go side by side, each into a log of its own.
-# Earlier releases are built and judged from their own commits (README.rst).
+# Clean builds of both layouts to GDS, then every check of both grades of the
+# main line and of the compact derivative, each run even if one before
+# failed, so that a layout that does not extract is still judged. The three
+# sign-off runs go side by side, each into a log of its own. The checks of
+# the RTL run once, since both layouts hold the same netlist. Earlier
+# releases are built and judged from their own commits (README.rst).
+COMPACT = --no-print-directory LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
+
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	test -z "$(LAYOUT_SETTINGS)" || { echo "make signoff builds every layout: leave LAYOUT_SETTINGS unset"; exit 1; }
+	rm -rf $(BUILD) $(ECO) build/$(TOP)_compact
 	$(MAKE) gds
+	$(MAKE) gds $(COMPACT)
 	status=0; \
 	$(MAKE) grade_design_check || status=1; \
-	signoff run -j 6 $(CONFIG) > build/signoff_$(TOP).log 2>&1 & main_run=$$!; \
-	signoff run -j 6 $(GRADE_CONFIG) --out build/signoff/$(TOP)_1125 > build/signoff_$(TOP)_1125.log 2>&1 & grade_run=$$!; \
+	signoff run -j 4 $(CONFIG) > build/signoff_$(TOP).log 2>&1 & main_run=$$!; \
+	signoff run -j 4 $(GRADE_CONFIG) --out build/signoff/$(TOP)_1125 > build/signoff_$(TOP)_1125.log 2>&1 & grade_run=$$!; \
+	signoff run -j 4 signoff/$(TOP)_compact.toml > build/signoff_$(TOP)_compact.log 2>&1 & compact_run=$$!; \
 	wait $$main_run || status=1; \
 	wait $$grade_run || status=1; \
-	cat build/signoff_$(TOP).log build/signoff_$(TOP)_1125.log; \
+	wait $$compact_run || status=1; \
+	cat build/signoff_$(TOP).log build/signoff_$(TOP)_1125.log build/signoff_$(TOP)_compact.log; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) clock_report_1125 || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_spares_fault || status=1; \
 	$(MAKE) check_spares_branch_fault || status=1; \
+	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
+	$(MAKE) clock_report $(COMPACT) || status=1; \
+	$(MAKE) check_floorplan $(COMPACT) || status=1; \
+	$(MAKE) check_floorplan_short_row_fault $(COMPACT) || status=1; \
+	$(MAKE) check_spares $(COMPACT) || status=1; \
+	$(MAKE) check_spares_fault $(COMPACT) || status=1; \
+	$(MAKE) check_spares_branch_fault $(COMPACT) || status=1; \
+	$(MAKE) checks reset_x_netlist CHECK_STAGE=final $(COMPACT) || status=1; \
 	$(MAKE) status_proof || status=1; \
 	$(MAKE) status_proof_fault || status=1; \
 	$(MAKE) status_meet || status=1; \
@@ -404,7 +465,6 @@ signoff:
 	$(MAKE) fault_lut_reuse_off || status=1; \
 	$(MAKE) reuse_rewrite || status=1; \
 	$(MAKE) fault_reuse_rewrite || status=1; \
-	$(MAKE) checks reset_x_netlist CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -226,6 +226,44 @@ foreach bterm [$block getBTerms] {
 verdict "M1 to M4 in the keep-out" [expr {$shapes_inside == 0}] "$shapes_inside shapes"
 
 # ============================================================================
+# Short rows
+# ============================================================================
+
+# A row shorter than the floorplan's least that ends at a macro halo or the
+# keep-out is an island too short for taps
+set short_limit $short_row_length
+set fences [list $keepout]
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  lappend fences [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                       [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
+
+proc at_fence {x y fences} {
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1
+    if {$x >= $x0 - 0.06 && $x <= $x1 + 0.06 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set short_rows {}
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  if {$x1 - $x0 < $short_limit && ([at_fence $x0 $y $fences] || [at_fence $x1 $y $fences])} {
+    lappend short_rows [format "%.3f-%.3f at y %.3f" $x0 $x1 $y0]
+  }
+}
+set short_figure [format "%d rows under %.1f um beside a macro or the keep-out" [llength $short_rows] $short_limit]
+if {[llength $short_rows]} {
+  append short_figure ": [join [lrange $short_rows 0 2] {, }]"
+}
+verdict "short rows" [expr {[llength $short_rows] == 0}] $short_figure
+
+# ============================================================================
 # Layers
 # ============================================================================
 
@@ -309,6 +347,43 @@ verdict "pin sides" [expr {[llength $wrong_side] == 0}] \
 set centre_x [expr {($die_x0 + $die_x1) / 2}]
 verdict "core_clk at north centre" [expr {[info exists clock_x] && abs($clock_x - $centre_x) <= 1.0}] \
   [expr {[info exists clock_x] ? [format "x %.3f um, centre %.3f um" $clock_x $centre_x] : "no pin"}]
+
+# Pin order along each edge against the frame whose order the pins took
+if {$pin_order_frame ne ""} {
+  set handle [open [file join $root $pin_order_frame] r]
+  set text [read $handle]
+  close $handle
+  set frame_place [dict create]
+  foreach {match name px py} [regexp -all -inline {\n\s*-\s+(\S+)\s+\+\s+NET[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $text] {
+    dict set frame_place [string map {\\ {}} $name] [list $px $py]
+  }
+  set disorder {}
+  foreach side {left right bottom top} {
+    set here {}
+    set there {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+      set edge [expr {abs($x0 - $die_x0) < 1e-3 ? "left" : abs($x1 - $die_x1) < 1e-3 ? "right" : abs($y0 - $die_y0) < 1e-3 ? "bottom" : "top"}]
+      if {$edge ne $side || ![dict exists $frame_place $name]} {
+        continue
+      }
+      lassign [dict get $frame_place $name] px py
+      lappend here  [list $name [expr {$side in {left right} ? $y0 : $x0}]]
+      lappend there [list $name [expr {$side in {left right} ? $py : $px}]]
+    }
+    set order_here  [lmap item [lsort -real -index 1 $here] {lindex $item 0}]
+    set order_there [lmap item [lsort -real -index 1 $there] {lindex $item 0}]
+    if {$order_here ne $order_there} {
+      lappend disorder $side
+    }
+  }
+  verdict "pin order" [expr {[llength $disorder] == 0}] \
+    [expr {[llength $disorder] ? "differs from $pin_order_frame on [join $disorder {, }]" : "as in $pin_order_frame on every edge"}]
+}
 
 # ============================================================================
 # Scan chains

@@ -471,7 +471,8 @@ proc touches {x y boxes} {
   return 0
 }
 
-if {$short_row_length ne ""} {
+# KEEP_SHORT_ROWS leaves them, for the floorplan check's fault run
+if {![info exists ::env(KEEP_SHORT_ROWS)]} {
   set fences [concat [list $keepout] $strips]
   foreach macro $placed {
     lassign $macro name x0 y0 x1 y1

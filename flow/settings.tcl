@@ -89,9 +89,11 @@ set macro_halo        2.0
 # N-1 prefetch pins
 set axi_prefetch_clearance {}
 
-# Rows shorter than this beside a macro or the keep-out are removed with
-# their taps and blocked (empty: kept)
-set short_row_length  {}
+# An island of rows shorter than this between a halo and the keep-out or a
+# blocked strip holds little more than its two end taps, so it is removed and
+# blocked. The rows in the LUT block's row gap, about 7 um, are kept for the
+# bank clock gates.
+set short_row_length  5.0
 
 # Pins by edge
 set pin_sides {

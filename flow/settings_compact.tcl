@@ -29,16 +29,14 @@ set trunk_channel     0.0
 # between them take cells
 set axi_prefetch_clearance 14.0
 
-# Islands left by the tap halos beside the keep-out and the blocked strips
-# take no cells: rows shorter than a 14 um strip less both halos
-set short_row_length  10.0
-
 # ============================================================================
 # Pins
 # ============================================================================
 
-# The derivative's own pins, in release 1.1's order along each edge
-set pin_frame         {}
+# The derivative's pins were placed in release 1.1's order along each edge,
+# input pins north of the keep-out and a shorter AXI span, and are held
+# since by its own frame (scripts/frame_def.py)
+set pin_frame         signoff/frame_compact.def
 set pin_order_frame   signoff/frame_1_1.def
 set video_in_band     north_of_keepout
 set axi_span          40.0
