@@ -316,11 +316,12 @@ $(STAMPS)/gds.sha: $(BUILD)/final.def flow/stream_gds.py tools/tools.mk FORCE
 $(BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(RUN_STREAM)
 
-# The layout picture with the spare groups marked
+# The layout picture with the spare groups marked, doc/layout_compact.png for
+# the derivative
 picture: $(BUILD)/final.def $(BUILD)/spare_branches.txt
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --highlight '^spare_g[0-9]+_(?!sdfh)' --highlight-label 'spare group' \
-	  --branches $(BUILD)/spare_branches.txt --macro-gates --out doc/layout.png > $(BUILD)/picture.log 2>&1 \
+	  --branches $(BUILD)/spare_branches.txt --macro-gates --out doc/layout$(VARIANT).png > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	grep 'cells marked\|spare flops on\|SRAM clock gates' $(BUILD)/picture.log
 
@@ -473,10 +474,11 @@ signoff:
 
 .PHONY: check_spares check_spares_fault check_spares_branch_fault spare_map
 
-# The group whose removal the check must catch: the one beside the input
-# gate, without which logic cells and flops of several branches fall out of
-# reach
-SPARE_FAULT_GROUP = spare_g15
+# The group whose removal the check must catch: in the main line the one
+# beside the input gate, in the derivative the one in the middle of the
+# interpolators, without which logic cells and flops of several branches
+# fall out of reach
+SPARE_FAULT_GROUP = $(if $(LAYOUT_SETTINGS),spare_g08,spare_g15)
 
 check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/scan_chains.txt \
               $(VIEW_BUILD)/spare_branches.txt $(SPARE_EDITS)
@@ -487,11 +489,12 @@ check_spares: $(VIEW_BUILD)/eco.odb $(VIEW_BUILD)/spare_plan.txt $(VIEW_BUILD)/s
 
 # The same check on the final database with one group removed must fail,
 # on the missing cells and on reach
-# The map of the integration notes, from the plan and the check of a run
+# The map of the integration notes, from the plan and the check of a run, in
+# doc/spare_map_compact.rst for the derivative
 SPARE_MAP_RUN ?= R18
 spare_map: $(BUILD)/checks/check_spares.log
 	python3 scripts/spare_map.py --plan $(BUILD)/spare_plan.txt --check $< \
-	  --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
+	  --run $(SPARE_MAP_RUN) --out doc/spare_map$(VARIANT).rst
 
 check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(BUILD)/spare_branches.txt
 	mkdir -p $(BUILD)/checks
@@ -503,8 +506,9 @@ check_spares_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chain
 
 # The same check with one group's spare flops moved onto another branch's
 # clock must fail, on the flops' branch and on the branch that lost them: the
-# group south of the output FIFO holds both spare flops of the output region
-SPARE_WRONG_GROUP  = spare_g09
+# group south of the output FIFO holds both spare flops of the output region,
+# and in the derivative the group west of it holds one of its three
+SPARE_WRONG_GROUP  = $(if $(LAYOUT_SETTINGS),spare_g12,spare_g09)
 SPARE_WRONG_BRANCH = codec
 
 check_spares_branch_fault: $(BUILD)/eco.odb $(BUILD)/spare_plan.txt $(BUILD)/scan_chains.txt $(BUILD)/spare_branches.txt
