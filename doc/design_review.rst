@@ -20,7 +20,11 @@ its findings, and row R29 covers a case that release 3.0 left unsimulated.
 The power recovery of release 5.0 (a clock gate on every SRAM clock pin and
 LUT read reuse) was reviewed by working cases in ordinary operation, at
 resets, writes and mode changes, and against the budgets. Rows P1 to P3
-are its findings.
+are its findings. The compact derivative of release 6.0 (the 5.0 netlist in
+a smaller outline at 1.125 GHz, the main line unchanged) was reviewed by
+recomputing its geometry with the floorplan script's strip rules and by
+working the data flow, the clock, the budgets and the blank check. Rows C1
+to C7 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +533,99 @@ are its findings.
        net length and enable slack at its own clock arrival, the gating
        levels of every SRAM pin.
      - Closed. See run R20 for the figures
+   * - C1
+     - Room for cells overstated. 5.0 placed 6,691 um2 of cells at global
+       placement and 7,131 um2 after the clock tree, and at a width of
+       159.84 um the halos, taps and blocked strips leave about
+       8,300 um2 of rows, 80 % full, above any density that placement
+       takes.
+     - high
+     - Rows recovered before width: the prefetch pairs' inner channel at
+       14 um holds cells, the AXI pairs stand 14 um clear of the prefetch
+       pins, the LUT block is flush east. First cut 165.456 x 174.960 um;
+       the derivative sets its own placement density (0.70).
+     - First placed run of the derivative: rows, placed area and density
+       from the floorplan and placement logs, ``make congestion`` and the
+       worst paths.
+     - Closed. 10,593 um2 of rows, 6,691 um2 of cells at global placement
+       (minimum feasible density 0.66), no overflow on a trial global
+       route, +70.7 ps with ideal clocks (run R21)
+   * - C2
+     - The blank check as first planned fails a correct design. The codec
+       enable follows the input enable and the output enable follows the
+       lut enable, so a configuration word in blank clocks the codec
+       region two cycles later and the output region three cycles later,
+       and a core reset opens every gate.
+     - high
+     - The specification states which regions follow which (section 9.1).
+       The check covers only blank spans after the frame has drained,
+       with no configuration word, LUT write or reset, plus the enable
+       latency.
+     - ``tb/od_blank_sleep.sv`` in every bench run of ``make
+       macro_checks`` at 0.8 and 0.8888 ns; ``make fault_blank_sleep``
+       with the output region's busy flag inverted must fail.
+     - See run R21
+   * - C3
+     - The outline goal departs from the sheet's 53 % starting
+       utilization: 29,000 um2 gives about 64 %, and at 53 % the core would
+       be larger than 5.0's.
+     - high
+     - Not changed in kind. The derivative is an addition for area; the
+       main line keeps the sheet's outline and utilization and stays
+       signed off at both grades. The README gives the derivative's
+       utilization beside the sheet's 53 % and says that it departs by
+       design.
+     - The main line's ``make signoff`` at both grades; the derivative's
+       floorplan check reports its own utilization.
+     - Closed. Derivative 64.2 % at the floorplan; main line unchanged at
+       54 % with byte-identical netlists and DEF against 5.0 (run R21)
+   * - C4
+     - The AXI FIFO pairs, centred on the keep-out as the script placed
+       them, face the N-1 prefetch pins across a 9.2 um strip that takes
+       no cells, and the 70 um ``m_axi_`` span leaves 43 um with no rows
+       north of it for 56 um.
+     - high
+     - The AXI pairs stand at least 14 um east of the prefetch pins
+       (``axi_prefetch_clearance``); the ``m_axi_`` span is 40 um.
+     - The derivative's floorplan check (pin sides and order, strips,
+       macro places) and its router's pin access.
+     - Closed. 14.38 um of rows between the N-1 prefetch pins and the AXI
+       pair, 354 south pins in 40 um, 0 router violations (run R21)
+   * - C5
+     - Every flow script reads ``flow/settings.tcl`` at a fixed path with
+       no override; the derivative also needs no trunk channel, no pin
+       frame of 1.1, its own outline, utilization and density, and feed
+       points of its own, since 24 of the main line's lie off its die.
+     - high
+     - One settings file, ``flow/settings_compact.tcl``, read last by
+       ``flow/settings.tcl`` when ``LAYOUT_SETTINGS`` names it; the
+       derivative's own sign-off common file with feed points from
+       ``scripts/feed_points.py``. With the variable unset the main line's
+       netlists and DEF are byte-identical to 5.0's.
+     - ``make signoff`` compares nothing by itself; run R21 compares the
+       main line's synthesized netlist, floorplan, placed and final DEF
+       and final netlist with 5.0's, and its ``frozen`` check.
+     - Closed. Byte-identical, ``frozen`` 5 of 5 (run R21)
+   * - C6
+     - The fallback of 14 um LUT pin channels needs 92.16 um east of the
+       keep-out, where 81.73 um is left.
+     - medium
+     - Dropped; 14 um channels do not fit east of the keep-out at this
+       width, and the channels take what is left (11.61 um).
+     - None needed.
+     - Closed
+   * - C7
+     - The ``vin_`` pins' span reaches the west column at the strip beside
+       the keep-out, so their nets detour; and the strip rule leaves an
+       island of rows between the prefetch column and the keep-out, too
+       short for taps.
+     - medium
+     - The ``vin_`` pins are centred on the band north of the keep-out and
+       route over the prefetch column; rows shorter than 5 um beside a
+       macro halo or the keep-out are removed with their taps and blocked,
+       and the floorplan check fails on any left.
+     - ``make check_floorplan`` on the derivative, and ``make
+       check_floorplan_short_row_fault``, whose floorplan keeps the island,
+       must fail; ``vin_`` port timing in sign-off.
+     - Closed. 10 short rows removed, the fault run fails on 10 rows
+       (run R21)

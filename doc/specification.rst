@@ -1268,3 +1268,77 @@ and 44.1 ps at the slow corner, the latest sink a LUT bank's clock pin
 behind its two gates (run R20; 4.1: 280.3 ps and 34.7 ps). Every SRAM
 gate's enable meets setup at its own clock arrival with +147.1 ps or more
 at 800 ps, and the regional gates' with +370.8 ps or more.
+
+9.11 Compact derivative
+-----------------------
+
+The compact derivative is the 5.0 netlist laid out in a smaller outline
+for a chip that needs the area, and signed off at 1.125 GHz only. It has
+the same top level, ports, clocks, modes and function. Every flow script
+reads ``flow/settings.tcl``, which reads ``flow/settings_compact.tcl``
+last when ``LAYOUT_SETTINGS`` names it, so the derivative changes
+settings and no script: outline, utilization, core period, prefetch
+channel, trunk channel, AXI place, input pin band, AXI pin span, pin frame
+and placement density. Its layout is built in ``build/dholak_od_compact``
+and judged by ``signoff/dholak_od_compact.toml``.
+
+The prefetch column still sets the core height (170.64 um), so only the
+width is cut, from 190.08 um to 161.136 um. Rows are recovered from the
+arrangement before width is spent. The following table gives the sizes
+as the floorplan stage derives them (run R21).
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Die                            165.456 x 174.960 um (28,948 um2), aspect
+                               1.06
+Core                           161.136 x 170.640 um
+Keep-out                       x 54.162 to 78.162 um, y 84.240 to 108.240 um
+                               (40 % of the width, 55 % of the height)
+Starting utilization           64.2 %: 5,950 um2 of cells and 11,330 um2 of
+                               macros over 26,920 um2 of core less the
+                               keep-out
+Prefetch inner channel         14.38 um of rows between the west macros'
+                               pins and the east macros, for the decoders'
+                               read logic (10.8 um and blocked in the main
+                               line)
+AXI FIFO pairs                 x 64.206 to 80.926 um, 14.38 um of rows east
+                               of the N-1 prefetch pins
+LUT block                      Flush north and east from x 78.570 um, three
+                               pin channels of 11.61 um, no trunk channel
+Input FIFO macro               North edge, east edge at the keep-out's
+Output FIFO macro              East edge, y 28.080 um, as in the main line
+Rows                           10,593 um2 after taps, 10 rows of 1.9 um
+                               beside the keep-out removed
+Placement density              0.70
+=============================  ==============================================
+
+The 14 um channels are the narrowest strip that keeps its rows (section
+9.5). Channels of 14 um between the LUT columns would need 92 um east of
+the keep-out, where 85 um is left, so the LUT channels take what remains
+and, as in the main line, hold only wires. At global placement the
+standard cells take 6,691 um2, 63 % of the rows and 0.66 of the free
+area as the placer counts it, and the placement density is set at 0.70
+(the main line keeps 0.62 against 0.49). The strip
+rule sees only the nearest neighbour on each side, so it left an island
+of 1.9 um rows between the east prefetch macros and the keep-out. Rows
+shorter than 5 um that end at a macro halo or the keep-out are removed
+with their taps and blocked, and the floorplan check fails on any that
+remain. The 7 um rows in the LUT block's row gap stay, since the LUT
+banks' clock gates sit there.
+
+Pins stay on the same edges in release 1.1's order along each edge.
+``vin_`` is centred on the band north of the keep-out (y 140.2 to
+148.5 um) and routes over the prefetch column on M6, ``m_axi_`` takes
+40 um of the south edge centred on the AXI pairs, and ``core_clk`` is at
+the north-edge centre (x 82.716 um), above the LUT block's west column.
+Once placed, the derivative's pins, outline and macros were written by
+``scripts/frame_def.py`` to ``signoff/frame_compact.def``, which the
+floorplan and the ``frozen`` check have held since.
+
+The ``core_clk`` trunk runs from the pin over the LUT block's west column
+on M5 to M7, with its three buffers in the free rows west and south of
+it: at (66.4, 171.2), (75.4, 116.1) and (83.5, 57.5) um. It branches to
+the five regional gates, each at the centre of its registers. The SRAM
+clock gates sit within 11.1 um of their pins (the AXI read FIFO's gates
+farthest), the LUT banks' gates in the row gap of the LUT block.
