@@ -537,7 +537,7 @@ SLVT_MAX_PERCENT        = 32
 BLANK_POWER_MAX_PERCENT = 15
 
 BENCH_FILES = tb/od_model_pkg.sv tb/od_stimulus_pkg.sv tb/od_axi_memory.sv tb/dholak_od_tb.sv \
-              tb/od_macro_checks.sv
+              tb/od_macro_checks.sv tb/od_blank_sleep.sv
 
 checks: scan_shift reset_x vt_mix blank_power
 
