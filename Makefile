@@ -941,6 +941,16 @@ fault_macro_gate:
 	@$(call bench_fault,prefetch_clock_inverted,+test=malformed_video,MACRO CLOCK FAIL dholak_od_tb.dut.u_stream_region.u_reader.g_frame\[1\].u_odd.u_macro.u_clock_check: clk edge at [0-9.]* ns off the rising edge of its clock)
 	@echo "fault_macro_gate: the three runs fail on the clock edge checks, as they must"
 
+# tb/od_blank_sleep.sv, bound to clock_ctrl, fails a run on an edge of the
+# codec or output region's clock in a drained vertical blank. The fault
+# inverts the output pairing's busy flag where it enters the output enable,
+# which changes power alone.
+.PHONY: fault_blank_sleep
+
+fault_blank_sleep:
+	@$(call bench_fault,output_busy_inverted,+test=workload,BLANK SLEEP FAIL dholak_od_tb.dut.u_clock_ctrl.u_blank_sleep_check: output region clock edge at [0-9.]* ns)
+	@echo "fault_blank_sleep: the run fails on the output region's clock in blank, as it must"
+
 # The LUT banks read every pixel again
 fault_lut_reuse_off:
 	@$(call bench_fault,lut_reuse_off,+test=malformed_video,LUT READ FAIL dholak_od_tb.dut.u_lut_region.u_banks.g_bank\[[0-9]*\].u_bank.u_macro.u_lut_bank_check: read of address [0-9]* at [0-9.]* ns repeats the bank)
