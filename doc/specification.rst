@@ -669,8 +669,7 @@ the same count on the 5.0 RTL finds none.
 
 The core logic lies in five regions, each behind one regional clock gate.
 ``clock_ctrl`` holds the five enable flops, which are ordinary leaves of
-the ungated tree, and computes each enable a cycle ahead from the busy
-flags of its region and the region that feeds it.
+the ungated tree, and computes each enable a cycle ahead.
 
 =========  ====================================================================
 Region     Units
@@ -682,10 +681,48 @@ lut        ``lut_address``, ``lut_banks``, three ``interp_channel``, raw delay l
 output     ``vout_fifo`` write side, ``output_ctrl`` core side
 =========  ====================================================================
 
-In vertical blank only the input region (configuration), the lut region
-(LUT writes) and the stream region (first-line prefetch) wake, and only
-while they have work. The reset synchronizers, the FIFO pointer
-synchronizers and the enable flops are always clocked.
+Each enable follows its own region's work and that of the region that
+feeds it. The following table gives what sets each enable for the next
+cycle.
+
+=========  ====================================================================
+Enable     Set by
+=========  ====================================================================
+input      input region busy, or a word in the input FIFO
+codec      input region busy, input enable, codec region busy
+stream     codec region busy, codec enable, stream region busy, first-line
+           prefetch
+lut        input region busy, codec region busy, codec enable, lut region busy
+output     lut region busy, lut enable, output pairing or output FIFO write
+           side busy
+=========  ====================================================================
+
+In vertical blank the input region (configuration), the lut region (LUT
+writes) and the stream region (first-line prefetch) have work, and the
+regions that they feed follow them. A configuration word in vertical blank
+clocks the input region one cycle after the input FIFO's read side shows
+it, the codec region two cycles after, the lut region three and the output
+region four, which is three cycles after the input region. When the work
+of a region and of the regions before it ends, the region's clock stops
+within the same number of cycles, two for the codec region and four for
+the output region. While the core's synchronized reset is asserted every
+enable is forced on (section 8.1), so a core reset opens every gate. The
+reset synchronizers, the FIFO pointer synchronizers and the enable flops
+are always clocked.
+
+A testbench check bound to ``clock_ctrl`` (``tb/od_blank_sleep.sv``) holds
+the codec and output regions still in vertical blank. A core_clk cycle is
+quiet when ``vin_vblank`` is high, every reset is released, the input
+FIFO holds no word, none of the input, codec, lut and output regions is
+busy and the output FIFO's write side sees it empty. Neither clock may
+rise once the quiet cycles reach its region's latency above, and a run
+with a vertical blank of 2000 cycles or more after output lines that
+checked no span fails. It runs on every run of ``make macro_checks`` at
+both core periods and as an extra bench of the sign-off command's
+coverage and mutants. ``make fault_blank_sleep`` inverts the
+output pairing's busy flag where it enters the output enable, which
+changes power alone, and the workload run must fail on the output
+region's clock.
 
 Inside its region each SRAM macro clock pin has a gate of its own, which
 passes only the cycles in which that pin reads or writes (section 9.3).
