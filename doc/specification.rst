@@ -717,9 +717,15 @@ FIFO holds no word, none of the input, codec, lut and output regions is
 busy and the output FIFO's write side sees it empty. Neither clock may
 rise once the quiet cycles reach its region's latency above, and a run
 with a vertical blank of 2000 cycles or more after output lines that
-checked no span fails. It runs on every run of ``make macro_checks`` at
-both core periods and as an extra bench of the sign-off command's
-coverage and mutants. ``make fault_blank_sleep`` inverts the
+checked no span fails. A second form of the check is bound to the clock
+gate cells, whose names remain where the design is simulated flat (a
+netlist, or the sign-off command's mutant runs). It reads the input and
+lut enables and the output FIFO's write enable in place of the busy
+flags, since the lut enable is set by input, codec and lut work, and
+counts a cycle as quiet only once every reset has been released for 64
+cycles. Both forms run on every run of ``make macro_checks`` at both core
+periods and as an extra bench of the sign-off command's coverage and
+mutants. ``make fault_blank_sleep`` inverts the
 output pairing's busy flag where it enters the output enable, which
 changes power alone, and the workload run must fail on the output
 region's clock.
