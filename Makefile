@@ -463,6 +463,7 @@ signoff:
 	$(MAKE) fault_read_valid_reset || status=1; \
 	$(MAKE) macro_checks || status=1; \
 	$(MAKE) fault_macro_gate || status=1; \
+	$(MAKE) fault_blank_sleep || status=1; \
 	$(MAKE) fault_lut_reuse_off || status=1; \
 	$(MAKE) reuse_rewrite || status=1; \
 	$(MAKE) fault_reuse_rewrite || status=1; \

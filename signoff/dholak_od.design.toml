@@ -119,14 +119,15 @@ reason = "bit 1 of an AXI response alone separates the errors (2 SLVERR, 3 DECER
 # ------------------------------------------------------------------------------
 
 # design.json's bench binds nothing into the design, so the checks bound to
-# the SRAM macro models (tb/od_macro_checks.sv) run in a second build of the
-# same bench, on three of its runs, and the LUT write test in a bench of its
-# own. Both count for coverage and mutants, and not at a release; make
+# the SRAM macro models (tb/od_macro_checks.sv) and to the regional clock
+# control and gates (tb/od_blank_sleep.sv) run in a second build of the same
+# bench, on three of its runs, and the LUT write test in a bench of its own.
+# Both count for coverage and mutants, and not at a release; make
 # macro_checks runs all twelve runs with the checks at both grades.
 [[extra_bench]]
 top      = "dholak_od_tb"
 files    = ["tb/od_model_pkg.sv", "tb/od_stimulus_pkg.sv", "tb/od_axi_memory.sv", "tb/dholak_od_tb.sv",
-            "tb/od_macro_checks.sv"]
+            "tb/od_macro_checks.sv", "tb/od_blank_sleep.sv"]
 inc      = ["tb"]
 plusargs = ["+test=workload", "+test=malformed_video", "+test=reset_min +verilator+rand+reset+2"]
 
