@@ -61,6 +61,14 @@ R20    fbe2d7f    5.0 first        +36.1       0         +17.9        0         
 R20    14eee2a    5.0 release      +42.4       0         +16.6        0         0           7,533
                   layout, both
                   grades, record
+R21    70cfbe2    Compact, 888.8   +70.7       0         +22.0        0         \-          7,218
+                  ps, detail
+                  place (C)
+R21    70cfbe2    Compact, 888.8   +56.4       0         +17.4        0         0           7,526
+                  ps, sign-off
+R21    c942553    Main line        \-          \-        \-           \-        \-          7,533
+                  rebuilt,
+                  byte-identical
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -121,3 +129,8 @@ The records of the runs are in this folder:
   clock tree and the LUT read clocks against 4.1, the checks that see
   power with their fault runs, power by group and window against 4.1, and
   the sign-off on a fresh checkout (R20).
+* ``r21_release_6_0.rst``: release 6.0, the main line rebuilt
+  byte-identical to 5.0, the compact derivative's placements and what
+  decided each, its clock tree and routing against 5.0, its sign-off and
+  project checks, the blank clock check with its fault run and mutant 19,
+  and the sign-off of all three configurations on a fresh checkout (R21).

@@ -1,0 +1,258 @@
+.. ============================================================================
+.. r21_release_6_0.rst  Run R21, release 6.0 with the compact derivative
+.. ============================================================================
+
+===================================================================
+R21: release 6.0, compact derivative at 1.125 GHz, main line as 5.0
+===================================================================
+
+1. Change
+=========
+
+Release 6.0 adds a derivative of the 5.0 netlist in a smaller outline,
+signed off at 1.125 GHz, and keeps the main line (5.0's layout at both
+grades) as it is. The derivative's settings stand in one file,
+``flow/settings_compact.tcl``, which ``flow/settings.tcl`` reads last when
+``LAYOUT_SETTINGS`` names it, so every flow script and project check runs
+unchanged on either layout. It lays out the main line's synthesized
+netlist, is built in ``build/dholak_od_compact`` and is judged by
+``signoff/dholak_od_compact.toml``, whose common file has the derivative's
+own feed points (``scripts/feed_points.py``) and frame. The sign-off
+entries that both layouts share moved to ``signoff/dholak_od.design.toml``.
+A new bench check holds the codec and output regions' clocks still in
+drained vertical blank (section 7).
+
+2. Main line unchanged
+======================
+
+The scripts gained a settings hook, settings that are inert at their
+main-line values (AXI place, input pin band, pin order frame, short row
+removal below 5 um), a floorplan check item for short rows and the
+derivative's make plumbing. The main line was rebuilt with them from the
+5.0 synthesized netlist and compared with the 5.0 project build. The
+following table gives the first 16 hex digits of each file's SHA-256.
+
+===============  ================  ================
+File             5.0 (R20)         6.0 main line
+===============  ================  ================
+synth.v          42d325a709dcdcca  42d325a709dcdcca
+floorplan.def    1317a69a8052fca4  1317a69a8052fca4
+place.def        31078c23f8dbb936  31078c23f8dbb936
+final.def        6fe4ef0c92d18c3d  6fe4ef0c92d18c3d
+final.v          d244fe291e092995  d244fe291e092995
+===============  ================  ================
+
+The floorplan stage removed no row in the main line: its shortest rows
+beside a macro are the 6.4 um island between the prefetch pairs and the
+7 to 8.7 um rows in the LUT block's row gap, above the 5 um limit. The
+release run of section 8 synthesizes again from a clean build and
+compares once more.
+
+3. Arrangement at placement
+===========================
+
+One arrangement was tried, the plan's first cut, and it closed, so no
+other was drawn. Three placements of it were judged before routing.
+
+**Placement A.** The first floorplan put the east prefetch macros at
+33.102 um, 13.95 um from the west macros, because the pin columns were
+cleared of the M5 tracks by moving either way from a nominal place
+counted from the core edge. The channel fell under 14 um and was blocked
+as a strip. The floorplan now holds a channel meant for rows at its width
+from the west macro and moves the east macro only east (14.38 um). The
+layout was also placed at the main line's 800 ps, because the derivative
+had no period of its own yet. It now sets ``core_period_ps`` 888.8, which
+``flow/settings.tcl`` hands to the constraints, so the period is part of
+the settings' content and redoes the stages when it changes.
+
+**Placement B.** At 888.8 ps with the 14.38 um channel, the placed cells
+met with ideal clocks (``core_clk`` +74.8 ps). A trial global route of the
+placed design (``make congestion``) ended with no overflow: 19.1 % of the
+tracks used, the tightest spot at the AXI low macro's pin column (78.7,
+3.4 um) at 93 % of what detailed routing can fill. The clock tree stage
+then put the 12 LUT banks' gates 19.8 to 88.6 um from their pins, where
+5.0 had them within 11.1 um. Rows shorter than 10 um beside a macro halo
+or the keep-out had been removed, and with them the 7 to 8 um rows in the
+LUT block's row gap, the only rows near the banks' pins. The limit is now
+5 um, which removes the 10 rows of 1.9 um between the east prefetch
+macros and the keep-out (the island of review finding C7) and keeps the
+row gap.
+
+**Placement C**, which was routed, read as follows.
+
+=====================================  ==========================  ======================
+Item                                   Derivative (888.8 ps)       5.0 main line (800 ps)
+=====================================  ==========================  ======================
+Rows after taps                        10,593 um2                  14,027 um2
+Cells at global placement              6,691 um2, utilization      6,691 um2, 48.6 %
+                                       64.9 %, minimum feasible
+                                       density 0.66
+Placement density                      0.70                        0.62
+Global placement overflow              0.098                       0.100
+Design area after placement            18,548 um2 (67 %)           18,531 um2 (57 %)
+Setup, ideal clocks, after repair      +70.7 ps                    +39.3 ps
+Setup with a trial tree                -136.2 ps                   -159.7 ps
+Hold, ideal clocks                     +22.0 ps                    +21.4 ps
+=====================================  ==========================  ======================
+
+The worst placed paths run through the codec encoder, as in the main
+line. The layout picture (``doc/layout_compact.png``) shows the codec
+filling the prefetch inner channel and the band around the keep-out, the
+LUT region and interpolators directly south of the banks, the stream
+engine around the AXI pairs and the input region's control logic between
+the codec and the LUT region. The corner bus runs straight south and
+never crosses the keep-out.
+
+4. Clock tree and routing
+=========================
+
+The trunk's three buffers were legalized into free rows west and south of
+the ``core_clk`` pin, which stands above the LUT block's west column: at
+(66.4, 171.2), (75.4, 116.1) and (83.5, 57.5) um. The 24 SRAM gates sit
+within 11.1 um of the mean of their pins. After the tree the estimate was
+255.5 to 337.8 ps at the slow corner, setup +41.8 ps and hold +10.0 ps.
+
+Global routing ended without overflow and +46.2 ps after repair.
+Detailed routing ended with 0 violations (one end-of-line keep-out marker
+among the cells, which the router does not count, as in the main line's
+two), setup +51.0 ps and hold +12.4 ps at the fast corner. The ECO stage
+took fast-corner hold from +12.4 to +19.1 ps with 58 instances and left
+setup as it was.
+
+The clock report on the routed derivative (``make clock_report
+LAYOUT_SETTINGS=flow/settings_compact.tcl``) reads 0 misses at both
+corners. The following table sets it beside 5.0.
+
+=====================================  ====================  ====================
+Item                                   Derivative, SS / FF   5.0, SS / FF (R20)
+=====================================  ====================  ====================
+Trunk to the branch point              96.4 / 57.8 ps        84.9 / 50.9 ps
+``core_clk`` insertion delay           314.1 / 190.0 ps      315.1 / 188.9 ps
+``core_clk`` skew, flops and SRAMs     29.6 / 23.0 ps        44.1 / 28.9 ps
+Flops behind a regional gate           97.3 %                97.3 %
+Gating levels, flops / SRAM pins       1 / 2                 1 / 2
+Regional gate enables at 888.8 ps      +440.4 ps or more     +459.6 ps or more
+SRAM gate enables at 888.8 ps          +143.3 ps or more     +235.9 ps or more
+LUT bank clock after corner registers  6.2 to 26.1 ps (SS)   12.8 to 30.8 ps (SS)
+=====================================  ====================  ====================
+
+The tightest SRAM gate enable is the AXI write FIFO's write side
+(+143.3 ps, its output net 34.4 um to the two macros over the pair).
+
+5. Sign-off of the derivative
+=============================
+
+The first whole run (``signoff run signoff/dholak_od_compact.toml``)
+passed 29 checks and failed ``record``, which had no row for the
+derivative. The figures below are from that run; the run with
+``--record`` on the same layout follows in section 8.
+
+====================================  ====================  ====================
+Figure                                Derivative            5.0 at 1.125 GHz
+====================================  ====================  ====================
+Die area                              28,948 um2            34,012 um2
+Setup, slow corner, func              +56.4 ps              +131.2 ps
+Hold, fast corner                     +17.4 ps              +16.6 ps
+Worst bounded crossing                518.5 ps of 700       550.2 ps of 700
+Power                                 80.41 mW              80.44 mW
+Macros / registers / clock / logic    62.47 / 10.59 /       (R20 section 7)
+                                      4.49 / 2.86 mW
+Static IR drop, VDD / VSS             0.70 % / 0.78 %       0.68 % / 0.69 %
+Wire length                           343,329 um            329,425 um
+Router and DRC violations             0                     0
+====================================  ====================  ====================
+
+The worst setup path is the codec encoder's (``queue_hi`` to
+``high_x43``), as in the main line; it lost 75 ps against 5.0 at the same
+period, the cost of the longer wires around the keep-out. The worst hold
+is the input FIFO's write data into its macro. The IR drop rose on VSS,
+since the derivative's die takes 15 feed points a rail and row where the
+main line takes 18.
+
+6. Project checks on the derivative
+===================================
+
+Every project check that judges a layout ran on the derivative with its
+settings. The following table gives their verdicts.
+
+==================================  ============================================
+Check                               Result
+==================================  ============================================
+Floorplan check                     23 items, 0 failed: utilization at floorplan
+                                    64.2 % (cells 5,950 um2, macros 11,329 um2),
+                                    0 short rows, pin order as release 1.1's
+Short row fault run                 The floorplan with the island kept fails on
+                                    10 rows of 1.9 um beside the keep-out
+Pin order, on a bad frame           A frame with two ``vin_`` pins swapped fails
+                                    the pin order item on the west edge (run by
+                                    hand with a settings file naming that frame)
+Spare check                         PASS: 1,260 cells in 36 groups, 2.63 %;
+                                    worst logic cell 22.49 um, every flop branch
+                                    3 or more spare flops, worst 24.03 um
+Spare check faults                  ``spare_g08`` removed fails cells missing and
+                                    reach; ``spare_g12``'s flops on the codec
+                                    branch fail cells branch and branch output
+Scan shift                          SCAN PASS, 16 chains, 0 mismatches
+Four-state reset, final netlist     No control output unknown, 24 macro and 5
+                                    regional gate enables known
+Vt mix                              SLVT 2.84 % (limit 32 %)
+Blank power                         8.85 % (limit 15 %), constraints at 888.8 ps;
+                                    block 54.79 mW active, 4.68 mW blank
+Hand-off views                      HANDOFF CHECK PASS, 50 ports, 2 SDCs
+Port hold, fast corner              Whole block +19.07 ps; ``vin_`` +20.21,
+                                    ``m_axi_`` in +20.61, ``scan_in`` +21.20 ps
+==================================  ============================================
+
+The spare check reads 71.1 % of the rows' area used with the spares
+(69.4 % without), against 53.7 % in the main line.
+
+7. Regions asleep in vertical blank
+===================================
+
+The regional enables follow their own region's work and that of the
+region that feeds it. Counted from the ``core_clk`` edge at which the
+input FIFO first shows a configuration word in blank, the input region is
+clocked one cycle later, the codec two, the lut three and the output
+region four; the plan's "three cycles" for the output region counts from
+the input region's first edge. A core reset opens every gate. The
+specification (section 9.1) now says so in place of the sentence that
+only three regions wake in blank.
+
+``tb/od_blank_sleep.sv`` checks it in two forms, each failing a run on a
+rising edge of the codec or output region's gated clock in a drained
+blank, after the latency. The first binds to ``clock_ctrl`` and reads the
+regions' busy flags. The sign-off command's mutant runs simulate a
+flattened design in which ``clock_ctrl`` and the flags are gone, so the
+second binds to the clock gate cell and reads the input and lut enables
+and the output FIFO's write enable, and also runs on netlists. A run with
+long blanks that checked no span fails. It is in every bench run of
+``make macro_checks`` at 0.8 and 0.8888 ns (24 runs pass; 974 codec and
+768 output spans at 0.8 ns), in the command's extra bench, and in the
+netlist run of the blank power check. ``make fault_blank_sleep`` inverts
+the output pairing's busy flag at the output enable (the sign-off draw's
+mutant 19) and the workload run fails on the output region's clock at
+25.354 ns.
+
+With the check in the extra bench, the mutants run of the 1.125 GHz main
+line configuration reads 29 of 30 and 18 of 20 (survivors 17, 96 and
+107); mutant 19 is now caught. The design's own bench alone still
+catches 27 of 30 and 16 of 20, which the release bars count.
+
+8. Release
+==========
+
+To be completed from the release run.
+
+9. Not checked
+==============
+
+* Only one arrangement was drawn, since the first cut closed at
+  28,948 um2; no smaller outline was tried.
+* The placement density of 0.70 was not compared with other values.
+* The derivative's power and IR drop rest on the same typical-only SRAM
+  views as the main line's.
+* The blank clock check trusts the lut enable and the design's busy
+  flags, and does not check the cycle or two before the design wakes at
+  the end of a span. Its gate-cell form was run on the synthesized and
+  final netlists only through the workload.
+* The pin order check's fault was run by hand, not as a make target.
