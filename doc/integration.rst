@@ -684,3 +684,236 @@ hand-off map ``dholak_od_spares.txt`` lists every cell and each spare
 flop's branch.
 
 .. include:: spare_map.rst
+
+12. Compact derivative
+======================
+
+Release 6.0 adds a compact derivative of the block for a chip that needs
+the area. It is the same top module ``dholak_od`` with the same 50 ports,
+clocks, modes and function, laid out from the main line's synthesized
+netlist in a die of 165.456 x 174.960 um (28,948 um2), and it is judged
+at 1.125 GHz (``core_clk`` at 888.8 ps) only. Its sign-off
+configuration is ``signoff/dholak_od_compact.toml`` and its layout
+settings stand in ``flow/settings_compact.tcl``, which the flow reads
+after ``flow/settings.tcl`` when ``LAYOUT_SETTINGS`` names it. The layout
+is built in ``build/dholak_od_compact``. The main line of sections 1 to 11
+is unchanged. The figures of this section are from run R21, in which no
+check of the sign-off command fails on the derivative but the run record,
+since that run was not recorded.
+
+Scan chains, resets, the register slice, tie-offs, traffic limits and
+port budgets are those of the main line at the 1.125 GHz grade (sections 3,
+4 and 7), since the netlist is the same, and only the chain lengths
+differ (section 12.4).
+
+12.1 Outline and macros
+-----------------------
+
+The core is inset 2.16 um from the die edge, as in the main line, and
+measures 161.136 x 170.640 um, so the aspect ratio is 1.057. The
+utilization at floorplan is 64.2 % (5,950 um2 of cells and 11,329 um2 of
+macros). It departs from the sheet's 53 % by design, since the outline is
+the derivative's own requirement. The following table gives the macro
+places, all in R0 or MY orientation.
+
+===========================  =====  ===================  ===================
+Macros                       Count  x (um)               y (um)
+===========================  =====  ===================  ===================
+Prefetch, ``g_frame[0]``     2      2.430 to 19.150,     2.160 to 86.160
+                                    33.534 to 50.254
+Prefetch, ``g_frame[1]``     2      2.430 to 19.150,     88.560 to 172.560
+                                    33.534 to 50.254
+Input FIFO                   1      69.768 to 78.128     138.240 to 171.840
+LUT banks, six columns       12     78.570 to 163.232    86.400 to 128.400,
+                                                         129.600 to 171.600
+AXI read FIFO                2      64.638 to 81.358     2.160 to 30.160
+AXI write FIFO               2      64.638 to 81.358     30.240 to 58.240
+Output FIFO                  1      154.872 to 163.232   28.080 to 61.680
+===========================  =====  ===================  ===================
+
+The channel between the two macros of each prefetch pair holds rows, and
+the AXI FIFOs stand 14.4 um east of the prefetch pins. The floorplan
+blocks 34 strips to cells, among them the LUT banks' pin channels and the
+strips beside the keep-out (x 50.254 to 54.162 on its west side and
+78.162 to 78.570 on its east side). Ten rows of 1.89 um along the
+keep-out's west edge are removed, since they are too short for taps,
+and the floorplan check finds no row under 5.0 um beside a macro or the
+keep-out.
+
+12.2 Pins
+---------
+
+Pin layers, shapes and pitches are those of section 1, and along every
+edge the pins keep the order of release 1.1. The east pins keep their
+places (62.736 to 70.928 um). The west pins span 140.176 to 148.496 um,
+53.248 um north of their places in 1.1, so that the video input enters
+north of the keep-out. The 354 south pins span 53.004 to 92.940 um, so the
+AXI span is 39.9 um against 69.9 um in 1.1. The north pins span 54.348 to
+65.676 um, and ``core_clk`` stands at x = 82.716 um, 12 nm west of the
+centre of the edge. The following table gives each group's span.
+
+=================================  ======  ===================  =====
+Group                              Edge    Span (um)            Pins
+=================================  ======  ===================  =====
+``vin_*``                          west    140.176 to 148.240   64
+``pix_in_rst_n``                   west    148.368              1
+``pix_in_clk``                     west    148.496              1
+``vout_*``                         east    62.864 to 70.928     63
+``pix_out_rst_n``                  east    62.736               1
+``pix_out_clk``                    east    67.344               1
+``m_axi_`` R channel               south   55.020 to 84.588     132
+``m_axi_`` W channel               south   59.628 to 84.876     131
+``m_axi_`` B channel               south   84.108 to 84.300     3
+``m_axi_`` AR channel              south   84.972 to 91.212     42
+``m_axi_`` AW channel              south   85.356 to 92.940     42
+``m_axi_bresp[0]``, ``rresp[0]``   south   53.004, 53.100       2
+``mem_clk``                        south   84.012               1
+``mem_rst_n``                      south   84.684               1
+``scan_in``                        north   54.348 to 61.932     16
+``scan_en``                        north   62.028               1
+``stat_*``                         north   62.124 to 65.580     9
+``scan_out``                       north   63.660 to 65.100     16
+``core_rst_n``                     north   65.196               1
+``scan_mode``                      north   65.676               1
+``core_clk``                       north   82.716               1
+=================================  ======  ===================  =====
+
+The derivative's own frame, ``signoff/frame_compact.def``, holds these
+pins, the outline and the macro places for its later releases.
+
+12.3 Keep-out
+-------------
+
+The chip's thermal and process monitor moves with the outline. The
+keep-out is 24 x 24 um, centred at 40 % of the derivative's width and
+55 % of its height, 11.610 um west of its place in the main line and at
+the same height. After snapping to the site and row grid its centre lies
+20 nm west and 12 nm north of the exact fractions. The rules of section 6
+hold, and the LEF abstract leaves the keep-out open on M1 to M4. The
+following table gives its place.
+
+====================================  ================  =================
+Area                                  x (um)            y (um)
+====================================  ================  =================
+Keep-out (no cells, no M1 to M4)      54.162 to 78.162  84.240 to 108.240
+Centre                                66.162            96.240
+Area without rows                     52.272 to 78.192  83.970 to 108.540
+====================================  ================  =================
+
+12.4 Clocks and scan chains
+---------------------------
+
+The clocks are constrained as in section 2 at 1.125 GHz and enter at the
+pins of section 12.2. The following table gives each clock's arrival at
+the block's registers and macros, from the earliest to the latest sink,
+read by ``make clock_report`` as in section 2.
+
+=============  ==============  ==============
+Clock          Slow (ps)       Fast (ps)
+=============  ==============  ==============
+core_clk       284.6 to 314.1  167.0 to 190.0
+pix_in_clk     116.3 to 122.6  65.2 to 68.5
+pix_out_clk    93.3 to 97.4    53.3 to 57.0
+mem_clk        118.7 to 130.2  66.9 to 74.8
+=============  ==============  ==============
+
+The ``core_clk`` insertion delay is 314.1 ps at the slow corner and
+190.0 ps at the fast corner (limit 350 ps), and the skew over flops and
+SRAM clock pins is 29.6 ps and 23.0 ps (limit 80 ps). At the slow corner
+the 22 ``core_clk`` SRAM pins lie between 287.7 ps and 314.1 ps, and the
+LUT bank clock pins, the latest of them, arrive at most 26.1 ps after
+their bank's earliest corner register (20.3 ps at the fast corner). The
+SRAM clock gates are those of section 2.1.
+
+The 16 chains are stitched on the derivative's own placement and hold the
+same 10,417 flops as the main line's, with different lengths. A pattern
+leaves a chain of odd length complemented (section 4), so patterns made
+for the main line do not apply to the derivative. The following table
+gives the chains.
+
+==========  =============  =======  ==============================
+Chains      Clock          Flops    Pattern at ``scan_out``
+==========  =============  =======  ==============================
+0 to 2      core_clk       734      As shifted in
+3 to 12     core_clk       735      Complemented
+13          pix_in_clk     109      Complemented
+14          pix_out_clk    141      Complemented
+15          mem_clk        615      Complemented
+==========  =============  =======  ==============================
+
+12.5 Hold at the ports
+----------------------
+
+The following table gives the worst hold slack of each port group at the
+fast corner, read by ``make port_hold`` as in section 9.3, with the
+source constraints and with the hand-off SDCs. The figures are the same
+in both modes.
+
+====================  ==========  ==========  ===============================================
+Ports                 Source      Hand-off    Worst path (source)
+                      (ps)        SDC (ps)
+====================  ==========  ==========  ===============================================
+``vin_*`` inputs      20.21       20.09       ``vin_data[15]`` to ``u_vin_fifo.capture_word[15]``
+``m_axi_*`` inputs    20.61       20.51       ``m_axi_rdata[121]`` to ``u_stream_region.u_axi.r_data_q[121]``
+``scan_in``           21.20       21.13       ``scan_in[1]`` to the SI pin of ``u_lut_region.g_channel[1].u_interp.result[3]``
+``scan_out``          47.56       47.78       ``u_lut_region.g_channel[0].u_interp.low_n[1]`` to ``scan_out[11]``
+``stat_*``            64.30       64.53       The ``stat_in_stall`` flop to its port
+``vout_*``            51.99       53.85       The ``vout_sof`` flop to its port
+``m_axi_*`` outputs   54.03       54.70       The ``m_axi_arlen[5]`` flop to its port
+====================  ==========  ==========  ===============================================
+
+The worst hold slack of the whole block is 19.07 ps with either set of
+constraints.
+
+12.6 Power
+----------
+
+The supply pins are 15 M7 straps of each net, of the widths and pitch of
+section 5, with VDD centred at x = 4.832 + 10.8 k um and VSS at
+x = 4.160 + 10.8 k um (k = 0 to 14), from y = 2.151 um to 172.809 um. The
+IR drop is judged with feed points at y = 10.8 + 21.6 k um (k = 0 to 7) on
+each strap, 120 for each net. On the sustained workload the sign-off
+command reads the block's power as 80.41 mW at the typical corner (limit
+97 mW), and the static IR drop as 0.70 % on VDD and 0.78 % on VSS
+(4.92 mV and 5.43 mV, both at the output FIFO macro) against the 2.5 %
+limit. Both rest on the SRAM views and are estimates (section 8).
+
+The following table gives the power in the sustained workload's active
+and vertical blank windows. The standard cells draw 8.85 % of their
+active power in blank, against the 15 % limit.
+
+======  ==========  ===========  ==========
+Window  Cells (mW)  Macros (mW)  Block (mW)
+======  ==========  ===========  ==========
+Active  20.80       33.99        54.79
+Blank   1.84        2.84         4.68
+======  ==========  ===========  ==========
+
+12.7 Hand-off views
+-------------------
+
+``make handoff LAYOUT_SETTINGS=flow/settings_compact.tcl`` writes the
+views of section 9 for the derivative into ``build/handoff_compact/``:
+``dholak_od.gds``, ``.lef``, ``.v`` and ``.spef``, ``dholak_od_slow.lib``
+and ``dholak_od_fast.lib``, ``dholak_od_spares.txt``, and the SDCs of the
+1.125 GHz grade only, ``dholak_od_func_1125mhz.sdc`` and
+``dholak_od_shift_1125mhz.sdc``. The 1.25 GHz SDCs of section 9.1 do not
+apply to the derivative. The file names are the main line's, so the chip
+must keep the two sets apart. In run R21 the read-back finds all 50 ports
+in the netlist, the LEF and both models, both SDCs constraining them as
+the source constraints do, a LEF outline of 165.456 x 174.960 um with
+530 signal pins, and the keep-out open on M1 to M4.
+
+12.8 Spare cells
+----------------
+
+The derivative carries the main line's 36 groups of spare cells, placed
+for its own layout by the rules of section 11. In run R21 the 1,260 spare
+cells take 2.63 % of the 47,914 standard cells by count and 2.39 % by
+area (180.03 um2), and raise the rows' utilization from 69.37 % to
+71.07 %. Every logic cell lies within 22.49 um of a whole group, and
+every flop within 24.03 um of a spare flop on its own clock branch. The
+map below gives the groups of the derivative, and the hand-off map
+``dholak_od_spares.txt`` lists every cell.
+
+.. include:: spare_map_compact.rst
