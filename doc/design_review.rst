@@ -611,7 +611,7 @@ to C7 are its findings.
        keep-out, where 81.73 um is left.
      - medium
      - Dropped; 14 um channels do not fit east of the keep-out at this
-       width, and the channels take what is left (11.61 um).
+       width, and the channels take what is left (11.36 to 11.74 um).
      - None needed.
      - Closed
    * - C7

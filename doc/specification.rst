@@ -1348,7 +1348,9 @@ Prefetch inner channel         14.38 um of rows between the west macros'
 AXI FIFO pairs                 x 64.206 to 80.926 um, 14.38 um of rows east
                                of the N-1 prefetch pins
 LUT block                      Flush north and east from x 78.570 um, three
-                               pin channels of 11.61 um, no trunk channel
+                               pin channels of 11.36 to 11.74 um (a third
+                               of the room each, then cleared of the M5
+                               tracks), no trunk channel
 Input FIFO macro               North edge, east edge at the keep-out's
 Output FIFO macro              East edge, y 28.080 um, as in the main line
 Rows                           10,593 um2 after taps, 10 rows of 1.9 um
