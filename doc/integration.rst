@@ -23,9 +23,10 @@ stand on a pitch of 0.096 um on M5 and 0.128 um on M6. Within a group
 the bit order is that of the pin placer, not the bit index, and the LEF
 abstract gives every pin.
 
-The following table gives each port group with its edge, layer and span.
-A span runs along x on the north and south edges and along y on the west
-and east edges.
+The following table gives each port group with its edge, layer and span,
+as the frame of release 1.1 (``signoff/frame_1_1.def``) holds them. A span
+runs along x on the north and south edges and along y on the west and
+east edges.
 
 =================================  ======  =====  ===================  =====
 Group                              Edge    Layer  Span (um)            Pins
@@ -36,19 +37,19 @@ Group                              Edge    Layer  Span (um)            Pins
 ``vout_*``                         east    M6     62.864 to 70.928     63
 ``pix_out_rst_n``                  east    M6     62.736               1
 ``pix_out_clk``                    east    M6     67.344               1
-``m_axi_`` R channel               south   M5     60.204 to 101.388    132
-``m_axi_`` W channel               south   M5     64.812 to 103.404    131
-``m_axi_`` B channel               south   M5     100.620 to 101.484   3
-``m_axi_`` AR channel              south   M5     102.732 to 110.892   42
-``m_axi_`` AW channel              south   M5     104.460 to 112.716   42
+``m_axi_`` R channel               south   M5     60.204 to 101.772    132
+``m_axi_`` W channel               south   M5     64.812 to 103.020    131
+``m_axi_`` B channel               south   M5     100.812 to 101.196   3
+``m_axi_`` AR channel              south   M5     103.212 to 110.988   42
+``m_axi_`` AW channel              south   M5     104.364 to 112.716   42
 ``m_axi_bresp[0]``, ``rresp[0]``   south   M5     42.828, 42.924       2
 ``mem_clk``                        south   M5     95.340               1
-``mem_rst_n``                      south   M5     102.348              1
+``mem_rst_n``                      south   M5     102.060              1
 ``scan_in``                        north   M5     50.412 to 51.852     16
 ``scan_en``                        north   M5     51.948               1
 ``stat_*``                         north   M5     74.412 to 76.812     9
-``scan_out``                       north   M5     74.796 to 76.332     16
-``core_rst_n``                     north   M5     76.236               1
+``scan_out``                       north   M5     74.892 to 76.332     16
+``core_rst_n``                     north   M5     76.428               1
 ``scan_mode``                      north   M5     76.908               1
 ``core_clk``                       north   M5     97.212               1
 =================================  ======  =====  ===================  =====

@@ -1345,7 +1345,7 @@ Prefetch inner channel         14.38 um of rows between the west macros'
                                pins and the east macros, for the decoders'
                                read logic (10.8 um and blocked in the main
                                line)
-AXI FIFO pairs                 x 64.206 to 80.926 um, 14.38 um of rows east
+AXI FIFO pairs                 x 64.638 to 81.358 um, 14.38 um of rows east
                                of the N-1 prefetch pins
 LUT block                      Flush north and east from x 78.570 um, three
                                pin channels of 11.36 to 11.74 um (a third

@@ -68,8 +68,8 @@ the settings' content and redoes the stages when it changes.
 **Placement B.** At 888.8 ps with the 14.38 um channel, the placed cells
 met with ideal clocks (``core_clk`` +74.8 ps). A trial global route of the
 placed design (``make congestion``) ended with no overflow: 19.1 % of the
-tracks used, the tightest spot at the AXI low macro's pin column (78.7,
-3.4 um) at 93 % of what detailed routing can fill. The clock tree stage
+tracks used, the tightest spot over the AXI low macros near their pins
+(78.7, 3.4 um) at 93 % of what detailed routing can fill. The clock tree stage
 then put the 12 LUT banks' gates 19.8 to 88.6 um from their pins, where
 5.0 had them within 11.1 um. Rows shorter than 10 um beside a macro halo
 or the keep-out had been removed, and with them the 7 to 8 um rows in the
@@ -95,8 +95,14 @@ Setup with a trial tree                -136.2 ps                   -159.7 ps
 Hold, ideal clocks                     +22.0 ps                    +21.4 ps
 =====================================  ==========================  ======================
 
-The worst placed paths run through the codec encoder, as in the main
-line. The layout picture (``doc/layout_compact.png``) shows the codec
+A trial global route of placement C (``make congestion``) used 19.6 % of
+the tracks (M3 26.3 %, M6 23.9 %, M4 22.1 %), with one track too many on
+two M6 gcell edges at (49.0 to 50.2, 165.3) um, beside the N-2 east
+prefetch macro's pin column, and the tightest area over the AXI write
+FIFO's low macro (78.7, 41.0 um) at 92 %. Its routes gave +106.0 ps with ideal
+clocks. The route stage's own global route, after the clock tree, ended
+without overflow, since it stops on any. The worst placed paths run
+through the codec encoder, as in the main line. The layout picture (``doc/layout_compact.png``) shows the codec
 filling the prefetch inner channel and the band around the keep-out, the
 LUT region and interpolators directly south of the banks, the stream
 engine around the AXI pairs and the input region's control logic between
