@@ -53,6 +53,24 @@ dholak_od_2_1,setup_slack_ns,0.037755
 dholak_od_2_1,synth_cells,37396
 dholak_od_2_1,timed_endpoints,42506
 dholak_od_2_1,wire_length_um,310058
+dholak_od_compact,bench_active_from_ns,91740.3
+dholak_od_compact,bench_active_to_ns,98642.7
+dholak_od_compact,bench_blank_from_ns,63922.2
+dholak_od_compact,bench_blank_to_ns,72922.2
+dholak_od_compact,bench_mpix_per_s,1125.1
+dholak_od_compact,cell_area_um2,7525.54
+dholak_od_compact,core_area_um2,24252.7
+dholak_od_compact,die_area_um2,28948.2
+dholak_od_compact,excepted_endpoints,880
+dholak_od_compact,exceptions,36
+dholak_od_compact,hold_slack_ns,0.017419
+dholak_od_compact,max_delays_ns,0.7
+dholak_od_compact,period_ns,0.8888
+dholak_od_compact,power_mw,80.4051
+dholak_od_compact,setup_slack_ns,0.05635
+dholak_od_compact,synth_cells,38949
+dholak_od_compact,timed_endpoints,44654
+dholak_od_compact,wire_length_um,343329
 dholak_od_eco,bench_active_from_ns,91740.3
 dholak_od_eco,bench_active_to_ns,98642.7
 dholak_od_eco,bench_blank_from_ns,63922.2
