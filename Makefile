@@ -661,14 +661,15 @@ vt_mix:
 # given, with a folder of its own: make blank_power BLANK_PERIOD_NS=0.8
 # Power analysis takes the activity of the ungated core_clk pins from the
 # constraints' period rather than from the dump, so with BLANK_PERIOD_NS the
-# constraints are read at that period too.
+# constraints are read at that period too. The routed stage is judged on its
+# extracted parasitics (make spef), never on estimates.
 BLANK_PERIOD_NS ?=
 ACTIVITY_DIR     = $(CHECK_DIR)/activity$(if $(BLANK_PERIOD_NS),_$(BLANK_PERIOD_NS))
 BLANK_PERIOD_ARG = $(if $(BLANK_PERIOD_NS),+period_ns=$(BLANK_PERIOD_NS))
 BLANK_PERIOD_ENV = $(if $(BLANK_PERIOD_NS),CORE_PERIOD_PS=$$(awk 'BEGIN {print $(BLANK_PERIOD_NS) * 1000}'))
 
 blank_power: $(CELL_MODEL_DIR)/cells.f
-	$(call stage_built,$(CHECK_NETLIST) $(BUILD)/$(CHECK_STAGE).def)
+	$(call stage_built,$(CHECK_NETLIST) $(BUILD)/$(CHECK_STAGE).def $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/final.spef))
 	rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
 	$(call simulate,dholak_od_tb,$(ACTIVITY_DIR)/workload_rtl.log,\
 	  $(RTL_FILES) models/*.sv tb/cells/icg_cell.sv $(BENCH_FILES) +test=workload $(BLANK_PERIOD_ARG))
