@@ -150,8 +150,10 @@ The tightest SRAM gate enable is the AXI write FIFO's write side
 
 The first whole run (``signoff run signoff/dholak_od_compact.toml``)
 passed 29 checks and failed ``record``, which had no row for the
-derivative. The figures below are from that run; the run with
-``--record`` on the same layout follows in section 8.
+derivative. The run with ``--record`` on the same layout, after the blank
+clock check joined the extra bench, ended ``SIGNOFF PASS
+dholak_od_compact: 29 passed`` and wrote the derivative's 18 figures to
+``runs/signoff.csv``. The figures below are from these runs.
 
 ====================================  ====================  ====================
 Figure                                Derivative            5.0 at 1.125 GHz
@@ -212,6 +214,13 @@ Port hold, fast corner              Whole block +19.07 ps; ``vin_`` +20.21,
 The spare check reads 71.1 % of the rows' area used with the spares
 (69.4 % without), against 53.7 % in the main line.
 
+A run of the blank power check on the main line read 9.25 % where R20
+had 9.16 %, on the same netlist and a byte-identical blank window dump.
+The build held no SPEF (``make gds`` does not extract), and the script
+had estimated the parasitics instead. ``make blank_power`` on the routed
+stage now stops without the SPEF; ``make signoff`` extracts before its
+checks, as it did in R20.
+
 7. Regions asleep in vertical blank
 ===================================
 
@@ -239,7 +248,9 @@ the output pairing's busy flag at the output enable (the sign-off draw's
 mutant 19) and the workload run fails on the output region's clock at
 25.354 ns.
 
-With the check in the extra bench, the mutants run of the 1.125 GHz main
+The check reads the netlist's activity and changes none of it: the
+main line's blank window dump with the check bound is byte-identical with
+R20's. With the check in the extra bench, the mutants run of the 1.125 GHz main
 line configuration reads 29 of 30 and 18 of 20 (survivors 17, 96 and
 107); mutant 19 is now caught. The design's own bench alone still
 catches 27 of 30 and 16 of 20, which the release bars count.
