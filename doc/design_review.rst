@@ -564,7 +564,9 @@ to C7 are its findings.
      - ``tb/od_blank_sleep.sv`` in every bench run of ``make
        macro_checks`` at 0.8 and 0.8888 ns; ``make fault_blank_sleep``
        with the output region's busy flag inverted must fail.
-     - See run R21
+     - Closed. 24 runs pass, 974 codec and 768 output spans at 0.8 ns;
+       the fault run fails on the output region's clock, and mutant 19
+       of the sign-off draw is caught (run R21)
    * - C3
      - The outline goal departs from the sheet's 53 % starting
        utilization: 29,000 um2 gives about 64 %, and at 53 % the core would
