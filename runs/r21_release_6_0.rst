@@ -78,7 +78,20 @@ LUT block's row gap, the only rows near the banks' pins. The limit is now
 macros and the keep-out (the island of review finding C7) and keeps the
 row gap.
 
-**Placement C**, which was routed, read as follows.
+**Placement C**, which was routed, read as follows. The lines below are
+from its floorplan, global placement and placement logs.
+
+::
+
+    Floorplan: cells 5950.2 um2, macros 11329.5 um2, core 161.136 x 170.640 um, die 165.456 x 174.960 um, aspect 1.057
+    LUT bank channels 11.610 um, trunk channel 0.408 um
+    [INFO ODB-0303] The initial 1830 rows (1617390 sites) were cut with 22 shapes for a total of 1448 rows (726588 sites).
+    Short rows removed: 10
+    [INFO GPL-0018] Movable instances area:       6691.199 um^2
+    [INFO GPL-1004] Minimum Feasible Density        0.6600 (cell_area / free_area)
+    [INFO GPL-1019] Final overflow: 0.0984
+    core_clk                               70.68
+    Design area 18548 um^2 67% utilization.
 
 =====================================  ==========================  ======================
 Item                                   Derivative (888.8 ps)       5.0 main line (800 ps)
@@ -124,6 +137,15 @@ among the cells, which the router does not count, as in the main line's
 two), setup +51.0 ps and hold +12.4 ps at the fast corner. The ECO stage
 took fast-corner hold from +12.4 to +19.1 ps with 58 instances and left
 setup as it was.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO figures before and after:
+                                            routed    repaired
+      setup WNS, slow (ps)                   50.99       50.99
+      hold WNS, fast (ps)                    12.42       19.07
+    Clock report: 0 misses
 
 The clock report on the routed derivative (``make clock_report
 LAYOUT_SETTINGS=flow/settings_compact.tcl``) reads 0 misses at both
