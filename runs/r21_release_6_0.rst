@@ -280,7 +280,55 @@ catches 27 of 30 and 16 of 20, which the release bars count.
 8. Release
 ==========
 
-To be completed from the release run.
+Release 6.0 is commit c8d9442. A fresh clone of it beside the locked set,
+with an empty build folder, ran ``make signoff``, which exited 0 after 59
+minutes. The three sign-off runs went side by side:
+
+::
+
+    SIGNOFF PASS dholak_od: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each passed ``record`` (20 of 20), ``frozen`` (5 of 5) and its goals
+(5 of 5 on the derivative, die area included). With the extra benches
+the mutants read 29 of 30 and 18 of 20 in all three. The synthesized
+netlist, floorplan DEF, placed DEF, final DEF and final netlist of the main
+line are byte-identical to the 5.0 project build's, and those of the
+derivative to the project build of this run. The project's checks gave,
+on each layout: clock report 0 misses at both corners (the main line at
+800 and 888.8 ps), floorplan check 22 items (main line) and 23 items
+(derivative) with none failed, the short row fault run failing as it
+must, SPARE CHECK PASS with both fault runs failing, SCAN PASS, the
+four-state reset on the RTL and both final netlists with every gate
+enable known, SLVT 3.21 % and 2.84 %, BLANK POWER PASS at 9.16 % and
+8.85 %. Once for the RTL: the four proofs with their fault runs, the
+directed tests 11 of 11 with the faults of 3.0, the output restart fault,
+the macro and blank clock checks on all 24 bench runs, the LUT rewrite
+test, and the fault runs of the macro gates, LUT reuse, blank clock check,
+LUT rewrite and read-valid reset, each failing as it must.
+
+``make handoff`` read back the main line's views (HANDOFF CHECK PASS, 50
+ports, 4 SDCs) and ``make handoff LAYOUT_SETTINGS=flow/settings_compact.tcl``
+the derivative's (HANDOFF CHECK PASS, 50 ports, 2 SDCs, keep-out open at
+54.162 to 78.162 um).
+
+The release bars were then applied to all three configurations side by
+side (``signoff run ... --release``, 44 minutes, each exit 0), and
+``signoff lock`` compared the project with the locked set:
+
+::
+
+    SIGNOFF PASS dholak_od: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    pass files: 0 of 15 locked files are missing or changed
+    pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+
+CI (``.ci/run`` on a clone of c8d9442 with an empty HOME) passed in 9.8
+minutes, with the derivative's placement, floorplan check, equivalence
+(EQUIVALENT) and early sign-off.
 
 9. Not checked
 ==============
