@@ -206,8 +206,8 @@ progress, and the register slice and the fabric port are reset with it
 bypass mode and firmware must send its configuration again (section 10).
 
 A reset of ``pix_in_rst_n`` or ``pix_out_rst_n`` alone ends the current
-frame and makes every frame slot invalid when it reaches the core, a few
-core cycles after the reset is asserted. From then on no read burst is
+frame and makes every frame slot invalid when it reaches the core, within
+100 ns of the reset's assertion. From then on no read burst is
 issued until the next frame start, and bursts already issued complete.
 The first frame after the reset is processed without history and the
 second with frame N-1 alone (Dholak-OD specification, sections 4.1 and

@@ -73,7 +73,8 @@ A core reset or a reset of ``pix_out_rst_n`` restarts the output FIFO
 assertion. It stays low until a word that carries a frame start reaches
 the head of the FIFO, and the words ahead of that word, such as the rest of
 a frame that the reset cut short, are discarded. The output therefore
-resumes with ``vout_sof``.
+resumes with ``vout_sof``. A restart inside a line may set
+``stat_vout_underrun``.
 
 1.4 Memory manager (``mem_clk``)
 --------------------------------
@@ -204,8 +205,9 @@ Case                             Outcome
 ===============================  ==============================================
 Line longer than the width       Pixels beyond the width leave unchanged. The
                                  rest of the frame is processed without history.
-Line shorter than the width      The line ends at ``vin_eol``. The rest of the
-                                 frame is processed without history.
+Line shorter than the width      The line ends at ``vin_eol``. From the pixel
+                                 that carries ``vin_eol`` the frame is
+                                 processed without history.
 More lines than the height       Lines beyond the height leave unchanged. The
                                  frame has already been closed as history at
                                  its last line, so the next frame is processed
@@ -221,6 +223,9 @@ Line cut off without             The first configuration word ends the line as
 configuration packet             output word carries no ``vout_eol``, the frame
                                  ends, and the next frame is processed without
                                  history. The packet is then decoded as usual.
+                                 The end that the configuration word marks
+                                 counts as the line's last pixel for the
+                                 release rule of section 2.1.
 Active word with no frame open   Dropped. The core waits for ``vin_sof``.
 ===============================  ==============================================
 
@@ -372,7 +377,9 @@ beats and one of 8.
   presented later than 100 ns (80 ``mem_clk`` cycles) after the rising
   edge of ``pix_in_clk`` that takes that ``vin_sof``. An AR presented
   before then carries the dropped frame's ``BASE`` and burst length.
-* No AXI traffic is issued in bypass mode.
+  A write of the value that the register already holds is no change.
+* No AXI traffic is issued in bypass mode. The bursts of the overdrive
+  frame before a bypass frame complete.
 
 4.3 Core reset during traffic
 -----------------------------
@@ -382,7 +389,9 @@ write burst whose AW has been accepted, from the data already in the write
 FIFO, keeps RREADY high and discards read data until every accepted read
 burst has ended, and issues no new AW or AR. It then reports idle, and
 only then do both sides restart. The bus therefore never sees a burst cut
-short. A write burst whose AW is still waiting is completed as well.
+short. A write burst whose AW is presented and not yet accepted is
+completed as well. An AW or AR not presented by the second ``mem_clk``
+edge after the assertion is not issued.
 
 4.4 Write-stall tolerance
 -------------------------
@@ -524,6 +533,9 @@ Output FIFO full                     The pixel word is dropped and
 Output FIFO empty inside a line      ``vout_valid`` drops for that cycle and
                                      ``stat_vout_underrun`` is set. The line
                                      continues when data arrives.
+                                     ``stat_vout_underrun`` is set once for
+                                     each run of empty cycles, in its first
+                                     cycle.
 Write FIFO without room for a        The rest of the frame is not written,
 whole burst                          ``stat_wr_overflow`` is set, and the frame
                                      is unusable as history. Bursts already
@@ -532,12 +544,16 @@ Prior-frame block not in the         The reconstructed current pixel stands
 prefetch buffer when needed          in for that prior frame until the frame
                                      ends. Its late beats are discarded and
                                      ``stat_rd_late`` is set.
-Write response and the next          The next frame reads the slot only after
-frame's first read                   its last B, so its first line may be late.
+Write response and the next          A frame that starts before the previous
+frame's first read                   frame's last B response may be processed
+                                     without history, and then sets no flag.
+                                     Otherwise its first line may be late
+                                     (section 4.5).
 Core reset inside a burst            Section 4.3.
 Any other reset inside a frame       The frame ends. The core drops active
                                      words until the next ``vin_sof``, and
-                                     history restarts.
+                                     history restarts. Each active word
+                                     dropped sets ``stat_size_error``.
 Two register packets in one blank    Applied in order; the later value wins.
 Event and a clear of its flag in     The event wins, so the flag stays set
 one cycle                            (section 1.5).

@@ -178,16 +178,21 @@ table's diagonal whatever the coding error.
 4.1 Frame slots
 ---------------
 
-In overdrive mode each frame is written to the next of three slots. Slot
-validity is kept per slot. A slot becomes valid once its frame has ended
-with every line written, every B response OKAY, no write-buffer overflow,
-no input overflow and no size error. It becomes invalid when a new frame
-starts writing to it, on any read response error while it is read, and
-for every slot on a change of ``FRAME_SIZE``, ``BASE`` or ``MODE`` at a
-frame start, on any reset, and in bypass mode. A reset of ``pix_in_clk``
-or ``pix_out_clk`` alone reaches the slots through the core's reset
-notice within a few core cycles. From then on no new read burst is issued
-until the next frame start, and bursts already issued complete.
+In overdrive mode each frame is written to the next of three slots. A
+frame that writes nothing, in bypass or while the memory side is in reset,
+takes no slot. Slot validity is kept per slot. A slot becomes valid once
+its frame has ended with every line written, every B response OKAY, no
+write-buffer overflow, no input overflow and no size error. It becomes
+invalid when a new frame starts writing to it, on any read response error
+while it is read, and for every slot on a change of ``FRAME_SIZE``,
+``BASE`` or ``MODE`` at a frame start, on any reset, in bypass mode, and
+at the start of a frame that interface section 2.2 processes without
+history. An error on a beat that arrives after its frame has ended leaves
+the slot valid, and still sets ``stat_axi_error``. A reset of
+``pix_in_clk`` or ``pix_out_clk`` alone reaches the slots through the
+core's reset notice within 100 ns of the reset's assertion. From then on
+no new read burst is issued until the next frame start, and bursts
+already issued complete.
 
 4.2 Substitution
 ----------------
@@ -246,8 +251,9 @@ Add and clamp    v = min(1023, max(0, raw + offset))
 Blend            out = raw + floor(((v - raw) x w' + 128) / 256)
 ===============  ==============================================================
 
-Here raw is the input pixel's channel value. With zero offsets on the
-table's diagonal, a still picture leaves unchanged.
+Here raw is the input pixel's channel value. A still picture leaves
+unchanged where the eight corners of its cell are zero, and at a multiple
+of 128 where P(i, i, i) is zero.
 
 The blend weight w' comes from the channel's weight w in ``BLEND``: w' is
 256 when w is 255 and equals w otherwise, so a weight of 255 gives
@@ -331,9 +337,11 @@ horizontal blank. Both FIFOs hold 256 pixels (128 words).
 A word that finds the word register empty gives its first pixel in the cycle
 it is popped, so an input FIFO that runs dry costs no cycle. The core takes a
 pixel in every cycle in which the input FIFO holds one, except while the
-output hold below is asserted. The testbench's throughput figure is the
-core rate over its measuring window (pixels taken over pixels taken plus
-stall cycles, interface section 1.5), not the block's mean rate. On
+output hold below is asserted and in the few cycles in which an early
+``vin_sof`` or a reset notice ends a frame. The testbench's throughput
+figure is the core rate over its measuring window (pixels taken over
+pixels taken plus stall cycles, interface section 1.5), not the block's
+mean rate. On
 release 4.0 the testbench measured 1250.0 Mpix/s with a 0.8 ns core period
 in the sign-off command and 1125.10 Mpix/s at 0.8888 ns on the simulator,
 and passed 12 of 12 runs at each period (run R18; 3.0: 1250.00 Mpix/s at
@@ -599,8 +607,13 @@ pix_out_rst_n    Clears the output FIFO's read side. The core ends the frame.
 mem_rst_n        Clears the AXI manager. AWVALID, WVALID, ARVALID, BREADY and
                  RREADY are low during the reset, and bursts in progress are
                  abandoned (interface, section 4.6). The core ends the frame
-                 and every slot becomes invalid.
+                 and every slot becomes invalid. A frame that starts during
+                 the reset is not written.
 ===============  ==============================================================
+
+A frame cut by a reset may use history up to the cut. A frame that starts
+within 400 ns before the assertion of ``pix_out_rst_n`` or ``mem_rst_n``
+may also run whole and be history for the next frame.
 
 When the core ends a frame it drops active words until the next
 ``vin_sof``. Configuration words are still decoded.
@@ -633,8 +646,10 @@ covers the synchronizer's asynchronous clear, the enable flop, the clock
 gate's latch and two edges for the synchronous clear, with two cycles to
 spare. Since each FIFO side catches the other's reset asynchronously,
 the other domains' clocks do not enter this length. An access in the first cycle after a reset ends
-is dropped until the handshake is complete. No port accepts a transfer
-while the logic behind it is in reset.
+is dropped until the handshake is complete. A word at the video input
+from eight ``pix_in_clk`` cycles plus eight ``core_clk`` cycles after the
+release of ``pix_in_rst_n`` or ``core_rst_n`` is accepted. No port accepts
+a transfer while the logic behind it is in reset.
 
 5.4 Read reuse
 --------------
