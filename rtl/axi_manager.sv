@@ -127,7 +127,7 @@ module axi_manager (
     .peer_rst_n (peer_rst_n),
     .hold       (restart_hold),
     .peer_ready (core_ready),
-    .ready      (mem_ready),
+    .ready_out  (mem_ready),
     .run        (run),
     .clear      ()
   );

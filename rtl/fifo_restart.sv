@@ -8,7 +8,7 @@ module fifo_restart (
   input  logic peer_rst_n,
   input  logic hold,
   input  logic peer_ready,
-  output logic ready,
+  output logic ready_out,
   output logic run,
   output logic clear
 );
@@ -20,6 +20,7 @@ module fifo_restart (
   } state_t;
 
   state_t state;
+  logic   ready;
   logic   peer_seen;
   logic   peer_reset_n;
 
@@ -38,32 +39,26 @@ module fifo_restart (
   );
 
   // Restart sequence
+  // A running side is stopped only by a reset, its own or the caught one of
+  // the peer, and never by the peer's flag. The peer's reset reaches both
+  // sides, so the flags never chase each other.
   always_ff @(posedge clk) begin
     if (!rst_n || !peer_reset_n) begin
       state <= IDLE;
       ready <= 1'b0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (!hold) begin
-            state <= READY;
-            ready <= 1'b1;
-          end
-        end
-        READY: begin
-          if (peer_seen) begin
-            state <= RUNNING;
-          end
-        end
-        default: begin
-          if (!peer_seen) begin
-            state <= IDLE;
-            ready <= 1'b0;
-          end
-        end
-      endcase
+    end else if (state == IDLE && !hold) begin
+      state <= READY;
+      ready <= 1'b1;
+    end else if (state == READY && peer_seen) begin
+      state <= RUNNING;
     end
   end
+
+  // The flag drops as soon as the peer's reset is caught, even while this
+  // side's clock is stopped, and stays low until this side has cleared on
+  // its own clock. The peer therefore never runs on a flag from before its
+  // reset.
+  assign ready_out = ready && peer_reset_n;
 
   // A side that is held (still draining) keeps its pointer until released
   assign run   = (state == RUNNING);

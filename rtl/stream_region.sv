@@ -166,7 +166,7 @@ module stream_region (
     .peer_rst_n (mem_rst_async_n),
     .hold       (core_hold),
     .peer_ready (mem_ready),
-    .ready      (core_ready),
+    .ready_out  (core_ready),
     .run        (core_run),
     .clear      ()
   );

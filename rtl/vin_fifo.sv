@@ -84,7 +84,7 @@ module vin_fifo (
     .peer_rst_n (core_rst_async_n),
     .hold       (1'b0),
     .peer_ready (read_ready),
-    .ready      (write_ready),
+    .ready_out  (write_ready),
     .run        (write_run),
     .clear      (write_clear)
   );
@@ -148,7 +148,7 @@ module vin_fifo (
     .peer_rst_n (pix_in_rst_async_n),
     .hold       (read_dirty),
     .peer_ready (write_ready),
-    .ready      (read_ready),
+    .ready_out  (read_ready),
     .run        (read_run),
     .clear      ()
   );

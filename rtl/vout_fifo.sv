@@ -134,7 +134,7 @@ module vout_fifo (
     .peer_rst_n (pix_out_rst_async_n),
     .hold       (write_dirty),
     .peer_ready (read_ready),
-    .ready      (write_ready),
+    .ready_out  (write_ready),
     .run        (write_run),
     .clear      ()
   );
@@ -252,7 +252,7 @@ module vout_fifo (
     .peer_rst_n (core_rst_async_n),
     .hold       (1'b0),
     .peer_ready (write_ready),
-    .ready      (read_ready),
+    .ready_out  (read_ready),
     .run        (read_run),
     .clear      (read_clear)
   );
