@@ -85,7 +85,12 @@ from   = [
   "u_vout_fifo.u_write_restart.ready", "u_vout_fifo.u_read_restart.ready",
   "u_stream_region.u_core_restart.ready", "u_stream_region.u_axi.u_restart.ready",
 ]
-reason = "FIFO restart handshake ready flags, held for many cycles of either clock"
+gated_by = [
+  "u_vin_fifo.u_write_restart.u_peer_reset.rst_n_out", "u_vin_fifo.u_read_restart.u_peer_reset.rst_n_out",
+  "u_vout_fifo.u_write_restart.u_peer_reset.rst_n_out", "u_vout_fifo.u_read_restart.u_peer_reset.rst_n_out",
+  "u_stream_region.u_core_restart.u_peer_reset.rst_n_out", "u_stream_region.u_axi.u_restart.u_peer_reset.rst_n_out",
+]
+reason = "FIFO restart handshake ready flags, held for many cycles of either clock and cleared at once by the caught peer reset"
 
 [[crossing]]
 scheme = "synchroniser"
