@@ -194,9 +194,9 @@ specification, section 8.1. No port accepts a transfer while the logic
 behind it is in reset. ``vout_valid`` is low during ``pix_out_rst_n``, and
 AWVALID, WVALID, ARVALID, BREADY and RREADY are low from the moment
 ``mem_rst_n`` is asserted. Each FIFO between two clocks restarts only once
-both of its sides are out of reset and both clocks run, so an access in
-the first cycles after a reset ends is dropped until that handshake is
-complete.
+both of its sides are out of reset and both clocks run, so an access
+after a reset ends is dropped until that handshake is complete, however
+long the other side's clock stays stopped.
 
 A core reset during memory traffic completes every burst already on the
 bus before the block restarts, so the bus never sees a burst cut short

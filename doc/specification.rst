@@ -633,10 +633,15 @@ catches the other side's raw reset through a reset synchronizer of its own,
 whose asynchronous clear takes a pulse of any length, so a reset of either
 domain clears both sides' pointers. After the resets are released, each
 side raises a ready flag, synchronized to the other side, and runs once it
-sees the other's flag high. A running side that sees the other's flag fall
-stops and clears its pointer. The AXI FIFOs' memory side holds its flag
-low, and keeps its pointers, until the drain of section 4.3 of the interface
-is complete.
+sees the other's flag high. A running side stops and clears its pointer
+only on its own reset or the caught reset of the other side, never on the
+other's flag. Each side's flag is gated by the caught reset, so it falls
+at the other side's reset even while this side's clock is stopped, and
+stays low until this side has cleared on its own clock. A side therefore
+never runs on a flag from before a reset, and the FIFO restarts once both
+sides are out of reset and both clocks run. The AXI FIFOs' memory side
+holds its flag low, and keeps its pointers, until the drain of section 4.3
+of the interface is complete.
 
 8.3 Minimum reset length
 ------------------------
