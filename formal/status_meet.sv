@@ -11,6 +11,7 @@ module status_meet (
   input logic        vout_running,
   input logic        axi_running,
   input logic        vout_level_high,
+  input logic        close_toggle,
   input logic        lut_idle
 );
 
@@ -27,7 +28,8 @@ module status_meet (
   // edges, and every event here and the clear leave the region as toggles
   // that the same core_clk followers turn into pulses, so two of them meet
   // exactly when they start at one edge of the region's clock. The restart
-  // flags, the output FIFO level and the LUT side are left free.
+  // flags, the output FIFO level, the stream region's close toggle and the
+  // LUT side are left free.
   input_region dut (
     .clk               (core_clk),
     .core_clk          (core_clk),
@@ -39,6 +41,8 @@ module status_meet (
     .vout_running      (vout_running),
     .axi_running       (axi_running),
     .vout_level_high   (vout_level_high),
+    .start_toggle      (),
+    .close_toggle      (close_toggle),
     .px_valid          (px_valid),
     .px_data           (),
     .px_sof            (),

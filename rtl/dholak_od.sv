@@ -144,6 +144,8 @@ module dholak_od
   logic        vout_level_high;
   logic        axi_running;
   logic        drop_toggle;
+  logic        start_toggle;
+  logic        close_toggle;
 
   vin_fifo u_vin_fifo (
     .pix_in_clk   (pix_in_clk),
@@ -212,6 +214,8 @@ module dholak_od
     .vout_running   (vout_running),
     .axi_running    (axi_running),
     .drop_toggle    (drop_toggle),
+    .start_toggle   (start_toggle),
+    .close_toggle   (close_toggle),
     .vout_level_high (vout_level_high),
     .px_valid       (px_valid),
     .px_data        (px_data),
@@ -360,6 +364,8 @@ module dholak_od
     .cfg_width     (cfg_width),
     .cfg_height    (cfg_height),
     .drop_toggle   (drop_toggle),
+    .start_toggle  (start_toggle),
+    .close_toggle  (close_toggle),
     .hreq_1        (hreq_1),
     .hreq_2        (hreq_2),
     .hist_ok_1     (hist_ok_1),

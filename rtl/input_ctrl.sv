@@ -20,6 +20,10 @@ module input_ctrl
   input  logic                  axi_running,
   output logic                  drop_toggle,
 
+  // Frame start and close, stream region
+  output logic                  start_toggle,
+  input  logic                  close_toggle,
+
   // Output FIFO level
   input  logic                  vout_level_high,
 
@@ -118,6 +122,11 @@ module input_ctrl
   // Output FIFO hold
   logic                        output_hold;
 
+  // Frame start and close
+  logic                        close_seen;
+  logic                        frame_closed;
+  logic                        start_wait;
+
   // Event toggles and their core_clk followers
   logic                        size_toggle;
   logic                        overflow_toggle;
@@ -199,6 +208,30 @@ module input_ctrl
   end
 
   // ==========================================================================
+  // Frame start and close
+  // ==========================================================================
+
+  // A frame start waits until the stream region has closed the previous
+  // frame. The lut region and the stream writer sample the frame settings
+  // before that close, and the stream reader ends its epoch there. The
+  // start toggle also keeps the reader from starting an epoch inside the
+  // frame.
+  assign frame_closed = start_toggle == close_seen;
+  assign start_wait   = word_start & !frame_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_seen   <= 1'b0;
+      start_toggle <= 1'b0;
+    end else begin
+      close_seen <= close_toggle;
+      if (pixel_take && word_start) begin
+        start_toggle <= !start_toggle;
+      end
+    end
+  end
+
+  // ==========================================================================
   // FIFO head and word register
   // ==========================================================================
 
@@ -227,7 +260,7 @@ module input_ctrl
   assign word_start   = current_valid & current_sof & !word_half;
   assign early_sof    = word_start & line_open;
   assign word_discard = current_valid & !current_sof & (frame_state == WAIT_SOF);
-  assign pixel_take   = current_valid & !drop_pending & !early_sof & !word_discard & !output_hold;
+  assign pixel_take   = current_valid & !drop_pending & !early_sof & !start_wait & !word_discard & !output_hold;
 
   // A frame start waiting in the word register survives a reset notice
   always_comb begin
@@ -242,7 +275,7 @@ module input_ctrl
   // flags stay off the path to the pop and the word register's enables.
   assign held_start   = word_valid & word_sof & !word_half;
   assign held_discard = word_valid & !word_sof & (frame_state == WAIT_SOF);
-  assign held_take    = word_valid & !drop_pending & !(held_start & line_open) & !held_discard & !output_hold;
+  assign held_take    = word_valid & !drop_pending & !(held_start & (line_open | !frame_closed)) & !held_discard & !output_hold;
   assign held_release = drop_pending ? (word_valid & !held_start) : (held_discard | (held_take & word_half));
   assign word_free    = !word_valid | held_release;
 

@@ -21,6 +21,10 @@ module input_region
   output logic                  drop_toggle,
   input  logic                  vout_level_high,
 
+  // Frame start and close, stream region
+  output logic                  start_toggle,
+  input  logic                  close_toggle,
+
   // Pixel stream
   output logic                  px_valid,
   output logic [PIXEL_BITS-1:0] px_data,
@@ -87,6 +91,8 @@ module input_region
     .vout_running     (vout_running),
     .axi_running      (axi_running),
     .drop_toggle      (drop_toggle),
+    .start_toggle     (start_toggle),
+    .close_toggle     (close_toggle),
     .vout_level_high  (vout_level_high),
     .cfg_word_valid   (cfg_word_valid),
     .cfg_word         (cfg_word),

@@ -11,6 +11,7 @@ module stream_reader (
   // Writer state
   input  logic         history_ready,
   input  logic         frame_done,
+  input  logic         frame_started,
   input  logic         frame_quiet,
   input  logic [1:0]   newest_slot,
   input  logic [2:0]   slot_valid,
@@ -122,11 +123,12 @@ module stream_reader (
   // ==========================================================================
 
   // An epoch serves one frame's requests. It starts once the frame just
-  // written has all its responses and ends with the next frame's end. An
+  // written has all its responses and ends with the next frame's end. It
+  // never starts inside a frame, which then runs without history. An
   // epoch that starts on a reset notice uses neither prior frame, since the
   // slots it reads are cleared in the same cycle.
   assign flush       = frame_done || !run;
-  assign start_epoch = !active && history_ready && !frame_done && run && (hreq == 2'b00);
+  assign start_epoch = !active && history_ready && !frame_started && !frame_done && run && (hreq == 2'b00);
   assign older_slot  = (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
   // Slot 3 does not exist and never holds a frame
@@ -499,6 +501,6 @@ module stream_reader (
   end
 
   assign busy = (stage1_valid != '0) || (stage2_valid != '0) || (hblk_valid != '0) || (hmiss != '0)
-             || fill_valid || check_valid || cooldown || (want_issue != '0) || (!active && history_ready && run);
+             || fill_valid || check_valid || cooldown || (want_issue != '0) || (!active && history_ready && !frame_started && run);
 
 endmodule

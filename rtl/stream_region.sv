@@ -31,6 +31,10 @@ module stream_region (
   // Reset notice from the input region
   input  logic         drop_toggle,
 
+  // Frame start and close, input region
+  input  logic         start_toggle,
+  output logic         close_toggle,
+
   // History blocks
   input  logic         hreq_1,
   input  logic         hreq_2,
@@ -88,6 +92,9 @@ module stream_region (
   logic         drop_arrived;
   logic         drop_taken;
   logic         history_drop;
+
+  // Frame start and close
+  logic         frame_started;
 
   // Write path
   logic         fifo_write;
@@ -205,6 +212,23 @@ module stream_region (
   assign history_drop = drop_arrived ^ drop_taken;
 
   // ==========================================================================
+  // Frame start and close
+  // ==========================================================================
+
+  // The input region takes a frame start only after this region has closed
+  // the previous frame. The start toggle is used unregistered, so that a
+  // frame counts as started from its px_sof and no epoch starts inside it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      close_toggle <= 1'b0;
+    end else if (frame_done) begin
+      close_toggle <= !close_toggle;
+    end
+  end
+
+  assign frame_started = start_toggle ^ close_toggle;
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -258,6 +282,7 @@ module stream_region (
     .run             (core_run),
     .history_ready   (history_ready),
     .frame_done      (frame_done),
+    .frame_started   (frame_started),
     .frame_quiet     (frame_quiet),
     .newest_slot     (newest_slot),
     .slot_valid      (slot_valid),
