@@ -376,6 +376,9 @@ module input_ctrl
       extra_open      <= 1'b0;
       previous_normal <= 1'b0;
       drop_done       <= drop_request;
+    end else if (pop_config) begin
+      // A configuration word after the last line ends the frame
+      frame_state <= WAIT_SOF;
     end else if (pixel_take) begin
       if (word_start) begin
         frame_state <= IN_FRAME;
