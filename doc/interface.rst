@@ -139,7 +139,8 @@ stat_in_stall       out    Not sticky: high one cycle after each core cycle in w
 throughput over a window is the ``core_clk`` rate (1250 Mpix/s at
 1.25 GHz, 1125 Mpix/s at 1.125 GHz) times the pixels taken over the pixels
 taken plus the stall cycles. A cycle in which the core is held back by a
-high output FIFO (specification, section 7.2) is a stall cycle.
+high output FIFO (specification, section 7.2), or in which a frame start
+waits for the previous frame to close (section 2.1), is a stall cycle.
 
 1.6 Scan
 --------
@@ -181,10 +182,12 @@ A frame is ``FRAME_SIZE.height`` lines of ``FRAME_SIZE.width`` pixels. The
 first active word of a frame carries ``vin_sof`` and the last word of each
 line carries ``vin_eol``. Between frames ``vin_vblank`` is high, and every
 valid word is a configuration word. Words with ``vin_valid`` low are
-ignored, so the source may insert gaps anywhere. Two ``vin_sof`` words
-must be at least 32 ``pix_in_clk`` cycles apart, because the frame
-settings reach the interpolators about 30 core cycles after the frame
-starts.
+ignored, so the source may insert gaps anywhere. The core takes a frame
+start only once the previous frame has been closed in its stream region,
+about 20 core cycles after that frame's last pixel, so that every unit
+takes each frame's own settings and history. The words that arrive in the
+meantime wait in the input FIFO. Two ``vin_sof`` words must therefore be at
+least 32 ``pix_in_clk`` cycles apart, so that these waits do not add up.
 
 The output repeats the input's frame and line structure with a latency. A
 frame's first output word carries ``vout_sof``, and every line ends with
@@ -228,6 +231,10 @@ configuration packet             output word carries no ``vout_eol``, the frame
                                  release rule of section 2.1.
 Active word with no frame open   Dropped. The core waits for ``vin_sof``.
 ===============================  ==============================================
+
+A frame stays open from its ``vin_sof`` until the next configuration word
+or ``vin_sof``. Lines beyond the height are therefore recognized only
+before either, and active words after a configuration word are dropped.
 
 "Processed without history" means that the reconstructed current pixel
 stands in for both prior frames, as after a reset (section 4 of the

@@ -199,7 +199,9 @@ already issued complete.
 
 For each pixel, N-1 is the decoded pixel of the previous frame if its slot
 is valid, and N-2 likewise for the frame before. Otherwise the
-reconstructed current pixel stands in. A prior frame whose block is not in
+reconstructed current pixel stands in. Validity is taken at the frame's
+first pixel and holds for the whole frame, so a frame that starts before
+the previous frame's B responses are in runs without that frame. A prior frame whose block is not in
 the prefetch buffer when ``history_align`` asks for it is replaced in the
 same way from that block to the end of the frame (interface, section 5).
 Read data that comes with an error response is used as received. The
@@ -337,11 +339,13 @@ horizontal blank. Both FIFOs hold 256 pixels (128 words).
 A word that finds the word register empty gives its first pixel in the cycle
 it is popped, so an input FIFO that runs dry costs no cycle. The core takes a
 pixel in every cycle in which the input FIFO holds one, except while the
-output hold below is asserted and in the few cycles in which an early
-``vin_sof`` or a reset notice ends a frame. The testbench's throughput
-figure is the core rate over its measuring window (pixels taken over
-pixels taken plus stall cycles, interface section 1.5), not the block's
-mean rate. On
+output hold below is asserted, in the few cycles in which an early
+``vin_sof`` or a reset notice ends a frame, and while a frame start waits
+for the stream region to close the previous frame, up to about 20 cycles
+after that frame's last pixel. All three count on ``stat_in_stall``. The
+testbench's throughput figure is the core rate over its measuring window
+(pixels taken over pixels taken plus stall cycles, interface section 1.5),
+not the block's mean rate. On
 release 4.0 the testbench measured 1250.0 Mpix/s with a 0.8 ns core period
 in the sign-off command and 1125.10 Mpix/s at 0.8888 ns on the simulator,
 and passed 12 of 12 runs at each period (run R18; 3.0: 1250.00 Mpix/s at

@@ -40,7 +40,9 @@ px_abort            1      Marker: the frame ends here, abnormally
 
 The frame settings that the regions need are sampled by each region at its
 own view of ``sof``. ``input_ctrl`` gives them as stable levels, which change
-only in the cycle in which ``px_sof`` is sent:
+only in the cycle in which ``px_sof`` is sent. It takes a frame start only
+after the stream region has closed the previous frame, by which time every
+region has sampled that frame's settings:
 
 ==================  =====  ===================================================
 Signal              Width  Meaning
@@ -93,8 +95,21 @@ hmiss_k             1      Answer: the block was not in the prefetch buffer.
 ==================  =====  ===================================================
 
 ``hist_ok_k`` is stable from ``px_sof`` to the frame's end. The stream region
-learns of the frame's start and end from ``px_sof``, ``px_eof`` and
-``px_abort``, which it also receives.
+learns of the frame's end from the encoder's blocks (section 3) and of its
+start from a toggle pair with ``input_ctrl``:
+
+==================  =====  ===================================================
+Signal              Width  Meaning
+==================  =====  ===================================================
+start_toggle        1      From ``input_ctrl``: flips in the cycle in which
+                           ``px_sof`` is sent
+close_toggle        1      To ``input_ctrl``: flips one cycle after
+                           ``frame_done``, as the stream writer closes a frame
+==================  =====  ===================================================
+
+A frame is open in the stream region while the two toggles differ. No
+prefetch epoch starts then, and ``input_ctrl`` holds the next frame start.
+``start_toggle`` is used unregistered, so that the hold covers ``px_sof``.
 
 5. Aligned stream (codec region to lut region)
 ==============================================
