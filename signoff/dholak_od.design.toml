@@ -93,6 +93,15 @@ gated_by = [
 reason = "FIFO restart handshake ready flags, held for many cycles of either clock and cleared at once by the caught peer reset"
 
 [[crossing]]
+scheme = "reset"
+from   = [
+  "u_vin_fifo.u_write_restart.u_peer_reset.rst_n_out", "u_vin_fifo.u_read_restart.u_peer_reset.rst_n_out",
+  "u_vout_fifo.u_write_restart.u_peer_reset.rst_n_out", "u_vout_fifo.u_read_restart.u_peer_reset.rst_n_out",
+  "u_stream_region.u_core_restart.u_peer_reset.rst_n_out", "u_stream_region.u_axi.u_restart.u_peer_reset.rst_n_out",
+]
+reason = "caught peer resets, which force each side's ready flag low at once; one rises only while its flag register is low, so the gated flag never glitches"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_vout_fifo.underrun_flip"]
 reason = "output underrun events sent as a toggle"
