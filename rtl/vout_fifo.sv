@@ -58,7 +58,10 @@ module vout_fifo (
   logic        draining;
   logic        write_full;
   logic        write_enable;
+  logic [63:0] write_word;
   logic        write_line_end;
+  logic        end_dropped;
+  logic        marker_owed;
   logic [7:0]  line_ptr;
   logic [7:0]  line_ptr_next;
   logic [7:0]  line_gray;
@@ -145,9 +148,15 @@ module vout_fifo (
     .q   (read_gray_sync)
   );
 
+  // A line whose end is dropped on overflow is ended by an abort word of
+  // the FIFO's own, written ahead of every later word once there is room, so
+  // that its stored words are released. A word that meets it is dropped.
   assign write_full     = (write_gray == {~read_gray_sync[7:6], read_gray_sync[5:0]});
-  assign write_enable   = wr_valid && write_run && !write_full;
-  assign write_line_end = wr_data[61] || wr_data[62];
+  assign write_enable   = (wr_valid || marker_owed) && write_run && !write_full;
+  assign write_word     = {wr_data[63], wr_data[62] || marker_owed, wr_data[61:60] & {2{!marker_owed}},
+                           wr_data[59:0]};
+  assign write_line_end = write_word[61] || write_word[62];
+  assign end_dropped    = wr_valid && write_full && (wr_data[61] || wr_data[62]);
   assign write_ptr_next = write_ptr + 8'd1;
   assign hold_ptr_next  = hold_ptr + 8'd1;
   assign line_ptr_next  = line_ptr + 8'd1;
@@ -155,13 +164,14 @@ module vout_fifo (
   // Word and line-end pointers
   always_ff @(posedge clk) begin
     if (!core_rst_n || !write_run) begin
-      write_ptr  <= 8'd0;
-      write_gray <= 8'd0;
-      hold_ptr   <= HOLD_START;
-      hold_gray  <= HOLD_START ^ (HOLD_START >> 1);
-      line_ptr   <= 8'd0;
-      line_gray  <= 8'd0;
-      overflow   <= 1'b0;
+      write_ptr   <= 8'd0;
+      write_gray  <= 8'd0;
+      hold_ptr    <= HOLD_START;
+      hold_gray   <= HOLD_START ^ (HOLD_START >> 1);
+      line_ptr    <= 8'd0;
+      line_gray   <= 8'd0;
+      overflow    <= 1'b0;
+      marker_owed <= 1'b0;
     end else begin
       if (write_enable) begin
         write_ptr  <= write_ptr_next;
@@ -173,7 +183,12 @@ module vout_fifo (
         line_ptr  <= line_ptr_next;
         line_gray <= line_ptr_next ^ (line_ptr_next >> 1);
       end
-      overflow <= wr_valid && write_full;
+      if (write_enable) begin
+        marker_owed <= 1'b0;
+      end else if (end_dropped) begin
+        marker_owed <= 1'b1;
+      end
+      overflow <= wr_valid && (write_full || marker_owed);
     end
   end
 
@@ -227,14 +242,16 @@ module vout_fifo (
     end
   end
 
-  assign busy       = cleanup || overflow;
+  // An owed marker wakes the region only once there is room for it, so that
+  // a stopped panel clock still lets the region sleep.
+  assign busy       = cleanup || overflow || (marker_owed && !write_full);
   assign wr_running = write_run;
 
   fifo_ram_128x64 u_ram (
     .wclk  (clk),
     .wen   (write_enable),
     .waddr (write_ptr[6:0]),
-    .wdata (wr_data),
+    .wdata (write_word),
     .rclk  (pix_out_clk),
     .ren   (fetch),
     .raddr (read_ptr[6:0]),
