@@ -235,6 +235,9 @@ module axi_manager (
   // Write response
   // ==========================================================================
 
+  // OKAY responses are counted in b_count and errors in b_error, so each
+  // response steps exactly one of the two Gray counts and every sample that
+  // the core takes of the pair is the state after some number of responses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bready_q <= 1'b0;
@@ -249,7 +252,7 @@ module axi_manager (
     b_resp_q <= m_axi_bresp;
   end
 
-  assign b_count_next = b_count + 8'(b_valid_q);
+  assign b_count_next = b_count + 8'(b_valid_q && !b_resp_q[1]);
   assign b_error_next = b_error + 2'(b_valid_q && b_resp_q[1]);
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,7 @@ module stream_writer (
   output logic [27:0]  aw_command,
   input  logic         aw_ready,
 
-  // Write responses
+  // Write responses, OKAY and error counted apart
   input  logic [7:0]   b_count,
   input  logic [1:0]   b_error,
   output logic         b_changed,
@@ -92,7 +92,11 @@ module stream_writer (
   // Responses and pending frame
   logic [7:0]   aw_count;
   logic [7:0]   b_seen;
+  logic [7:0]   b_before;
   logic [1:0]   error_seen;
+  logic [7:0]   error_count;
+  logic         error_taken;
+  logic         owed;
   logic         pending_valid;
   logic [1:0]   pending_slot;
   logic [7:0]   pending_target;
@@ -120,13 +124,35 @@ module stream_writer (
   logic error_now;
   logic complete;
 
+  logic [7:0] b_total;
+  logic [7:0] owed_before;
+  logic [7:0] owed_distance;
+  logic       owed_passed;
+  logic       owed_reached;
+  logic       error_closed;
+  logic       error_open;
+
   assign start     = enc_valid && enc_sof;
   assign abort_now = enc_abort && frame_open && !start;
   assign flush     = abort_now || (start && frame_open) || !run;
   assign close_go  = frame_open && ((close_pending && !beat_valid && (pad_count == '0)) || start);
   assign error_now = (b_error != error_seen);
-  assign complete  = pending_valid && (b_seen == pending_target);
-  assign b_changed = (b_count != b_seen) || error_now;
+  assign b_total   = b_count + error_count + 8'(error_now);
+  assign b_changed = (b_total != b_seen);
+
+  // Response attribution
+  // An error taken in the last sample answers one of the bursts after
+  // b_before up to b_seen. Bursts up to pending_target belong to frames
+  // already closed and later ones to the open frame, and a sample that
+  // spans the target charges both. The count can pass the target by a few
+  // in one sample, so a distance of 248 or more is taken as passed.
+  assign owed_before   = pending_target - b_before;
+  assign owed_distance = pending_target - b_seen;
+  assign owed_passed   = (owed_distance[7:3] == 5'h1F);
+  assign owed_reached  = (owed_distance == 8'd0) || owed_passed;
+  assign error_closed  = error_taken && owed && (owed_before != 8'd0) && (owed_before[7:3] != 5'h1F);
+  assign error_open    = error_taken && (!owed || owed_passed);
+  assign complete      = pending_valid && owed_reached;
 
   // ==========================================================================
   // Packer
@@ -364,25 +390,37 @@ module stream_writer (
       pending_error <= 1'b0;
       aw_count      <= '0;
       b_seen        <= '0;
+      b_before      <= '0;
       error_seen    <= '0;
+      error_count   <= '0;
+      error_taken   <= 1'b0;
+      owed          <= 1'b0;
     end else begin
-      frame_done <= close_go;
-      b_seen     <= b_count;
-      error_seen <= b_error;
+      frame_done  <= close_go;
+      b_before    <= b_seen;
+      b_seen      <= b_total;
+      error_seen  <= b_error;
+      error_count <= error_count + 8'(error_now);
+      error_taken <= error_now;
 
       if (commit) begin
         aw_count <= aw_count + 8'd1;
       end
 
       // Responses
-      if (error_now) begin
+      if (error_closed) begin
         pending_error <= 1'b1;
-        frame_bad     <= 1'b1;
+      end
+      if (error_open) begin
+        frame_bad <= 1'b1;
       end
       if (complete) begin
-        slot_valid[pending_slot] <= !pending_error && !error_now;
+        slot_valid[pending_slot] <= !pending_error && !error_closed;
         pending_valid            <= 1'b0;
         history_ready            <= 1'b1;
+      end
+      if (owed_reached) begin
+        owed <= 1'b0;
       end
 
       // Frame end and abort
@@ -400,16 +438,17 @@ module stream_writer (
         frame_bad <= 1'b1;
       end
       if (close_go) begin
-        frame_open    <= 1'b0;
-        frame_quiet   <= 1'b0;
-        close_pending <= 1'b0;
+        frame_open     <= 1'b0;
+        frame_quiet    <= 1'b0;
+        close_pending  <= 1'b0;
+        owed           <= 1'b1;
+        pending_target <= aw_count;
         if (writing) begin
           newest_slot <= write_slot;
         end
-        if (writing && close_ok && !frame_bad && !error_now && !start) begin
+        if (writing && close_ok && !frame_bad && !error_open && !start) begin
           pending_valid  <= 1'b1;
           pending_slot   <= write_slot;
-          pending_target <= aw_count;
           pending_error  <= 1'b0;
           history_ready  <= 1'b0;
         end else begin
@@ -462,14 +501,21 @@ module stream_writer (
         history_ready <= 1'b1;
         aw_count      <= '0;
         b_seen        <= '0;
+        b_before      <= '0;
         error_seen    <= '0;
+        error_count   <= '0;
+        error_taken   <= 1'b0;
+        owed          <= 1'b0;
         frame_bad     <= 1'b1;
         dropped       <= 1'b1;
       end
     end
   end
 
-  // Busy while a beat, a padding beat, a frame end or a completion is due
-  assign busy = beat_valid || (pad_count != '0) || close_pending || frame_done || complete;
+  // Busy while a beat, a padding beat, a frame end, an error or a completion
+  // is due. Awake while a closed frame is owed responses, so that every
+  // sample of the counts is taken and none spans two frames' bursts.
+  assign busy = beat_valid || (pad_count != '0) || close_pending || frame_done || complete || error_taken
+             || owed;
 
 endmodule
