@@ -191,8 +191,9 @@ least 32 ``pix_in_clk`` cycles apart, so that these waits do not add up.
 
 The output repeats the input's frame and line structure with a latency. A
 frame's first output word carries ``vout_sof``, and every line ends with
-``vout_eol``. A line is released to the output once the output FIFO holds
-240 pixels of it or its last pixel. The first word follows within four
+``vout_eol``, except one cut short at the input (section 2.2) or by an
+output FIFO overflow (section 5). A line is released to the output once the output FIFO holds
+240 pixels of it or its end. The first word follows within four
 ``pix_out_clk`` cycles, and the rest of the line follows without a gap.
 
 2.2 Malformed input
@@ -536,7 +537,20 @@ Input FIFO full                      The word is dropped and
                                      is unusable as history.
 Input FIFO empty                     The core waits. No pixel is lost.
 Output FIFO full                     The pixel word is dropped and
-                                     ``stat_vout_overflow`` is set.
+                                     ``stat_vout_overflow`` is set. A line
+                                     whose last word is dropped is ended by
+                                     an abort marker, which the FIFO writes
+                                     ahead of any later word once it has
+                                     room, so its stored words leave as a
+                                     line without ``vout_eol``. A word that
+                                     finds no room, or arrives as the marker
+                                     is written, is dropped. Once
+                                     ``pix_out_clk`` runs again, every stored
+                                     word leaves within 136 of its cycles
+                                     (four to the first word, one a cycle for
+                                     at most 128 words, and four to spare),
+                                     and the next frame starts a line of its
+                                     own with ``vout_sof``.
 Output FIFO empty inside a line      ``vout_valid`` drops for that cycle and
                                      ``stat_vout_underrun`` is set. The line
                                      continues when data arrives.
@@ -556,6 +570,12 @@ frame's first read                   frame's last B response may be processed
                                      without history, and then sets no flag.
                                      Otherwise its first line may be late
                                      (section 4.5).
+Error B response after the next      The error marks only the frame whose
+frame has started                    burst it answers, since B responses
+                                     come in burst order. Where one sample
+                                     of the response counts spans both
+                                     frames' bursts (a late synchronizer
+                                     capture), both frames lose their slots.
 Core reset inside a burst            Section 4.3.
 Any other reset inside a frame       The frame ends. The core drops active
                                      words until the next ``vin_sof``, and
