@@ -192,9 +192,10 @@ least 32 ``pix_in_clk`` cycles apart, so that these waits do not add up.
 The output repeats the input's frame and line structure with a latency. A
 frame's first output word carries ``vout_sof``, and every line ends with
 ``vout_eol``, except one cut short at the input (section 2.2) or by an
-output FIFO overflow (section 5). A line is released to the output once the output FIFO holds
-240 pixels of it or its end. The first word follows within four
-``pix_out_clk`` cycles, and the rest of the line follows without a gap.
+output FIFO overflow (section 5). A line is released to the output once
+the output FIFO holds 240 pixels of it or its end. The first word follows
+within four ``pix_out_clk`` cycles, and the rest of the line follows
+without a gap.
 
 2.2 Malformed input
 -------------------

@@ -181,8 +181,9 @@ table's diagonal whatever the coding error.
 In overdrive mode each frame is written to the next of three slots. A
 frame that writes nothing, in bypass or while the memory side is in reset,
 takes no slot. Slot validity is kept per slot. A slot becomes valid once
-its frame has ended with every line written, every B response to its bursts OKAY, no
-write-buffer overflow, no input overflow and no size error. It becomes
+its frame has ended with every line written, every B response to its
+bursts OKAY, no write-buffer overflow, no input overflow and no size
+error. It becomes
 invalid when a new frame starts writing to it, on any read response error
 while it is read, and for every slot on a change of ``FRAME_SIZE``,
 ``BASE`` or ``MODE`` at a frame start, on any reset, in bypass mode, and
