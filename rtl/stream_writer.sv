@@ -122,6 +122,7 @@ module stream_writer (
   logic flush;
   logic close_go;
   logic error_now;
+  logic [1:0] error_step;
   logic complete;
 
   logic [7:0] b_total;
@@ -132,13 +133,14 @@ module stream_writer (
   logic       error_closed;
   logic       error_open;
 
-  assign start     = enc_valid && enc_sof;
-  assign abort_now = enc_abort && frame_open && !start;
-  assign flush     = abort_now || (start && frame_open) || !run;
-  assign close_go  = frame_open && ((close_pending && !beat_valid && (pad_count == '0)) || start);
-  assign error_now = (b_error != error_seen);
-  assign b_total   = b_count + error_count + 8'(error_now);
-  assign b_changed = (b_total != b_seen);
+  assign start      = enc_valid && enc_sof;
+  assign abort_now  = enc_abort && frame_open && !start;
+  assign flush      = abort_now || (start && frame_open) || !run;
+  assign close_go   = frame_open && ((close_pending && !beat_valid && (pad_count == '0)) || start);
+  assign error_now  = (b_error != error_seen);
+  assign error_step = b_error - error_seen;
+  assign b_total    = b_count + error_count + 8'(error_step);
+  assign b_changed  = (b_total != b_seen);
 
   // Response attribution
   // An error taken in the last sample answers one of the bursts after
@@ -400,7 +402,7 @@ module stream_writer (
       b_before    <= b_seen;
       b_seen      <= b_total;
       error_seen  <= b_error;
-      error_count <= error_count + 8'(error_now);
+      error_count <= error_count + 8'(error_step);
       error_taken <= error_now;
 
       if (commit) begin
