@@ -101,6 +101,11 @@ module stream_writer (
   logic [1:0]   pending_slot;
   logic [7:0]   pending_target;
   logic         pending_error;
+  logic         older_owed;
+  logic         older_valid;
+  logic [1:0]   older_slot;
+  logic [7:0]   older_target;
+  logic         older_error;
 
   // Settings at frame start
   logic [6:0]   cfg_groups;
@@ -132,6 +137,12 @@ module stream_writer (
   logic       owed_reached;
   logic       error_closed;
   logic       error_open;
+  logic [7:0] older_before;
+  logic [7:0] older_distance;
+  logic       older_passed;
+  logic       older_reached;
+  logic       error_older;
+  logic       older_complete;
 
   assign start      = enc_valid && enc_sof;
   assign abort_now  = enc_abort && frame_open && !start;
@@ -152,9 +163,23 @@ module stream_writer (
   assign owed_distance = pending_target - b_seen;
   assign owed_passed   = (owed_distance[7:3] == 5'h1F);
   assign owed_reached  = (owed_distance == 8'd0) || owed_passed;
-  assign error_closed  = error_taken && owed && (owed_before != 8'd0) && (owed_before[7:3] != 5'h1F);
+  assign error_closed  = error_taken && owed && (owed_before != 8'd0) && (owed_before[7:3] != 5'h1F)
+                      && (!older_owed || older_passed);
   assign error_open    = error_taken && (!owed || owed_passed);
   assign complete      = pending_valid && owed_reached;
+
+  // Older closed frame
+  // A frame can close while the frame before it still waits for responses,
+  // so that frame moves to a second entry with its own target. Its bursts
+  // come first, and a sample that spans both targets charges both frames.
+  // A third close inside one response latency drops the oldest entry,
+  // whose frame no later frame can use.
+  assign older_before   = older_target - b_before;
+  assign older_distance = older_target - b_seen;
+  assign older_passed   = (older_distance[7:3] == 5'h1F);
+  assign older_reached  = (older_distance == 8'd0) || older_passed;
+  assign error_older    = error_taken && older_owed && (older_before != 8'd0) && (older_before[7:3] != 5'h1F);
+  assign older_complete = older_valid && older_reached;
 
   // ==========================================================================
   // Packer
@@ -390,6 +415,9 @@ module stream_writer (
       frame_quiet   <= 1'b0;
       pending_valid <= 1'b0;
       pending_error <= 1'b0;
+      older_owed    <= 1'b0;
+      older_valid   <= 1'b0;
+      older_error   <= 1'b0;
       aw_count      <= '0;
       b_seen        <= '0;
       b_before      <= '0;
@@ -424,6 +452,16 @@ module stream_writer (
       if (owed_reached) begin
         owed <= 1'b0;
       end
+      if (error_older) begin
+        older_error <= 1'b1;
+      end
+      if (older_complete) begin
+        slot_valid[older_slot] <= !older_error && !error_older;
+        older_valid            <= 1'b0;
+      end
+      if (older_reached) begin
+        older_owed <= 1'b0;
+      end
 
       // Frame end and abort
       if (enc_valid && enc_frame_end && frame_open && !start) begin
@@ -445,6 +483,11 @@ module stream_writer (
         close_pending  <= 1'b0;
         owed           <= 1'b1;
         pending_target <= aw_count;
+        older_owed     <= owed && !owed_reached;
+        older_valid    <= pending_valid && !complete;
+        older_slot     <= pending_slot;
+        older_target   <= pending_target;
+        older_error    <= pending_error || error_closed;
         if (writing) begin
           newest_slot <= write_slot;
         end
@@ -475,6 +518,7 @@ module stream_writer (
         if (!enc_write || !enc_history) begin
           slot_valid    <= '0;
           pending_valid <= 1'b0;
+          older_valid   <= 1'b0;
           history_ready <= 1'b1;
         end
         if (enc_valid && enc_frame_end) begin
@@ -492,6 +536,7 @@ module stream_writer (
       if (history_drop) begin
         slot_valid    <= '0;
         pending_valid <= 1'b0;
+        older_valid   <= 1'b0;
         history_ready <= 1'b1;
         frame_bad     <= 1'b1;
       end
@@ -500,6 +545,8 @@ module stream_writer (
       if (!run) begin
         slot_valid    <= '0;
         pending_valid <= 1'b0;
+        older_owed    <= 1'b0;
+        older_valid   <= 1'b0;
         history_ready <= 1'b1;
         aw_count      <= '0;
         b_seen        <= '0;
