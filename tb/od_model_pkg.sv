@@ -54,6 +54,7 @@ package od_model_pkg;
   localparam int MARK_HIST2_OPTIONAL = 8;
   localparam int MARK_WR_OVERFLOW    = 16;
   localparam int MARK_UNCHECKED      = 32;
+  localparam int MARK_HIST1_OPTIONAL = 64;
 
   typedef logic [29:0] pixel_t;
   typedef logic [31:0] word_queue_t[$];
@@ -591,6 +592,7 @@ package od_model_pkg;
     OdFrame      prior2;
     bit          hist1;
     bit          hist2;
+    bit          hist1_optional;
     bit          hist2_optional;
 
     // Input record
@@ -840,6 +842,7 @@ package od_model_pkg;
         current = null;
       end
       if (vblank) begin
+        if (current != null && !current.closed && !current.interrupted) close_frame(current, now);
         config_state.word(data[31:0]);
         return;
       end
@@ -874,11 +877,10 @@ package od_model_pkg;
 
       // A frame cut short, or one with lines beyond the height, leaves the next without history
       without_history = 0;
-      if (current != null && !current.closed) begin
-        close_frame(current, now);
-        without_history = current.truncated;
+      if (current != null) begin
+        if (!current.closed) close_frame(current, now);
+        without_history = current.truncated || current.extra_lines;
       end
-      if (current != null && current.extra_lines) without_history = 1;
 
       changed = config_state.start_of_frame();
       if (changed) begin
@@ -902,6 +904,7 @@ package od_model_pkg;
       frame.loose          = (next_marks & MARK_LOOSE) != 0;
       frame.vin_overflow   = (next_marks & MARK_VIN_OVERFLOW) != 0;
       frame.late_allowed   = (next_marks & MARK_LATE) != 0;
+      frame.hist1_optional = (next_marks & MARK_HIST1_OPTIONAL) != 0;
       frame.hist2_optional = (next_marks & MARK_HIST2_OPTIONAL) != 0;
       frame.wr_overflow    = (next_marks & MARK_WR_OVERFLOW) != 0;
       frame.unchecked      = (next_marks & MARK_UNCHECKED) != 0;
@@ -1024,6 +1027,7 @@ package od_model_pkg;
       switched = to_state & ~from_state;
       if (switched == 0) return 1;
       if (frame.hist_allow_from >= 0 && index >= frame.hist_allow_from) return 1;
+      if (index == 0 && switched == 1 && frame.hist1_optional) return 1;
       if (index == 0 && switched == 2 && frame.hist2_optional) return 1;
       if (frame.late_allowed && frame.pixel_x[index] % 8 == 0) return 1;
       return 0;
@@ -1301,12 +1305,16 @@ package od_model_pkg;
       end
 
       if (line == 0 && burst == 0) begin
+        // Behind an input backlog the next frames can start before this
+        // frame's first AW, so the earliest unwritten frame of the epoch owns it
         owner = null;
         for (int back = 0; back < 3; back++) begin
           candidate = latest_frame(back);
-          if (candidate != null && candidate.overdrive && candidate.slot < 0 &&
-              candidate.pixel.size() > 0) begin
+          if (candidate == null) break;
+          if (candidate.overdrive && candidate.slot < 0 && candidate.pixel.size() > 0 &&
+              (owner == null || (candidate.epoch == owner.epoch && !candidate.interrupted))) begin
             owner = candidate;
+          end else if (owner != null) begin
             break;
           end
         end
