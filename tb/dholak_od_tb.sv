@@ -1171,6 +1171,60 @@ module dholak_od_tb;
     wait_output(5000.0);
     wait_memory_idle(5000.0);
     check_flags("settings_change end", 8'h00, ALL_FLAGS);
+
+    backlog_pair(1650, REG_BASE, BACKLOG_BASE, "BASE");
+    backlog_pair(1660, REG_BLEND, 32'h00E0_E0E0, "BLEND");
+  endtask
+
+  // ==========================================================================
+  // Frame settings behind an input backlog
+  // ==========================================================================
+
+  localparam logic [31:0] BACKLOG_BASE = 32'h1000_2000;
+
+  task automatic put_config_words();
+    foreach (stimulus.config_words[n]) put_config_word(stimulus.config_words[n]);
+    stimulus.config_words.delete();
+  endtask
+
+  // A full-width line at one word a cycle leaves about 100 words in the input
+  // FIFO. Frames A and B of 8 x 1 follow it, their vin_sof 32 pix_in_clk
+  // cycles apart with a packet of one register between them, so the core
+  // starts them about 11 cycles apart. Each frame must be blended and written
+  // with its own settings. B may use A as N-1 only once A's slot is valid.
+  task automatic backlog_pair(int seed, int address, logic [31:0] value, string name);
+    OdFrame frames[3];
+
+    stimulus.add_frame_size(MAX_WIDTH, 1);
+    stimulus.add_register(REG_BLEND, 32'h0020_2020);
+    put_config_words();
+    put_idle(40, 1'b1);
+    send_frame_ahead(seed, STYLE_MIXED, OdStimulus::lines_of(1, MAX_WIDTH), 0);
+    frames[0] = last_frame();
+
+    stimulus.add_frame_size(8, 1);
+    stimulus.add_register(REG_BLEND, 32'h0080_8080);
+    put_config_words();
+    send_frame(seed + 1, STYLE_MIXED, OdStimulus::lines_of(1, 8), 0);
+    frames[1] = last_frame();
+    put_idle(25, 1'b1);
+    stimulus.add_register(address, value);
+    put_config_words();
+    if (address == REG_BLEND) model.next_marks = MARK_HIST1_OPTIONAL;
+    send_frame(seed + 2, STYLE_MIXED, OdStimulus::lines_of(1, 8), 0);
+    frames[2] = last_frame();
+    blank(1500.0);
+    wait_output(5000.0);
+    wait_memory_idle(5000.0);
+
+    foreach (frames[n]) begin
+      if (frames[n].bursts_written != bursts_per_line(frames[n].width) * frames[n].height) begin
+        fail($sformatf("backlog with %s between the frames: frame %0d wrote %0d bursts, expected %0d", name,
+                       frames[n].id, frames[n].bursts_written,
+                       bursts_per_line(frames[n].width) * frames[n].height));
+      end
+    end
+    check_flags($sformatf("backlog with %s between the frames", name), 8'h00, ALL_FLAGS);
   endtask
 
   task automatic test_config_errors();

@@ -1127,8 +1127,8 @@ package od_model_pkg;
     function string describe_pixel(OdFrame frame, int index, pixel_t value);
       string text;
 
-      text = $sformatf("frame %0d pixel %0d (x %0d, y %0d): seen %08h, expected %08h (raw %08h, N %08h",
-                       frame.id, index, frame.pixel_x[index], frame.pixel_y[index], value,
+      text = $sformatf("frame %0d pixel %0d (x %0d, y %0d, BLEND %06h): seen %08h, expected %08h (raw %08h, N %08h",
+                       frame.id, index, frame.pixel_x[index], frame.pixel_y[index], frame.blend, value,
                        expected_pixel(frame, index, 0), frame.pixel[index], frame.recon(index));
       if (frame.hist1) begin
         text = {text, $sformatf(", N-1 %08h", frame.prior1.recon(frame.prior1.index_at(frame.pixel_x[index],
