@@ -1591,6 +1591,8 @@ module dholak_od_tb;
 
     width = 64;
     power_up(20.0);
+    stray_line(8'h00, "after power-up");
+    stimulus.add_status_clear();
     stimulus.random_table();
     stimulus.add_full_lut();
     stimulus.add_registers(width, 3, BASE_A, 1'b1, 3'b111, 24'hFFFFFF);
@@ -1676,6 +1678,67 @@ module dholak_od_tb;
     wait_output(5000.0);
     if (!last_frame().hist1 || !last_frame().hist2) fail("malformed_video: history did not return");
     check_flags("malformed_video end", flag(FLAG_SIZE_ERROR), ALL_FLAGS);
+
+    // Short fabric latencies let the blanks below be short
+    u_memory.latency_min_ns = 50.0;
+    u_memory.latency_max_ns = 150.0;
+    stray_lines_after_frames();
+  endtask
+
+  // ==========================================================================
+  // Active words after a vertical blank
+  // ==========================================================================
+
+  localparam int STRAY_WIDTH = 16;
+
+  // A STATUS_CLEAR packet, 20 idle cycles and one line of active words with
+  // no vin_sof. The words must be dropped with a size error, and nothing may
+  // reach the output.
+  task automatic stray_line(logic [7:0] clear_mask, string where);
+    int words_before;
+
+    wait_output(5000.0);
+    words_before = model.output_words;
+    stimulus.add_status_clear_mask(clear_mask);
+    put_config_words();
+    put_idle(20, 1'b1);
+    check_flags($sformatf("%s, before the line with no frame open", where), 8'h00, ALL_FLAGS);
+    suppress_sof = 1;
+    send_frame(1450 + model.frame_count, STYLE_MIXED, OdStimulus::lines_of(1, STRAY_WIDTH), 0);
+    suppress_sof = 0;
+    put_idle(300, 1'b1);
+    if (model.output_words != words_before) begin
+      fail($sformatf("%s: %0d words at vout_* from a line with no frame open", where,
+                     model.output_words - words_before));
+    end
+    check_flags($sformatf("%s, after the line with no frame open", where), flag(FLAG_SIZE_ERROR), ALL_FLAGS);
+  endtask
+
+  // After a complete frame, and after one that the clear's first word ends a
+  // line short. The clear of every flag there drops the short frame's own
+  // size error, so the line's error is seen alone.
+  task automatic stray_lines_after_frames();
+    stimulus.add_frame_size(STRAY_WIDTH, 2);
+    stimulus.add_status_clear();
+    blank(300.0);
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(1440 + f, STRAY_WIDTH, 2);
+      if (f == 0) blank(600.0);
+    end
+    stray_line(8'h00, "after a complete frame");
+
+    stimulus.add_status_clear();
+    blank(300.0);
+    send_plain_frame(1442, STRAY_WIDTH, 2);
+    blank(600.0);
+    send_plain_frame(1443, STRAY_WIDTH, 1);
+    stray_line(ALL_FLAGS, "after a frame that a configuration word ended");
+
+    stimulus.add_status_clear();
+    blank(300.0);
+    send_plain_frame(1444, STRAY_WIDTH, 2);
+    blank(300.0);
+    check_flags("after the lines with no frame open", 8'h00, ALL_FLAGS);
   endtask
 
   // Weights 255 and 254 on 0-to-1023 flickers, full steps and both clamps.
