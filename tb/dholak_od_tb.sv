@@ -1683,6 +1683,8 @@ module dholak_od_tb;
     u_memory.latency_min_ns = 50.0;
     u_memory.latency_max_ns = 150.0;
     stray_lines_after_frames();
+    quick_frame_history(64, '{0, 5, 10});
+    quick_frame_history(480, '{3});
   endtask
 
   // ==========================================================================
@@ -1739,6 +1741,43 @@ module dholak_od_tb;
     send_plain_frame(1444, STRAY_WIDTH, 2);
     blank(300.0);
     check_flags("after the lines with no frame open", 8'h00, ALL_FLAGS);
+  endtask
+
+  // ==========================================================================
+  // Frame start right behind the previous frame
+  // ==========================================================================
+
+  // Frame 3 has a line beyond the height, so frame 4 runs without history
+  // although the blank ahead of it prefetched frames 3 and 2. Frame 5 starts
+  // gaps[n] pix_in_clk cycles after frame 4's last word. It may use frame 4
+  // as N-1 once that frame's slot is valid, and never frame 3, which had a
+  // size error, as N-2.
+  task automatic quick_frame_history(int width, int_queue_t gaps);
+    int seed;
+
+    stimulus.add_frame_size(width, 2);
+    blank(300.0);
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(1460 + model.frame_count, width, 2);
+      blank(600.0);
+    end
+    foreach (gaps[n]) begin
+      send_plain_frame(1460 + model.frame_count, width, 3);
+      blank(600.0);
+
+      // No horizontal blank after the last line
+      seed = 1460 + model.frame_count;
+      for (int y = 0; y < 2; y++) begin
+        for (int w = 0; w < width / 2; w++) begin
+          put_word(1'b0, y == 0 && w == 0, w == width / 2 - 1, OdStimulus::word_value(STYLE_MIXED, seed, w, y));
+        end
+        if (y == 0) put_idle(OdStimulus::line_cycles_for(width) - width / 2, 1'b0);
+      end
+      put_idle(gaps[n], 1'b1);
+      model.next_marks = MARK_HIST1_OPTIONAL;
+      send_plain_frame(1460 + model.frame_count, width, 2);
+      blank(600.0);
+    end
   endtask
 
   // Weights 255 and 254 on 0-to-1023 flickers, full steps and both clamps.
