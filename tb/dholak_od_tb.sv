@@ -22,19 +22,27 @@ module dholak_od_tb;
   real  pix_in_period_ns  = PIX_IN_PERIOD_NS;
   real  pix_out_period_ns = PIX_OUT_PERIOD_NS;
   real  mem_period_ns     = 1.25;
+  bit   core_running      = 1;
+  bit   pix_in_running    = 1;
   bit   pix_out_running   = 1;
+  bit   mem_running       = 1;
 
   logic core_clk    = 1'b0;
   logic pix_in_clk  = 1'b0;
   logic pix_out_clk = 1'b0;
   logic mem_clk     = 1'b0;
 
+  // Every clock can be stopped (held low) by a test, and pix_out_clk slowed
   initial begin
     real edge_time;
     edge_time = 0.11;
     forever begin
       edge_time = edge_time + core_period_ns / 2.0;
       #(edge_time - $realtime);
+      if (!core_running && !core_clk) begin
+        wait (core_running);
+        edge_time = $realtime;
+      end
       core_clk = ~core_clk;
     end
   end
@@ -45,11 +53,14 @@ module dholak_od_tb;
     forever begin
       edge_time = edge_time + pix_in_period_ns / 2.0;
       #(edge_time - $realtime);
+      if (!pix_in_running && !pix_in_clk) begin
+        wait (pix_in_running);
+        edge_time = $realtime;
+      end
       pix_in_clk = ~pix_in_clk;
     end
   end
 
-  // pix_out_clk can be slowed or stopped (held low) by a test
   initial begin
     real edge_time;
     edge_time = 0.29;
@@ -70,6 +81,10 @@ module dholak_od_tb;
     forever begin
       edge_time = edge_time + mem_period_ns / 2.0;
       #(edge_time - $realtime);
+      if (!mem_running && !mem_clk) begin
+        wait (mem_running);
+        edge_time = $realtime;
+      end
       mem_clk = ~mem_clk;
     end
   end
@@ -2308,7 +2323,10 @@ module dholak_od_tb;
     mem_rst_n     = 1'b0;
 
     // Clocks
+    core_running      = 1;
+    pix_in_running    = 1;
     pix_out_running   = 1;
+    mem_running       = 1;
     pix_out_period_ns = PIX_OUT_PERIOD_NS;
     pix_in_period_ns  = PIX_IN_PERIOD_NS;
     fork
