@@ -1569,6 +1569,70 @@ module dholak_od_tb;
     stimulus.add_status_clear();
     blank(1000.0);
     check_flags("fifo_limits end", 8'h00, ALL_FLAGS);
+    panel_stops();
+  endtask
+
+  // Panel clock stops while the output FIFO overflows
+  localparam int  PANEL_WIDTH    = 168;
+  localparam int  PANEL_LINES    = 5;
+  localparam real PANEL_BOUND_NS = 1000.0;
+
+  bit  panel_watch      = 1'b0;
+  real panel_quiet_from = 0.0;
+  bit  panel_line_open  = 1'b0;
+
+  // Past the bound the next word must start a frame, on a line of its own
+  always @(posedge pix_out_clk) begin
+    if (panel_watch && $realtime >= panel_quiet_from && vout_valid === 1'b1) begin
+      if (vout_sof !== 1'b1) begin
+        fail($sformatf("output word %015h without vout_sof %0.1f ns after pix_out_clk started again",
+                       vout_data, $realtime - panel_quiet_from + PANEL_BOUND_NS));
+      end
+      if (panel_line_open) fail("vout_sof right behind a word without vout_eol");
+      panel_watch = 0;
+    end
+    panel_line_open = dut_pix_out_rst_n && vout_valid === 1'b1 && vout_eol !== 1'b1;
+  end
+
+  // pix_out_clk stops stop_cycles pix_in_clk cycles into a frame, for 3 us
+  task automatic panel_stop(int seed, int stop_cycles, real idle_ns);
+    real restart;
+
+    model.next_marks = MARK_LOOSE;
+    fork
+      send_plain_frame(seed, PANEL_WIDTH, PANEL_LINES);
+      begin
+        repeat (stop_cycles) @(posedge pix_in_clk);
+        pix_out_running = 0;
+        #(3000.0);
+        pix_out_running = 1;
+        restart = $realtime;
+      end
+    join
+    panel_quiet_from = restart + PANEL_BOUND_NS;
+    panel_watch      = 1;
+    blank(restart + idle_ns - $realtime);
+    send_plain_frame(seed + 1, PANEL_WIDTH, PANEL_LINES);
+    blank(1500.0);
+    wait_output(5000.0);
+    check_flags($sformatf("after the panel stop at cycle %0d", stop_cycles), flag(FLAG_VOUT_OVERFLOW),
+                ALL_FLAGS & ~flag(FLAG_VOUT_UNDERRUN));
+    stimulus.add_status_clear();
+    blank(1000.0);
+  endtask
+
+  task automatic panel_stops();
+    stimulus.add_frame_size(PANEL_WIDTH, PANEL_LINES);
+    blank(1000.0);
+    send_plain_frame(1250, PANEL_WIDTH, PANEL_LINES);
+    blank(1500.0);
+    wait_output(3000.0);
+
+    // At the frame start, then inside its first three lines
+    panel_stop(1251, 1, 20000.0);
+    for (int n = 0; n < 2; n++) panel_stop(1253 + 2 * n, 2 + $urandom % 300, 2000.0);
+    if (!last_frame().hist2) fail("panel stops: an output overflow cost history");
+    check_flags("panel stops end", 8'h00, ALL_FLAGS);
   endtask
 
   task automatic test_power_up();
