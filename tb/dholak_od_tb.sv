@@ -1487,6 +1487,54 @@ module dholak_od_tb;
     if (!model.frames[11].hist1 || !model.frames[11].hist2) fail("axi_errors: frame 11 history");
     if (!model.frames[12].hist1 || !model.frames[12].hist2) fail("axi_errors: frame 12 history after read errors on N-2");
     check_flags("axi_errors end", 8'h00, ALL_FLAGS);
+    for (int trial = 0; trial < 2; trial++) late_write_error(trial);
+  endtask
+
+  // Frame 3's last write burst is answered with an error after frame 4 has
+  // started. Frame 4 must not use frame 3, and frame 5 uses frame 4 as N-1
+  // with the reconstructed pixel as N-2.
+  task automatic late_write_error(int trial);
+    int width;
+    int lines;
+    int gap;
+    int first;
+
+    width = 64 + 8 * ($urandom % 13);
+    lines = 2 + $urandom % 3;
+    gap   = $urandom % 11;
+    u_memory.latency_min_ns = 2.0 * mem_period_ns;
+    u_memory.latency_max_ns = 2.0 * mem_period_ns;
+    stimulus.add_frame_size(width, lines);
+    blank(1000.0);
+    first = model.frames.size();
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(1150 + 10 * trial + f, width, lines);
+      blank(1000.0);
+    end
+
+    // A line of these widths is one burst
+    u_memory.write_error_address    = line_address(BASE_A, (model.frames[first + 1].slot + 1) % 3, lines - 1);
+    u_memory.write_error_latency_ns = 60.0 * mem_period_ns;
+    u_memory.write_error_at_address = 1;
+    send_frame(1152 + 10 * trial, STYLE_MIXED, OdStimulus::lines_of(lines, width), 0);
+    put_idle(gap, 1'b1);
+
+    // The error is booked ahead of its response, so the model never offers
+    // frame 3 as N-1. Frame 2 may be late, since its reads wait for that response.
+    model.frames[first + 2].write_error = 1;
+    model.next_marks = MARK_LATE;
+    send_plain_frame(1153 + 10 * trial, width, lines);
+    blank(2000.0);
+    if (u_memory.write_error_at_address) fail("late write error: no burst at the last line of frame 3");
+    send_plain_frame(1154 + 10 * trial, width, lines);
+    blank(1000.0);
+    wait_output(3000.0);
+    if (model.frames[first + 3].hist1) fail("late write error: frame 4 offered frame 3 as N-1");
+    if (!model.frames[first + 4].hist1 || model.frames[first + 4].hist2) fail("late write error: frame 5 history");
+    check_flags($sformatf("after the late write error at %0d x %0d, %0d cycles apart", width, lines, gap),
+                flag(FLAG_AXI_ERROR), ALL_FLAGS & ~flag(FLAG_RD_LATE));
+    stimulus.add_status_clear();
+    blank(500.0);
   endtask
 
   task automatic test_fifo_limits();

@@ -52,6 +52,11 @@ module od_axi_memory
   int  read_error_slot   = -1;
   bit  verbose           = 1'b0;
 
+  // The next write burst to this address is answered with an error after its own latency
+  bit          write_error_at_address = 1'b0;
+  logic [31:0] write_error_address    = '0;
+  real         write_error_latency_ns = 0.0;
+
   // ==========================================================================
   // Observed traffic
   // ==========================================================================
@@ -79,6 +84,7 @@ module od_axi_memory
     int          length;
     int          done;
     bit          error;
+    real         latency_ns;
     real         due;
   } burst_t;
 
@@ -147,8 +153,14 @@ module od_axi_memory
         burst.length  = int'(awlen) + 1;
         burst.done    = 0;
         burst.error   = write_error_armed;
+        burst.latency_ns = -1.0;
         burst.due     = 0.0;
         write_error_armed = 0;
+        if (write_error_at_address && awaddr == write_error_address) begin
+          burst.error      = 1;
+          burst.latency_ns = write_error_latency_ns;
+          write_error_at_address = 0;
+        end
         write_queue.push_back(burst);
         write_bursts++;
       end
@@ -168,7 +180,7 @@ module od_axi_memory
                          burst.address));
         end
         if (burst.done == burst.length) begin
-          burst.due = now + latency();
+          burst.due = now + ((burst.latency_ns >= 0.0) ? burst.latency_ns : latency());
           response_queue.push_back(burst);
           void'(write_queue.pop_front());
         end else begin
@@ -189,6 +201,7 @@ module od_axi_memory
         burst.length  = int'(arlen) + 1;
         burst.done    = 0;
         burst.error   = 0;
+        burst.latency_ns = -1.0;
         if ((read_error_armed || read_error_all) &&
             (read_error_slot < 0 || (model.owner_of(araddr) != null &&
                                      model.owner_of(araddr).slot == read_error_slot))) begin
