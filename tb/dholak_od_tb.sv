@@ -945,6 +945,94 @@ module dholak_od_tb;
     end
     check_flags("reset_min end", 8'h00, flag(FLAG_AXI_ERROR) | flag(FLAG_CFG_ERROR) |
                                         flag(FLAG_VIN_OVERFLOW));
+    restarts_with_clock_stopped();
+  endtask
+
+  // FIFO restarts with the other side's clock stopped
+  localparam int STOP_WIDTH = 64;
+  localparam int STOP_LINES = 2;
+
+  bit    stop_quiet = 1'b0;
+  string stop_case  = "";
+
+  // With no frame sent, nothing leaves the block and no flag rises
+  always @(posedge mem_clk) begin
+    if (stop_quiet && {m_axi_awvalid, m_axi_wvalid, m_axi_arvalid} !== 3'b000) begin
+      fail($sformatf("%s: AXI request with no frame (AW %0d at %08h, W %0d, AR %0d at %08h)", stop_case,
+                     m_axi_awvalid, m_axi_awaddr, m_axi_wvalid, m_axi_arvalid, m_axi_araddr));
+    end
+  end
+
+  always @(posedge pix_out_clk) begin
+    if (stop_quiet && vout_valid !== 1'b0) fail($sformatf("%s: output word with no frame", stop_case));
+  end
+
+  always @(posedge core_clk) begin
+    if (stop_quiet && sticky_flags() !== 8'h00) begin
+      fail($sformatf("%s: status flags %08b with no input", stop_case, sticky_flags()));
+    end
+  end
+
+  task automatic set_clock(int kind, bit running);
+    case (kind)
+      CORE:    core_running    = running;
+      PIX_IN:  pix_in_running  = running;
+      PIX_OUT: pix_out_running = running;
+      default: mem_running     = running;
+    endcase
+  endtask
+
+  // A reset of 9 cycles of its own clock in vertical blank, with the clock
+  // of the FIFO's other side stopped through the release and restart_ns after it
+  task automatic reset_clock_stopped(int kind, int stopped, real restart_ns);
+    stop_case = $sformatf("reset %0d with clock %0d stopped until %0.0f ns after the release", kind, stopped,
+                          restart_ns);
+    wait_memory_idle(3000.0);
+    stop_quiet = 1;
+    set_clock(stopped, 1'b0);
+    #(20.0);
+    pulse_reset(kind, 9, -1, 0.0);
+    #(restart_ns);
+    set_clock(stopped, 1'b1);
+    put_idle(200, 1'b1);
+    check_flags(stop_case, 8'h00, ALL_FLAGS);
+
+    // A core reset leaves the block in bypass until it is configured again
+    if (kind == CORE) stimulus.add_registers(STOP_WIDTH, STOP_LINES, BASE_A, 1'b1, 3'b111, 24'hC0C0C0);
+    blank(600.0);
+    stop_quiet = 0;
+    for (int f = 0; f < 3; f++) begin
+      send_plain_frame(1700 + model.frame_count, STOP_WIDTH, STOP_LINES);
+      if (f == 0 && (last_frame().hist1 || last_frame().hist2)) fail("model: history expected to restart after a reset");
+      blank(600.0);
+    end
+    wait_output(3000.0);
+    if (!last_frame().overdrive || !last_frame().hist2) fail($sformatf("%s: history did not return", stop_case));
+    check_flags(stop_case, 8'h00, ALL_FLAGS);
+  endtask
+
+  function automatic real restart_delay();
+    return 100.0 + 0.1 * ($urandom % 19001);
+  endfunction
+
+  task automatic restarts_with_clock_stopped();
+    stimulus.add_status_clear();
+    stimulus.add_frame_size(STOP_WIDTH, STOP_LINES);
+    blank(600.0);
+    for (int f = 0; f < 2; f++) begin
+      send_plain_frame(1690 + f, STOP_WIDTH, STOP_LINES);
+      blank(600.0);
+    end
+    check_flags("before the restarts with a clock stopped", 8'h00, ALL_FLAGS);
+
+    // Input FIFO, AXI FIFOs and output FIFO, each side alone
+    reset_clock_stopped(CORE, PIX_IN, restart_delay());
+    reset_clock_stopped(CORE, MEM, 0.0);
+    reset_clock_stopped(CORE, MEM, restart_delay());
+    reset_clock_stopped(MEM, CORE, restart_delay());
+    reset_clock_stopped(CORE, PIX_OUT, restart_delay());
+    reset_clock_stopped(PIX_OUT, CORE, restart_delay());
+    reset_clock_stopped(PIX_IN, CORE, restart_delay());
   endtask
 
   // Write-stall tolerance: the coding time of the beats that fit behind a
@@ -1661,19 +1749,19 @@ module dholak_od_tb;
     panel_watch      = 1;
     blank(restart + idle_ns - $realtime);
     send_plain_frame(seed + 1, PANEL_WIDTH, PANEL_LINES);
-    blank(1500.0);
-    wait_output(5000.0);
+    blank(1000.0);
+    wait_output(3000.0);
     check_flags($sformatf("after the panel stop at cycle %0d", stop_cycles), flag(FLAG_VOUT_OVERFLOW),
                 ALL_FLAGS & ~flag(FLAG_VOUT_UNDERRUN));
     stimulus.add_status_clear();
-    blank(1000.0);
+    blank(500.0);
   endtask
 
   task automatic panel_stops();
     stimulus.add_frame_size(PANEL_WIDTH, PANEL_LINES);
     blank(1000.0);
     send_plain_frame(1250, PANEL_WIDTH, PANEL_LINES);
-    blank(1500.0);
+    blank(1000.0);
     wait_output(3000.0);
 
     // At the frame start, then inside its first three lines
