@@ -2479,6 +2479,7 @@ module dholak_od_tb;
       "workload":     return 200000.0;
       "axi_errors":   return 300000.0;
       "axi_stall":    return 200000.0;
+      "fifo_limits":  return 200000.0;
       "reset_min":    return 300000.0;
       "status_clear": return 500000.0;
       default:        return 150000.0;
