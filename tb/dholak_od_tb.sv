@@ -1614,6 +1614,10 @@ module dholak_od_tb;
     send_plain_frame(1153 + 10 * trial, width, lines);
     blank(2000.0);
     if (u_memory.write_error_at_address) fail("late write error: no burst at the last line of frame 3");
+    if (u_memory.write_error_answered_ns <= model.frames[first + 3].sof_time) begin
+      fail($sformatf("late write error: answered at %0.3f ns, before frame 4 started at %0.3f ns",
+                     u_memory.write_error_answered_ns, model.frames[first + 3].sof_time));
+    end
     send_plain_frame(1154 + 10 * trial, width, lines);
     blank(1000.0);
     wait_output(3000.0);

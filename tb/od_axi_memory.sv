@@ -53,9 +53,10 @@ module od_axi_memory
   bit  verbose           = 1'b0;
 
   // The next write burst to this address is answered with an error after its own latency
-  bit          write_error_at_address = 1'b0;
-  logic [31:0] write_error_address    = '0;
-  real         write_error_latency_ns = 0.0;
+  bit          write_error_at_address  = 1'b0;
+  logic [31:0] write_error_address     = '0;
+  real         write_error_latency_ns  = 0.0;
+  real         write_error_answered_ns = 0.0;
 
   // ==========================================================================
   // Observed traffic
@@ -192,6 +193,7 @@ module od_axi_memory
       if (bvalid && bready) begin
         if (verbose) $display("%0.3f ns: B %08h response %0d", $realtime, response_queue[0].address, bresp);
         model.write_response(response_queue[0].address, bresp);
+        if (response_queue[0].latency_ns >= 0.0) write_error_answered_ns = now;
         void'(response_queue.pop_front());
       end
 
