@@ -1621,7 +1621,7 @@ module dholak_od_tb;
     send_plain_frame(1154 + 10 * trial, width, lines);
     blank(1000.0);
     wait_output(3000.0);
-    if (model.frames[first + 3].hist1) fail("late write error: frame 4 offered frame 3 as N-1");
+    if (model.frames[first + 3].hist1) fail("model: frame 3 offered to frame 4 as N-1");
     if (!model.frames[first + 4].hist1 || model.frames[first + 4].hist2) fail("late write error: frame 5 history");
     check_flags($sformatf("after the late write error at %0d x %0d, %0d cycles apart", width, lines, gap),
                 flag(FLAG_AXI_ERROR), ALL_FLAGS & ~flag(FLAG_RD_LATE));
