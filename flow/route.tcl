@@ -120,11 +120,21 @@ proc drc_nets {report {window 0}} {
 # into a macro's supply pin, is rerouted from scratch: the nets' wires are
 # removed, their guides kept, and the router runs again. From the second
 # round the nets of the cells around each marker are taken up as well,
-# since a pin beside a macro edge can stay hemmed in by its neighbours.
-set reroute_rounds 3
+# since a pin beside a macro edge can stay hemmed in by its neighbours,
+# and from the fourth round a wider window, since a knot at a macro's pin
+# column can move to the next pin when only its own nets are rerouted.
+set reroute_rounds 6
 set reroute_window 3.0
+set reroute_wide_window 6.0
 for {set round 1} {$round <= $reroute_rounds} {incr round} {
-  set names [drc_nets $drc_report [expr {$round > 1 ? $reroute_window : 0}]]
+  if {$round == 1} {
+    set window 0
+  } elseif {$round <= 3} {
+    set window $reroute_window
+  } else {
+    set window $reroute_wide_window
+  }
+  set names [drc_nets $drc_report $window]
   if {[llength $names] == 0} {
     break
   }
