@@ -144,8 +144,10 @@ $(STAMPS)/scan_stitch.sha: $(BUILD)/global_place.odb flow/scan_stitch.tcl script
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call run_layout,scan_stitch)
 
-# The stage writes the spare flops' clock branches beside the database
-$(BUILD)/spare_branches.txt: $(BUILD)/scan_stitch.odb
+# Scan stitching writes the spare flops' clock branches beside its database,
+# and the tree stage touches them up at the legal places
+$(BUILD)/spare_branches_stitch.txt: $(BUILD)/scan_stitch.odb
+$(BUILD)/spare_branches.txt: $(BUILD)/cts.odb
 
 detail_place place: $(BUILD)/place.odb
 
@@ -266,7 +268,7 @@ FORCE:
 
 cts: $(BUILD)/cts.odb
 
-$(STAMPS)/cts.sha: $(BUILD)/place.odb flow/cts.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/cts.sha: $(BUILD)/place.odb flow/cts.tcl scripts/spare_branches.py $(LAYOUT_INPUTS) FORCE
 	$(update_stamp)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
@@ -981,7 +983,7 @@ fault_reuse_rewrite:
 	@if $(call reuse_run,build/fault_lut_write_keeps_valid/rtl,build/fault_lut_write_keeps_valid/flat_rewrite.log); then \
 	  echo "fault_reuse_rewrite: flat_rewrite passes with the write leaving the flop set"; exit 1; \
 	fi
-	@grep -q 'BENCH FAIL [0-9.]* ns: frame 2 pixel 0 (x 0, y 0): seen' build/fault_lut_write_keeps_valid/flat_rewrite.log
+	@grep -q 'BENCH FAIL [0-9.]* ns: frame 2 pixel 0 (x 0, y 0, BLEND [0-9a-f]*): seen' build/fault_lut_write_keeps_valid/flat_rewrite.log
 	@$(call patched_rtl,lut_reuse_off)
 	@if $(call reuse_run,build/fault_lut_reuse_off/rtl,build/fault_lut_reuse_off/flat_rewrite.log); then \
 	  echo "fault_reuse_rewrite: flat_rewrite passes with the reuse off"; exit 1; \

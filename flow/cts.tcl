@@ -328,6 +328,101 @@ check_placement -verbose
 global_connect
 
 # ============================================================================
+# Spare flops on their branches at the legal places
+# ============================================================================
+
+# Legalization after repair and the tree can move a flop tens of microns
+# from where the trial legalization of scan stitching put it, out of reach
+# of its branch's spare flops. Spare flops that a branch can give up are
+# moved onto such a branch of the same clock, at the leaf of its nearest
+# flop, so the scan chains keep their clocks.
+proc clock_branch {iterm} {
+  set net  [$iterm getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$gate eq "" ? [$bterm getName] : $gate}]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set gate [regsub {^u_clock_ctrl\.u_([a-z]+)_gate\.u_icg$} [$driver getName] {\1}]
+      set net  [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set places_file [file join $build_dir spare_places_cts.txt]
+set places      [open $places_file w]
+puts $places "# flop NAME BRANCH X Y and spare NAME GROUP X Y, cell centres in um after the tree"
+set branch_leaves [dict create]
+foreach inst [$block getInsts] {
+  set master    [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+    puts $places [format "spare %s %s %.3f %.3f" [$inst getName] $group $x $y]
+    continue
+  }
+  set branch [clock_branch $clock_pin]
+  if {$branch eq ""} {
+    error "flop [$inst getName] is on no clock branch"
+  }
+  dict lappend branch_leaves $branch [list $x $y [$clock_pin getNet]]
+  puts $places [format "flop %s %s %.3f %.3f" [string map {" " _} [$inst getName]] $branch $x $y]
+}
+close $places
+
+set stitch_file [file join $build_dir spare_branches_stitch.txt]
+set branch_file [file join $build_dir spare_branches.txt]
+puts [exec python3 [file join $root scripts spare_branches.py] --keep $stitch_file --places $places_file \
+  --reach [expr {$spare_reach - $spare_margin}] --least $spare_branch_least --out $branch_file]
+
+set handle [open $branch_file r]
+set rehomed 0
+foreach line [split [read $handle] "\n"] {
+  if {[lindex $line 0] ne "spare" || [lindex $line 4] ne "placed"} {
+    continue
+  }
+  lassign [lrange $line 1 end] name group branch role
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best ""
+  foreach leaf [dict get $branch_leaves $branch] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  set iterm [$inst findITerm CLK]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  $inst setDoNotTouch 1
+  incr rehomed
+}
+close $handle
+puts "Spare flops moved onto another branch after the tree: $rehomed"
+
+# ============================================================================
 # Reports
 # ============================================================================
 

@@ -150,7 +150,7 @@ dict for {key count} $net_votes {
   }
 }
 
-set branch_file [file join $build_dir spare_branches.txt]
+set branch_file [file join $build_dir spare_branches_stitch.txt]
 puts [exec python3 [file join $root scripts spare_branches.py] --places $places_file \
   --reach [expr {$spare_reach - $spare_margin}] --check-reach $spare_reach \
   --least $spare_branch_least --out $branch_file]
