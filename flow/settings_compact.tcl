@@ -46,3 +46,13 @@ set axi_span          40.0
 # ============================================================================
 
 set place_density     0.70
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk runs about 121 um from the pin to the gates' mean. With the main
+# line's 60 um step a few microns decide between two and three segments, and
+# the third segment's buffer took the slow-corner insertion delay to 349.7 ps
+# of 350, so the derivative's trunk keeps two segments of about 60 um.
+set trunk_step        62.0
