@@ -325,7 +325,7 @@ picture: $(BUILD)/final.def $(BUILD)/spare_branches.txt
 	  --highlight '^spare_g[0-9]+_(?!sdfh)' --highlight-label 'spare group' \
 	  --branches $(BUILD)/spare_branches.txt --macro-gates --out doc/layout$(VARIANT).png > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
-	grep 'cells marked\|spare flops on\|SRAM clock gates' $(BUILD)/picture.log
+	grep 'cells marked\|spare flops on\|SRAM clock gates\|drawn straight\|^  clk' $(BUILD)/picture.log
 
 clock_report: $(BUILD)/final.spef flow/clock_report.tcl
 	$(call run_clock_report,slow)

@@ -423,12 +423,17 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
         port = db.Point(*design["pins"][name])
         return db.Box(port, port).enlarged(round(0.2 * dbu))
 
+    # A hop whose wire cannot be traced from box to box, such as one that
+    # reaches a pin through a patch, is drawn straight and counted
+    straight = []
     for hops, width in ((trunk_hops, 1.6), (branch_hops, 1.0)):
         for net_name, source, load in hops:
             segments = wire_segments(design["nets"][net_name]["routing"])
             route = route_between(segments, box_of(source), box_of(load))
             if not route:
-                raise SystemExit(f"{net_name}: no routed wire from {source} to {load}")
+                start, end = box_of(source).center(), box_of(load).center()
+                route = [((start.x, start.y), (end.x, end.y))]
+                straight.append(f"{net_name} ({source} to {load})")
             for start, end in route:
                 points = [db.Point(*start), db.Point(*end)]
                 casing.insert(db.Path(points, round((width + 1.0) * dbu), round(0.5 * dbu),
@@ -548,6 +553,9 @@ def draw(design, sizes, region, trunk, path, changed=(), label="ECO cell", nets=
     box = db.Box(die.left - round(MARGIN * dbu), die.bottom - round(MARGIN * dbu),
                  die.right + round((LEGEND_WIDTH + MARGIN) * dbu), die.top + round(MARGIN * dbu))
     canvas.save(path, db.DBox(box.left / dbu, box.bottom / dbu, box.right / dbu, box.top / dbu))
+    print(f"clock hops drawn straight, wire not traced: {len(straight)}")
+    for hop in straight:
+        print(f"  {hop}")
     return macros
 
 
