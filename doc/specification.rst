@@ -1093,6 +1093,15 @@ global placement, assigns each spare flop to a branch by
    of the nearest flop.
 #. The five enable flops are taken at the centre of their gate's clock
    pins, where the clock tree stage puts them beside the gate.
+#. After the tree's last legalization the tree stage covers every branch
+   again at 23 um from the legal places (``spare_branches.py --keep``). A
+   spare flop moves onto a branch of the same clock whose flops are out
+   of reach, where the branch that it leaves stays covered and keeps two,
+   spare flops of the previous rule first. It joins the clock leaf of its
+   new branch's nearest flop, so its chain keeps its clock. In run R22
+   repair and the tree moved two codec flops of the LUT reuse keys, in the
+   row above the LUT banks, 25 to 43 um from their trial places, and the
+   touch-up moved two spare flops from the LUT branch to the codec branch.
 
 The stitch applies the last rule to every clock gate on ``core_clk``,
 the SRAM clock gates included. A macro gate's enable is formed by logic,
@@ -1219,7 +1228,7 @@ of 46,761 and 2.32 %, run R18). The share must stay between 1.5 % and
 3 %.
 
 **Checks.** ``make check_spares`` reads the final database, the plan and
-the branch list of scan stitching (``spare_branches.txt``): every planned
+the branch list after the tree stage (``spare_branches.txt``): every planned
 cell present, of its master, at its place and orientation, fixed and
 dont_touch; every input on its tie and every gate output open; every
 spare flop on its assigned branch, on ``scan_en`` and in a chain of its
@@ -1340,15 +1349,16 @@ at 800 ps, and the regional gates' with +370.8 ps or more.
 9.11 Compact derivative
 -----------------------
 
-The compact derivative is the 5.0 netlist laid out in a smaller outline
-for a chip that needs the area, and signed off at 1.125 GHz only. It has
-the same top level, ports, clocks, modes and function. Every flow script
-reads ``flow/settings.tcl``, which reads ``flow/settings_compact.tcl``
-last when ``LAYOUT_SETTINGS`` names it, so the derivative changes
-settings and no script: outline, utilization, core period, prefetch
-channel, trunk channel, AXI place, input pin band, AXI pin span, pin frame
-and placement density. Its layout is built in ``build/dholak_od_compact``
-and judged by ``signoff/dholak_od_compact.toml``.
+The compact derivative is the main line's netlist laid out in a smaller
+outline for a chip that needs the area, and signed off at 1.125 GHz only.
+It has the same top level, ports, clocks, modes and function. Every flow
+script reads ``flow/settings.tcl``, which reads
+``flow/settings_compact.tcl`` last when ``LAYOUT_SETTINGS`` names it, so
+the derivative changes settings and no script: outline, utilization, core
+period, prefetch channel, trunk channel, AXI place, input pin band, AXI
+pin span, pin frame, placement density and trunk step. Its layout is
+built in ``build/dholak_od_compact`` and judged by
+``signoff/dholak_od_compact.toml``.
 
 The prefetch column still sets the core height (170.64 um), so only the
 width is cut, from 190.08 um to 161.136 um. Rows are recovered from the
@@ -1408,7 +1418,11 @@ floorplan and the ``frozen`` check have held since.
 
 The ``core_clk`` trunk runs from the pin over the LUT block's west column
 on M5 to M7, with its three buffers in the free rows west and south of
-it: at (66.4, 171.2), (75.4, 116.1) and (83.5, 57.5) um. It branches to
+it: at (66.6, 172.5), (75.4, 113.9) and (83.5, 53.5) um in run R22. Its
+step is 62 um, against the main line's 60 um, so that the 121 um from the
+pin to the gates' mean stay two segments: with three, the slow-corner
+insertion delay of the 7.0 netlist was 349.7 ps of the 350 ps limit. It
+branches to
 the five regional gates, each at the centre of its registers. The SRAM
 clock gates sit within 11.1 um of their pins (the AXI read FIFO's gates
 farthest), the LUT banks' gates in the row gap of the LUT block.

@@ -114,16 +114,17 @@ prefetch epoch starts then, and ``input_ctrl`` holds the next frame start.
 5. Aligned stream (codec region to lut region)
 ==============================================
 
-==================  =====  ===================================================
-Signal              Width  Meaning
-==================  =====  ===================================================
-al_valid            1      A pixel
-al_raw              30     Raw pixel
-al_n0, al_n1, al_n2 30     Reconstructed N, and N-1 and N-2 after substitution
-al_sof, al_eol      1      Frame and line flags
-al_pass             1      Pixel leaves unchanged
-al_abort            1      Marker, as ``px_abort``
-==================  =====  ===================================================
+====================  =====  =================================================
+Signal                Width  Meaning
+====================  =====  =================================================
+al_valid              1      A pixel
+al_raw                30     Raw pixel
+al_n0, al_n1, al_n2   30     Reconstructed N, and N-1 and N-2 after
+                             substitution
+al_sof, al_eol        1      Frame and line flags
+al_pass               1      Pixel leaves unchanged
+al_abort              1      Marker, as ``px_abort``
+====================  =====  =================================================
 
 The lut region samples ``cfg_enable``, ``cfg_blend`` and ``cfg_overdrive``
 when ``al_sof`` arrives, and holds them for the frame.
