@@ -9,7 +9,7 @@ Dholak-OD integration notes
 Dholak-OD is one flat hard block of 194.40 x 174.96 um, placed between the
 receiver's video pipeline (west) and the panel-link transmitter (east),
 with the NoC register slice against its south edge. These notes describe
-release 5.0. Coordinates in this document are in um from the lower-left
+release 7.0. Coordinates in this document are in um from the lower-left
 corner of the die. The core is inset 2.16 um from the die edge. The block
 uses M1 to M7, and the layers above M7 are the chip's.
 
@@ -90,7 +90,7 @@ pix_out_clk  east   M6     194.400, 67.344  597 MHz    1675.0  50.3   8
 mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
 ===========  =====  =====  ===============  =========  ======  =====  ====
 
-Release 5.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
+Release 7.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
 layout also runs at 1.125 GHz (888.8 ps), the grade of releases 1.0 to
 3.0. The chip may clock the block at either grade, and each grade has its
 own constraints (section 9). Only the ``core_clk`` period and the budgets
@@ -111,26 +111,28 @@ Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock arrival from the pin at the block's
 registers and macros, from the earliest to the latest sink, is given in
-the following table for the 5.0 layout (run R20) and the layout of 4.0
-and 4.1 (run R18), both read by ``make clock_report`` as late-derated
+the following table for the 7.0 layout (run R22) and the layout of 5.0
+and 6.0 (run R20), both read by ``make clock_report`` as late-derated
 arrivals with the 5 % derates, one corner a session.
 
 =============  ==============  ==============  ==============  ==============
-Clock          Slow, 5.0 (ps)  Slow, 4.1 (ps)  Fast, 5.0 (ps)  Fast, 4.1 (ps)
+Clock          Slow, 7.0 (ps)  Slow, 5.0 (ps)  Fast, 7.0 (ps)  Fast, 5.0 (ps)
 =============  ==============  ==============  ==============  ==============
-core_clk       271.0 to 315.1  244.6 to 271.9  160.0 to 188.9  148.9 to 165.8
-pix_in_clk     122.2 to 127.1  106.4 to 119.7  68.7 to 73.0    60.0 to 69.7
-pix_out_clk    91.9 to 94.4    78.0 to 80.4    52.2 to 54.6    43.6 to 46.1
-mem_clk        121.5 to 129.5  98.2 to 109.3   68.1 to 74.3    57.1 to 64.8
+core_clk       280.4 to 307.0  271.0 to 315.1  166.4 to 184.0  160.0 to 188.9
+pix_in_clk     146.2 to 153.8  122.2 to 127.1  83.8 to 86.8    68.7 to 73.0
+pix_out_clk    87.9 to 93.5    91.9 to 94.4    51.1 to 53.3    52.2 to 54.6
+mem_clk        121.4 to 129.4  121.5 to 129.5  67.3 to 74.3    68.1 to 74.3
 =============  ==============  ==============  ==============  ==============
 
-The latest ``core_clk`` sinks of 5.0 are LUT bank clock pins behind their
-own gates (section 2.1). The ``core_clk`` flops alone lie between
-271.0 ps and 293.8 ps at the slow corner and between 160.0 ps and
-183.8 ps at the fast corner. The 5.0 arrivals of every clock are later
-than those of 4.1, by 26 to 43 ps for ``core_clk`` and by 7 to 23 ps for
-the other clocks at the slow corner, so a chip balanced to 4.1 must take
-the 5.0 arrivals when it takes 5.0.
+The latest ``core_clk`` sink of 7.0 at the slow corner is the input
+FIFO's read clock pin, behind its own gate (section 2.1), and at the fast
+corner a codec flop. The ``core_clk`` flops alone lie between 280.4 ps
+and 304.4 ps at the slow corner and between 166.4 ps and 184.0 ps at the
+fast corner. At the slow corner the ``core_clk`` sinks of 7.0 span
+26.6 ps against 44.1 ps in 5.0, and ``pix_in_clk`` arrives 24 to 27 ps
+later than in 5.0. The other clocks lie within 4 ps of their 5.0
+arrivals, so a chip balanced to 5.0 must take the 7.0 arrivals when it
+takes 7.0.
 
 2.1 SRAM clock gates
 --------------------
@@ -154,12 +156,12 @@ pix_out_clk    1      Output FIFO read                                      1
 
 A ``core_clk`` macro pin is behind its region's gate and its own, two
 gating levels, while a flop is behind one at most. The clock report of
-run R20 finds all 28 macro clock pins behind their gates, 22 of them at
+run R22 finds all 28 macro clock pins behind their gates, 22 of them at
 two levels. While ``scan_mode`` is high every gate passes the clock, so
 in test the macros are clocked as in release 4.1. On the sustained
 workload at 1.25 GHz no macro clock pin sees an edge in the vertical
-blank window (``make macro_activity``), where in 4.1 the ``mem_clk``,
-``pix_in_clk`` and ``pix_out_clk`` pins ran throughout. Configuration
+blank window (``make macro_activity``, run R20), where in 4.1 the
+``mem_clk``, ``pix_in_clk`` and ``pix_out_clk`` pins ran throughout. Configuration
 packets, LUT writes and the first line's prefetch do fall in vertical
 blank, and clock the macros that they access. The gates and their
 enables are inside the block and need nothing from the chip.
@@ -224,26 +226,26 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 4      core_clk       734      As shifted in
-5 to 12     core_clk       735      Complemented
+0 to 8      core_clk       737      Complemented
+9 to 12     core_clk       738      As shifted in
 13          pix_in_clk     115      Complemented
 14          pix_out_clk    140      As shifted in
 15          mem_clk        612      As shifted in
 ==========  =============  =======  ==============================
 
-The chains hold 10,417 flops, the 252 spare flops among them (section
-11), in release 5.0 (run R20). The scan flop has only an inverted output,
+The chains hold 10,452 flops, the 252 spare flops among them (section
+11), in release 7.0 (run R22). The scan flop has only an inverted output,
 so each flop's QN feeds the next flop's SI and the data inverts at every
 flop. A pattern therefore leaves a chain of odd length complemented.
-The chain lengths differ from release 4.1, and so does the polarity of
-several chains, so patterns made for 4.1 do not apply to 5.0.
+The chain lengths differ from release 5.0, and so does the polarity of
+several chains, so patterns made for 5.0 do not apply to 7.0.
 
 The test ports are used as follows:
 
 * ``scan_mode`` is high throughout test and opens every clock gate, the
   SRAM clock gates included.
 * ``scan_en`` is high while the chains shift. It drives a tree of 19 and
-  then 435 buffers to the scan flops.
+  then 436 buffers to the scan flops.
 * ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
 * In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
@@ -255,8 +257,8 @@ The shift constraints run every clock at 200 MHz (5000 ps) with 150 ps of
 setup and 8 ps of hold uncertainty. Each scan input and output has an
 input or output delay of 2500 ps on its chain's clock, and the functional
 ports keep their functional budgets. Since no chain mixes clocks, the four
-shift clocks need no phase relation. The longest chain takes 735 cycles,
-3.68 us at 200 MHz, to load. Only shift is constrained in test, and a
+shift clocks need no phase relation. The longest chain takes 738 cycles,
+3.69 us at 200 MHz, to load. Only shift is constrained in test, and a
 capture cycle (``scan_en`` low) has no separate constraint mode.
 
 5. Power
@@ -432,25 +434,26 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 5.0 into ``build/handoff/``
+``make handoff`` writes the views of release 7.0 into ``build/handoff/``
 and reads the SDCs, the LEF and both Liberty models back against the
-netlist's ports. In run R20 the read-back finds all 50 ports in the
+netlist's ports. In run R22 the read-back finds all 50 ports in the
 netlist, the LEF and both models, every SDC constraining them as the
 source constraints do, with the period of its grade, and the keep-out
 open on M1 to M4.
 
-Release 5.0 is a new layout of the 5.0 RTL, closed with ``core_clk`` at
-800 ps. Its function is that of 4.1. The SRAM clock gates (section 2.1)
-and the LUT read reuse, which leaves a LUT bank unread while its address
-repeats (Dholak-OD specification, section 5.4), change when the macros
-are clocked and not what the block computes. Its outline, pins, pin
-shapes, pin order, keep-out, macro places and grid are those of 1.1 and
-of every release since, as the sign-off command's ``frozen`` check shows
-against the frame of 1.1 (run R20), so a chip floorplan made for 1.1 or
-any later release takes it in that release's place. Its standard cells,
-clock tree and routing are new, so its timing views replace 4.1's. The
-views of earlier releases are built at their commits (README.rst). The
-views are listed in the following table.
+Release 7.0 is a new layout of the 7.0 RTL, closed with ``core_clk`` at
+800 ps. Its function is that of 6.0 with six repairs to the RTL. The SRAM
+clock gates (section 2.1) and the LUT read reuse, which leaves a LUT bank
+unread while its address repeats (Dholak-OD specification, section 5.4),
+change when the macros are clocked and not what the block computes. Its
+outline, pins, pin shapes, pin order, keep-out, macro places and grid are
+those of 1.1 and of every release since, as the sign-off command's
+``frozen`` check shows against the frame of 1.1 (run R22), so a chip
+floorplan made for 1.1 or any later release takes it in that release's
+place. Its standard cells, clock tree and routing are new, so its timing
+views replace those of 5.0 and 6.0. The views of earlier releases are
+built at their commits (README.rst). The views are listed in the
+following table.
 
 =====================  =======================================================
 View                   Content
@@ -502,21 +505,21 @@ so that each corner takes the cell from its own library.
 One pair of models serves both grades. ``make handoff`` writes each
 corner's model at 800 ps and at 888.8 ps, each in its own session, and
 compares them value by value. The 1.25 GHz pair is shipped only if
-every value of the other pair is within 0.001 ps of it. In run R20 the
-largest difference is 0.00006 ps, in the last digit of the
-``core_clk`` minimum period of the slow model. The models take nothing from
-the period. Each clock pin carries a minimum period, computed from the
-worst setup path of its clock on this layout, and a chip that clocks the
-block faster than that fails setup inside it. The following table gives
-the minimum periods against the clock periods.
+every value of the other pair is within 0.001 ps of it. In run R22 the
+largest difference is 0.00018 ps, in the ``core_clk`` minimum period of
+the slow model. The models take nothing from the period. Each clock pin
+carries a minimum period, computed from the worst setup path of its clock
+on this layout, and a chip that clocks the block faster than that fails
+setup inside it. The following table gives the minimum periods against
+the clock periods.
 
 =============  ===========  ===================  ===================
 Clock          Period (ps)  Slow model (ps)      Fast model (ps)
 =============  ===========  ===================  ===================
-core_clk       800.0        761.77               505.61
-pix_in_clk     1683.5       665.42               340.76
-pix_out_clk    1675.0       1018.32              539.96
-mem_clk        1250.0       932.63               489.73
+core_clk       800.0        754.88               547.90
+pix_in_clk     1683.5       698.49               365.81
+pix_out_clk    1675.0       1098.33              555.63
+mem_clk        1250.0       1002.24              516.00
 =============  ===========  ===================  ===================
 
 The Liberty models are written from the functional constraints without
@@ -581,9 +584,9 @@ Ports                 Source,     Source,     Hand-off     Worst path (source, f
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
-worst hold slack of the whole block is 18.50 ps in both
-modes. With the ideal input edge of the models, the fast model's session
-reads 12.62 ps for the whole block at both grades, so the chip
+worst hold slack of the whole block is 18.50 ps in both modes (run R20).
+With the ideal input edge of the models, the fast model's session of
+run R22 reads 9.71 ps for the whole block at both grades, so the chip
 should time hold at the inputs with its own drivers.
 
 A port budget refers to the clock pin of the register nearest the mean
@@ -667,17 +670,17 @@ The block carries 36 groups of spare cells for metal-only changes
 in the netlist and the layout: their outputs are open, their inputs are
 tied low through tie cells, and the spare flops sit in the scan chains of
 section 4. A later metal-only release of the block keeps every base layer
-of 5.0, so the chip's masks below the block's metal change only in the
+of 7.0, so the chip's masks below the block's metal change only in the
 block's metal and via layers.
 
 Every logic cell of the block lies within 25 um (Manhattan, cell centre to
 group centre) of a whole group, and every flop within 25 um of a spare
 flop on its own clock branch: one of the five regional gates, the ungated
 ``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. The SRAM
-clock gates drive macro pins only and take no spare flop. In run R20 the
-1,260 spare cells take 2.63 % of the 47,998 standard cells by count and
-2.39 % by area (180.03 um2), and raise the rows' utilization from
-52.42 % to 53.70 %. Each group holds seven spare flops, 252 in all. The
+clock gates drive macro pins only and take no spare flop. In run R22 the
+1,260 spare cells take 2.63 % of the 47,871 standard cells by count and
+2.38 % by area (180.03 um2), and raise the rows' utilization from
+52.75 % to 54.03 %. Each group holds seven spare flops, 252 in all. The
 groups are named ``spare_g00`` to ``spare_g35``, south to north. The map
 below gives their centres, the clock branches of their seven flops, and
 the number of logic cells that have the group as their nearest. The
@@ -712,8 +715,8 @@ differ (section 12.4).
 The core is inset 2.16 um from the die edge, as in the main line, and
 measures 161.136 x 170.640 um, so the aspect ratio is 1.057. The
 utilization at floorplan is 64.2 % (5,950 um2 of cells and 11,329 um2 of
-macros). It departs from the sheet's 53 % by design, since the outline is
-the derivative's own requirement. The following table gives the macro
+macros) in run R21. It departs from the sheet's 53 % by design, since the
+outline is the derivative's own requirement. The following table gives the macro
 places, all in R0 or MY orientation.
 
 ===========================  =====  ===================  ===================
@@ -811,22 +814,22 @@ read by ``make clock_report`` as in section 2.
 =============  ==============  ==============
 Clock          Slow (ps)       Fast (ps)
 =============  ==============  ==============
-core_clk       284.6 to 314.1  167.0 to 190.0
-pix_in_clk     116.3 to 122.6  65.2 to 68.5
-pix_out_clk    93.3 to 97.4    53.3 to 57.0
-mem_clk        118.7 to 130.2  66.9 to 74.8
+core_clk       292.8 to 324.2  173.6 to 195.7
+pix_in_clk     124.5 to 131.5  70.4 to 79.6
+pix_out_clk    95.6 to 105.3   54.1 to 59.0
+mem_clk        119.7 to 128.6  67.8 to 74.8
 =============  ==============  ==============
 
-The ``core_clk`` insertion delay is 314.1 ps at the slow corner and
-190.0 ps at the fast corner (limit 350 ps), and the skew over flops and
-SRAM clock pins is 29.6 ps and 23.0 ps (limit 80 ps). At the slow corner
-the 22 ``core_clk`` SRAM pins lie between 287.7 ps and 314.1 ps, and the
-LUT bank clock pins, the latest of them, arrive at most 26.1 ps after
-their bank's earliest corner register (20.3 ps at the fast corner). The
+The ``core_clk`` insertion delay is 324.2 ps at the slow corner and
+195.7 ps at the fast corner (limit 350 ps), and the skew over flops and
+SRAM clock pins is 31.4 ps and 22.0 ps (limit 80 ps). At the slow corner
+the 22 ``core_clk`` SRAM pins lie between 301.2 ps and 324.2 ps, and the
+LUT bank clock pins, the latest of them, arrive at most 24.4 ps after
+their bank's earliest corner register (13.6 ps at the fast corner). The
 SRAM clock gates are those of section 2.1.
 
 The 16 chains are stitched on the derivative's own placement and hold the
-same 10,417 flops as the main line's, with different lengths. A pattern
+same 10,452 flops as the main line's, with different lengths. A pattern
 leaves a chain of odd length complemented (section 4), so patterns made
 for the main line do not apply to the derivative. The following table
 gives the chains.
@@ -834,20 +837,20 @@ gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 2      core_clk       734      As shifted in
-3 to 12     core_clk       735      Complemented
-13          pix_in_clk     109      Complemented
-14          pix_out_clk    141      Complemented
-15          mem_clk        615      Complemented
+0 to 11     core_clk       738      As shifted in
+12          core_clk       739      Complemented
+13          pix_in_clk     106      As shifted in
+14          pix_out_clk    139      Complemented
+15          mem_clk        612      As shifted in
 ==========  =============  =======  ==============================
 
 12.5 Hold at the ports
 ----------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner, read by ``make port_hold`` as in section 9.3, with the
-source constraints and with the hand-off SDCs. The figures are the same
-in both modes.
+fast corner of the 6.0 derivative (run R21), read by ``make port_hold`` as
+in section 9.3, with the source constraints and with the hand-off SDCs.
+The figures are the same in both modes.
 
 ====================  ==========  ==========  ===============================================
 Ports                 Source      Hand-off    Worst path (source)
@@ -863,7 +866,7 @@ Ports                 Source      Hand-off    Worst path (source)
 ====================  ==========  ==========  ===============================================
 
 The worst hold slack of the whole block is 19.07 ps with either set of
-constraints.
+constraints (run R21).
 
 12.6 Power
 ----------
@@ -899,7 +902,7 @@ and ``dholak_od_fast.lib``, ``dholak_od_spares.txt``, and the SDCs of the
 1.125 GHz grade only, ``dholak_od_func_1125mhz.sdc`` and
 ``dholak_od_shift_1125mhz.sdc``. The 1.25 GHz SDCs of section 9.1 do not
 apply to the derivative. The file names are the main line's, so the chip
-must keep the two sets apart. In run R21 the read-back finds all 50 ports
+must keep the two sets apart. In run R22 the read-back finds all 50 ports
 in the netlist, the LEF and both models, both SDCs constraining them as
 the source constraints do, a LEF outline of 165.456 x 174.960 um with
 530 signal pins, and the keep-out open on M1 to M4.
@@ -908,11 +911,11 @@ the source constraints do, a LEF outline of 165.456 x 174.960 um with
 ----------------
 
 The derivative carries the main line's 36 groups of spare cells, placed
-for its own layout by the rules of section 11. In run R21 the 1,260 spare
-cells take 2.63 % of the 47,914 standard cells by count and 2.39 % by
-area (180.03 um2), and raise the rows' utilization from 69.37 % to
-71.07 %. Every logic cell lies within 22.49 um of a whole group, and
-every flop within 24.03 um of a spare flop on its own clock branch. The
+for its own layout by the rules of section 11. In run R22 the 1,260 spare
+cells take 2.60 % of the 48,444 standard cells by count and 2.37 % by
+area (180.03 um2), and raise the rows' utilization from 69.93 % to
+71.63 %. Every logic cell lies within 22.49 um of a whole group, and
+every flop within 22.95 um of a spare flop on its own clock branch. The
 map below gives the groups of the derivative, and the hand-off map
 ``dholak_od_spares.txt`` lists every cell.
 
