@@ -295,14 +295,14 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
 With these feed points and the workload's activity, the sign-off IR check
-of release 5.0 (run R20) measures 0.69 % at 1.25 GHz and 0.69 % at
-1.125 GHz on the worse rail (VSS), against the 2.5 % limit (release 4.1: 1.98 % and 1.92 % on the
-worse rail, runs R18 and R19).
+of release 7.0 (run R22) measures 0.69 % at 1.25 GHz and 0.69 % at
+1.125 GHz on the worse rail (VSS), against the 2.5 % limit (release 5.0:
+0.69 % and 0.69 % on the worse rail, run R20).
 
 On the sustained workload the sign-off command reads the block's power at
-the typical corner as 81.55 mW at 1.25 GHz and 80.44 mW at
-1.125 GHz (run R20), against 125.37 mW and 121.12 mW for release 4.1
-(run R19). Power and IR drop rest in part on the SRAM macros' views and
+the typical corner as 81.74 mW at 1.25 GHz and 80.58 mW at
+1.125 GHz (run R22), against 81.55 mW and 80.44 mW for release 5.0
+(run R20). Power and IR drop rest in part on the SRAM macros' views and
 are estimates (section 8).
 
 6. Keep-out
@@ -598,8 +598,8 @@ corners loaded, so their reference register can differ from the one that
 the source constraints take at the fast corner alone. The chip should
 count on the smaller figure of each group.
 
-The sign-off runs of release 5.0 (run R20), on their own extraction, read
-16.57 ps of hold slack for the whole block at both grades.
+The sign-off runs of release 7.0 (run R22), on their own extraction, read
+17.95 ps of hold slack for the whole block at both grades.
 
 10. Bring-up and status
 =======================
@@ -700,9 +700,9 @@ off at 1.125 GHz (``core_clk`` at 888.8 ps) only. Its sign-off
 configuration is ``signoff/dholak_od_compact.toml`` and its layout
 settings stand in ``flow/settings_compact.tcl``, which the flow reads
 after ``flow/settings.tcl`` when ``LAYOUT_SETTINGS`` names it. The layout
-is built in ``build/dholak_od_compact``. The main line of sections 1 to 11
-is unchanged. The figures of this section are from run R21, in which the
-sign-off command passes every check on the derivative.
+is built in ``build/dholak_od_compact``. The figures of this section are
+from run R22 where no other run is named, and in run R22 the sign-off
+command passes every check on the derivative.
 
 Scan chains, resets, the register slice, tie-offs, traffic limits and
 port budgets are those of the main line at the 1.125 GHz grade (sections 3,
@@ -876,20 +876,20 @@ section 5, with VDD centred at x = 4.832 + 10.8 k um and VSS at
 x = 4.160 + 10.8 k um (k = 0 to 14), from y = 2.151 um to 172.809 um. The
 IR drop is judged with feed points at y = 10.8 + 21.6 k um (k = 0 to 7) on
 each strap, 120 for each net. On the sustained workload the sign-off
-command reads the block's power as 80.41 mW at the typical corner (limit
-97 mW), and the static IR drop as 0.70 % on VDD and 0.78 % on VSS
-(4.92 mV and 5.43 mV, both at the output FIFO macro) against the 2.5 %
+command reads the block's power as 80.55 mW at the typical corner (limit
+97 mW), and the static IR drop as 0.71 % on VDD and 0.78 % on VSS
+(4.96 mV and 5.47 mV, both at the output FIFO macro) against the 2.5 %
 limit. Both rest on the SRAM views and are estimates (section 8).
 
 The following table gives the power in the sustained workload's active
-and vertical blank windows. The standard cells draw 8.85 % of their
+and vertical blank windows. The standard cells draw 8.71 % of their
 active power in blank, against the 15 % limit.
 
 ======  ==========  ===========  ==========
 Window  Cells (mW)  Macros (mW)  Block (mW)
 ======  ==========  ===========  ==========
-Active  20.80       33.99        54.79
-Blank   1.84        2.84         4.68
+Active  20.87       33.69        54.56
+Blank   1.82        2.84         4.65
 ======  ==========  ===========  ==========
 
 12.7 Hand-off views
