@@ -714,9 +714,9 @@ differ (section 12.4).
 
 The core is inset 2.16 um from the die edge, as in the main line, and
 measures 161.136 x 170.640 um, so the aspect ratio is 1.057. The
-utilization at floorplan is 64.2 % (5,950 um2 of cells and 11,329 um2 of
-macros) in run R21. It departs from the sheet's 53 % by design, since the
-outline is the derivative's own requirement. The following table gives the macro
+utilization at floorplan is 64.3 % (5,989 um2 of cells and 11,329 um2 of
+macros). It departs from the sheet's 53 % by design, since the outline is
+the derivative's own requirement. The following table gives the macro
 places, all in R0 or MY orientation.
 
 ===========================  =====  ===================  ===================
