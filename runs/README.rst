@@ -69,6 +69,12 @@ R21    70cfbe2    Compact, 888.8   +56.4       0         +17.4        0         
 R21    c942553    Main line        \-          \-        \-           \-        \-          7,533
                   rebuilt,
                   byte-identical
+R22    4bfa2b8    7.0 main line,   +53.8       0         +17.9        0         0           7,579
+                  both grades,
+                  record
+R22    4bfa2b8    7.0 compact,     +49.1       0         +13.6        0         0           7,585
+                  888.8 ps,
+                  record
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -134,3 +140,9 @@ The records of the runs are in this folder:
   decided each, its clock tree and routing against 5.0, its sign-off and
   project checks, the blank clock check with its fault run and mutant 19,
   and the sign-off of all three configurations on a fresh checkout (R21).
+* ``r22_release_7_0.rst``: release 7.0, the six function repairs and the
+  two faults their tests found, each test's failing run on 6.0, the
+  router's reroute rounds, the spare flops' touch-up and the derivative's
+  trunk step found on the new layouts, the clock tree against 6.0, the
+  sign-off figures and survivors, and the sign-off on a fresh checkout
+  (R22).
