@@ -560,7 +560,7 @@ its synchronizers itself, so the chip bounds only its own reset tree.
 ---------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 5.0 layout (run R20). It is read by
+fast corner of the 7.0 layout (run R22). It is read by
 ``make port_hold`` on the extracted layout, first with the source
 constraints as sign-off reads them and then with the hand-off SDCs: the
 clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on
@@ -573,18 +573,19 @@ Ports                 Source,     Source,     Hand-off     Worst path (source, f
                       functional  shift       SDC, both
                       (ps)        (ps)        modes (ps)
 ====================  ==========  ==========  ===========  ====================================================
-``vin_*`` inputs      18.50       18.50       19.04        ``vin_data[18]`` to ``u_vin_fifo.capture_word[18]``
-``m_axi_*`` inputs    19.21       19.21       19.12        ``m_axi_rdata[119]`` to ``u_stream_region.u_axi.r_data_q[119]``
-``scan_in``           20.56       20.56       19.76        ``scan_in[0]`` to the SI pin of spare flop ``spare_g02_sdfhx1_2``
-``scan_out``          46.17       46.17       43.06        Spare flop ``spare_g32_sdfhx1_6`` to ``scan_out[12]``
-``stat_*``            49.57       49.57       49.19        The ``stat_in_stall`` flop to its port
-``vout_*``            50.46       50.46       52.29        The ``vout_data[4]`` flop to its port
-``m_axi_*`` outputs   47.35       47.35       47.46        The ``m_axi_awaddr[18]`` flop to its port
+``vin_*`` inputs      18.90       18.90       19.50        ``vin_data[47]`` to ``u_vin_fifo.capture_word[47]``
+``m_axi_*`` inputs    20.31       20.31       20.03        ``m_axi_awready`` to ``u_stream_region.u_axi.aw_outstanding[0]``
+``scan_in``           22.04       22.04       22.63        ``scan_in[13]`` to the SI pin of spare flop ``spare_g18_sdfhx1_0``
+``scan_out``          43.45       43.45       43.24        ``u_lut_region.u_banks.corners[36]`` to ``scan_out[11]``
+``stat_*``            46.51       46.51       46.30        The ``stat_cfg_error`` flop to its port
+``vout_*``            50.65       50.65       50.79        The ``vout_valid`` flop to its port
+``m_axi_*`` outputs   49.75       49.75       50.15        The ``m_axi_awaddr[0]`` flop to its port
 ====================  ==========  ==========  ===========  ====================================================
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
-worst hold slack of the whole block is 18.50 ps in both modes (run R20).
+worst hold slack of the whole block is 18.90 ps with the source
+constraints and 19.06 ps with the hand-off SDCs, in both modes (run R22).
 With the ideal input edge of the models, the fast model's session of
 run R22 reads 9.71 ps for the whole block at both grades, so the chip
 should time hold at the inputs with its own drivers.
@@ -848,7 +849,7 @@ Chains      Clock          Flops    Pattern at ``scan_out``
 ----------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 6.0 derivative (run R21), read by ``make port_hold`` as
+fast corner of the 7.0 derivative (run R22), read by ``make port_hold`` as
 in section 9.3, with the source constraints and with the hand-off SDCs.
 The figures are the same in both modes.
 
@@ -856,17 +857,17 @@ The figures are the same in both modes.
 Ports                 Source      Hand-off    Worst path (source)
                       (ps)        SDC (ps)
 ====================  ==========  ==========  ===============================================
-``vin_*`` inputs      20.21       20.09       ``vin_data[15]`` to ``u_vin_fifo.capture_word[15]``
-``m_axi_*`` inputs    20.61       20.51       ``m_axi_rdata[121]`` to ``u_stream_region.u_axi.r_data_q[121]``
-``scan_in``           21.20       21.13       ``scan_in[1]`` to the SI pin of ``u_lut_region.g_channel[1].u_interp.result[3]``
-``scan_out``          47.56       47.78       ``u_lut_region.g_channel[0].u_interp.low_n[1]`` to ``scan_out[11]``
-``stat_*``            64.30       64.53       The ``stat_in_stall`` flop to its port
-``vout_*``            51.99       53.85       The ``vout_sof`` flop to its port
-``m_axi_*`` outputs   54.03       54.70       The ``m_axi_arlen[5]`` flop to its port
+``vin_*`` inputs      16.47       16.13       ``vin_data[51]`` to ``u_vin_fifo.capture_word[51]``
+``m_axi_*`` inputs    16.80       16.95       ``m_axi_rdata[60]`` to ``u_stream_region.u_axi.r_data_q[60]``
+``scan_in``           18.06       17.99       ``scan_in[8]`` to the SI pin of ``u_codec_region.u_encoder.queue_lo[2][1][0]``
+``scan_out``          58.64       58.54       ``u_lut_region.g_channel[0].u_interp.product_n_sum[50]`` to ``scan_out[11]``
+``stat_*``            83.52       83.43       The ``stat_in_stall`` flop to its port
+``vout_*``            55.83       51.60       The ``vout_data[39]`` flop to its port
+``m_axi_*`` outputs   52.10       52.44       The ``m_axi_araddr[5]`` flop to its port
 ====================  ==========  ==========  ===============================================
 
-The worst hold slack of the whole block is 19.07 ps with either set of
-constraints (run R21).
+The worst hold slack of the whole block is 15.17 ps with either set of
+constraints (run R22).
 
 12.6 Power
 ----------
