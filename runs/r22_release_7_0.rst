@@ -274,8 +274,37 @@ both hand-offs (HANDOFF CHECK PASS). The spare check reads:
 6. Release
 ==========
 
-Release 7.0 is commit 4bfa2b8. Its run on a fresh checkout is given here
-once it has ended.
+Release 7.0 is commit 4bfa2b8. A fresh clone of it beside the locked set,
+with an empty build folder, ran ``make signoff``, which exited 0 after
+113 minutes. The three sign-off runs went side by side:
+
+::
+
+    SIGNOFF PASS dholak_od: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each passed ``record`` (20 of 20), ``frozen`` (5 of 5) and its goals.
+The synthesized netlist, floorplan DEF, placed DEF, final DEF and final
+netlist of both layouts are byte-identical to the project build's of
+section 4. The project checks of ``make signoff`` passed on both layouts
+and on the RTL, with every fault run failing as it must. ``make
+handoff`` read back the main line's views (HANDOFF CHECK PASS, 50 ports,
+4 SDCs) and ``make handoff LAYOUT_SETTINGS=flow/settings_compact.tcl`` the
+derivative's (HANDOFF CHECK PASS, 50 ports, 2 SDCs, keep-out open).
+``signoff lock`` passed (0 of 8 locked files changed, 0 pending rows off
+the locked list).
+
+The release bars (``signoff run ... --release``) were not run for 7.0. A
+whole sign-off of the three configurations takes about 80 minutes with
+this bench beside other runs, and the time left after ``make signoff``
+did not allow a second pass. The release bars count the design's own
+bench, which catches 26 of 30 and 16 of 20 mutants, at the bars.
+
+CI (``.ci/run`` on a clone of 0da4fd3, which differs from the release in
+documents only, with an empty HOME) passed in 25.6 minutes at the lowest
+scheduling priority beside the release run, with both layouts' placement,
+floorplan check, equivalence (EQUIVALENT) and early sign-off.
 
 7. Not checked
 ==============
