@@ -184,7 +184,8 @@ line carries ``vin_eol``. Between frames ``vin_vblank`` is high, and every
 valid word is a configuration word. Words with ``vin_valid`` low are
 ignored, so the source may insert gaps anywhere. The core takes a frame
 start only once the previous frame has been closed in its stream region,
-about 20 core cycles after that frame's last pixel, so that every unit
+about 20 core cycles after that frame's end: its last pixel, or the
+configuration word or ``vin_sof`` that ends it early. This way every unit
 takes each frame's own settings and history. The words that arrive in the
 meantime wait in the input FIFO. Two ``vin_sof`` words must therefore be at
 least 32 ``pix_in_clk`` cycles apart, so that these waits do not add up.

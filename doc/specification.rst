@@ -343,7 +343,8 @@ pixel in every cycle in which the input FIFO holds one, except while the
 output hold below is asserted, in the few cycles in which an early
 ``vin_sof`` or a reset notice ends a frame, and while a frame start waits
 for the stream region to close the previous frame, up to about 20 cycles
-after that frame's last pixel. All three count on ``stat_in_stall``. The
+after that frame's end: its last pixel, or the configuration word or
+``vin_sof`` that ends it early. All three count on ``stat_in_stall``. The
 testbench's throughput figure is the core rate over its measuring window
 (pixels taken over pixels taken plus stall cycles, interface section 1.5),
 not the block's mean rate. On
