@@ -546,7 +546,12 @@ Output FIFO full                     The pixel word is dropped and
                                      room, so its stored words leave as a
                                      line without ``vout_eol``. A word that
                                      finds no room, or arrives as the marker
-                                     is written, is dropped. Once
+                                     is written, is dropped. A frame whose
+                                     start word is dropped is treated as
+                                     after a restart (section 1.3). Its later
+                                     words are discarded up to the next word
+                                     that carries a frame start, so the
+                                     output resumes with ``vout_sof``. Once
                                      ``pix_out_clk`` runs again, every stored
                                      word leaves within 136 of its cycles
                                      (four to the first word, one a cycle for

@@ -62,6 +62,10 @@ module vout_fifo (
   logic        write_line_end;
   logic        end_dropped;
   logic        marker_owed;
+  logic        start_in;
+  logic        start_lost;
+  logic        frame_lost;
+  logic        skip;
   logic [7:0]  line_ptr;
   logic [7:0]  line_ptr_next;
   logic [7:0]  line_gray;
@@ -152,11 +156,18 @@ module vout_fifo (
   // the FIFO's own, written ahead of every later word once there is room, so
   // that its stored words are released. A word that meets it is dropped.
   assign write_full     = (write_gray == {~read_gray_sync[7:6], read_gray_sync[5:0]});
-  assign write_enable   = (wr_valid || marker_owed) && write_run && !write_full;
+  assign write_enable   = ((wr_valid && !skip) || marker_owed) && write_run && !write_full;
   assign write_word     = {wr_data[63], wr_data[62] || marker_owed, wr_data[61:60] & {2{!marker_owed}},
                            wr_data[59:0]};
   assign write_line_end = write_word[61] || write_word[62];
-  assign end_dropped    = wr_valid && write_full && (wr_data[61] || wr_data[62]);
+  assign end_dropped    = wr_valid && write_full && !start_in && !frame_lost && (wr_data[61] || wr_data[62]);
+
+  // A frame whose start word is dropped, or meets the marker, is kept out up
+  // to the next frame start, as after a restart. Its later lines would
+  // otherwise leave as lines of the frame before.
+  assign start_in   = wr_valid && wr_data[60];
+  assign start_lost = start_in && (write_full || marker_owed);
+  assign skip       = wr_valid && frame_lost && !wr_data[60];
   assign write_ptr_next = write_ptr + 8'd1;
   assign hold_ptr_next  = hold_ptr + 8'd1;
   assign line_ptr_next  = line_ptr + 8'd1;
@@ -172,6 +183,7 @@ module vout_fifo (
       line_gray   <= 8'd0;
       overflow    <= 1'b0;
       marker_owed <= 1'b0;
+      frame_lost  <= 1'b0;
     end else begin
       if (write_enable) begin
         write_ptr  <= write_ptr_next;
@@ -187,6 +199,9 @@ module vout_fifo (
         marker_owed <= 1'b0;
       end else if (end_dropped) begin
         marker_owed <= 1'b1;
+      end
+      if (start_in) begin
+        frame_lost <= start_lost;
       end
       overflow <= wr_valid && (write_full || marker_owed);
     end
