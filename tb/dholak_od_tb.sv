@@ -348,6 +348,10 @@ module dholak_od_tb;
   int  core_reset_out_edges = 0;
   bit  sink_line_open = 1'b0;
 
+  // Frame of the last vout_sof, and its next line to end
+  OdFrame sof_frame  = null;
+  int     owner_line = 0;
+
   always @(posedge core_clk) begin
     if (!dut_core_rst_n) begin
       core_run_edges = 0;
@@ -378,6 +382,7 @@ module dholak_od_tb;
       end
       if (vout_valid) begin
         message = model.output_word(vout_data, vout_sof, vout_eol, $realtime);
+        message = line_owner(vout_data, vout_sof, vout_eol, message);
         if (message != "") fail(message);
         sink_line_open = model.line_open;
         if (capture_output) begin
@@ -398,8 +403,93 @@ module dholak_od_tb;
     end else begin
       core_reset_out_edges = 0;
     end
-    if (out_reset_edges >= 2 || core_reset_out_edges >= 3) model.output_restart();
+    if (out_reset_edges >= 2 || core_reset_out_edges >= 3) begin
+      model.output_restart();
+      sof_frame = null;
+    end
   end
+
+  // Line ownership at the output
+  // The scoreboard takes a frame that lost words as any subsequence of its
+  // pixels and ignores its vout_eol, so every word with vout_eol is also held
+  // to the last word of a line of the frame of the last vout_sof, in line
+  // order. A word that either check rejects is looked up in the frames still
+  // owed, to name a line of a later frame that has no frame start.
+
+  // Whether data is the word at a pixel index, in any history state
+  function automatic bit word_at(OdFrame frame, int index, logic [59:0] data);
+    return index >= 0 && index + 1 < frame.pixel.size() &&
+           model.loose_value_match(frame, index, data[29:0]) &&
+           model.loose_value_match(frame, index + 1, data[59:30]);
+  endfunction
+
+  // First line from first on that ends in data, or -1
+  function automatic int line_ending_in(OdFrame frame, int first, logic [59:0] data);
+    int last;
+
+    for (int y = first; y < frame.line_start.size(); y++) begin
+      last = (y + 1 < frame.line_start.size()) ? frame.line_start[y + 1] - 1 : frame.pixel.size() - 1;
+      if ((frame.pixel_eol[last] || last == frame.pixel.size() - 1) && word_at(frame, last - 1, data)) return y;
+    end
+    return -1;
+  endfunction
+
+  // A frame owed output, other than the frame of the last vout_sof, that holds data
+  function automatic bit foreign_word(logic [59:0] data, bit line_end, output OdFrame frame,
+                                      output int line, output int x);
+    foreach (model.output_queue[n]) begin
+      frame = model.output_queue[n];
+      if (frame == sof_frame || frame.unchecked) continue;
+      if (line_end) begin
+        line = line_ending_in(frame, 0, data);
+        if (line >= 0) begin
+          x = frame.pixel_x[((line + 1 < frame.line_start.size()) ? frame.line_start[line + 1] :
+                                                                     frame.pixel.size()) - 2];
+          return 1;
+        end
+        continue;
+      end
+      for (int index = 0; index + 1 < frame.pixel.size(); index += 2) begin
+        if (word_at(frame, index, data)) begin
+          line = frame.pixel_y[index];
+          x    = frame.pixel_x[index];
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic string line_owner(logic [59:0] data, bit sof, bit eol, string scoreboard);
+    OdFrame other;
+    int     line;
+    int     x;
+
+    if (sof) begin
+      if (scoreboard == "") begin
+        sof_frame  = model.output_queue[0];
+        owner_line = 0;
+      end
+      return scoreboard;
+    end
+    if (sof_frame == null || sof_frame.unchecked) return scoreboard;
+    if (scoreboard == "" && !eol) return "";
+
+    if (scoreboard == "") begin
+      line = line_ending_in(sof_frame, owner_line, data);
+      if (line >= 0) begin
+        owner_line = line + 1;
+        return "";
+      end
+    end
+    if (foreign_word(data, scoreboard == "", other, line, x)) begin
+      return $sformatf("output line without a frame start of its own: word %015h at vout_* is frame %0d line %0d x %0d, sent inside frame %0d",
+                       data, other.id, line, x, sof_frame.id);
+    end
+    if (scoreboard != "") return scoreboard;
+    return $sformatf("output line ending in word %015h is no line of frame %0d, whose vout_sof came last, from its line %0d on",
+                     data, sof_frame.id, owner_line);
+  endfunction
 
   // ==========================================================================
   // Resets
@@ -1773,6 +1863,68 @@ module dholak_od_tb;
     for (int n = 0; n < 2; n++) panel_stop(1253 + 2 * n, 2 + $urandom % 300, 2000.0);
     if (!last_frame().hist2) fail("panel stops: an output overflow cost history");
     check_flags("panel stops end", 8'h00, ALL_FLAGS);
+
+    // Frame starts lost at the full FIFO
+    lost_frame_start(1260, 1'b0);
+    lost_frame_start(1263, 1'b1);
+  endtask
+
+  // Frame B follows frame A 40 to 200 idle cycles behind. pix_out_clk stops
+  // in the cycle of A's vin_sof, or in A's last two lines early enough that A
+  // alone fills the FIFO, so B's vin_sof word finds no room. The clock starts
+  // again while B's lines 1 to 4 arrive, so that B's later words are stored.
+  task automatic lost_frame_start(int seed, bit late_stop);
+    int    line_cycles;
+    int    stop_cycle;
+    int    gap;
+    int    earliest;
+    int    latest;
+    int    restart_cycle;
+    real   restart;
+    string where;
+
+    line_cycles = OdStimulus::line_cycles_for(PANEL_WIDTH);
+    stop_cycle  = late_stop ? 3 * line_cycles + $urandom % (line_cycles + 21) : 1;
+    gap         = 40 + $urandom % 161;
+
+    // Restart cycle, counted from A's vin_sof as cycle 1
+    earliest = PANEL_LINES * line_cycles + gap + line_cycles + 1;
+    latest   = 2 * PANEL_LINES * line_cycles + gap - line_cycles + PANEL_WIDTH / 2 - 10;
+    if (!late_stop) begin
+      if (earliest < int'(1500.0 / pix_in_period_ns) + 1) earliest = int'(1500.0 / pix_in_period_ns) + 1;
+      if (latest > int'(2000.0 / pix_in_period_ns)) latest = int'(2000.0 / pix_in_period_ns);
+    end
+    restart_cycle = earliest + $urandom % (latest - earliest + 1);
+    where = $sformatf("after the frame start lost with pix_out_clk stopped from cycle %0d to %0d, B %0d cycles behind A",
+                      stop_cycle, restart_cycle, gap);
+    if (u_memory.verbose) $display("%0.3f ns: %s", $realtime, where);
+
+    fork
+      begin
+        model.next_marks = MARK_LOOSE;
+        send_plain_frame(seed, PANEL_WIDTH, PANEL_LINES);
+        put_idle(gap, 1'b1);
+        model.next_marks = MARK_LOOSE;
+        send_plain_frame(seed + 1, PANEL_WIDTH, PANEL_LINES);
+      end
+      begin
+        repeat (stop_cycle) @(posedge pix_in_clk);
+        pix_out_running = 0;
+        repeat (restart_cycle - stop_cycle) @(posedge pix_in_clk);
+        pix_out_running = 1;
+        restart = $realtime;
+      end
+    join
+    panel_quiet_from = restart + PANEL_BOUND_NS;
+    panel_watch      = 1;
+    blank(restart + 2000.0 - $realtime);
+    send_plain_frame(seed + 2, PANEL_WIDTH, PANEL_LINES);
+    blank(1000.0);
+    wait_output(3000.0);
+    if (!last_frame().hist2) fail("lost frame start: an output overflow cost history");
+    check_flags(where, flag(FLAG_VOUT_OVERFLOW), ALL_FLAGS & ~flag(FLAG_VOUT_UNDERRUN) & ~flag(FLAG_RD_LATE));
+    stimulus.add_status_clear();
+    blank(500.0);
   endtask
 
   task automatic test_power_up();
@@ -2581,6 +2733,8 @@ module dholak_od_tb;
     out_reset_edges      = 0;
     core_reset_out_edges = 0;
     sink_line_open       = 1'b0;
+    sof_frame            = null;
+    owner_line           = 0;
 
     // Memory settings
     u_memory.aw_stall_percent  = 20;
