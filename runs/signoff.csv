@@ -4,37 +4,37 @@ dholak_od,bench_active_to_ns,98642.7
 dholak_od,bench_blank_from_ns,63922.2
 dholak_od,bench_blank_to_ns,72922.2
 dholak_od,bench_mpix_per_s,1250
-dholak_od,cell_area_um2,7578.47
+dholak_od,cell_area_um2,7546.49
 dholak_od,core_area_um2,29191.7
 dholak_od,die_area_um2,34012.2
 dholak_od,excepted_endpoints,880
 dholak_od,exceptions,36
-dholak_od,hold_slack_ns,0.017949
+dholak_od,hold_slack_ns,0.017249
 dholak_od,max_delays_ns,0.7
 dholak_od,period_ns,0.8
-dholak_od,power_mw,81.744
-dholak_od,setup_slack_ns,0.053798
-dholak_od,synth_cells,39223
-dholak_od,timed_endpoints,44794
-dholak_od,wire_length_um,339307
+dholak_od,power_mw,81.6931
+dholak_od,setup_slack_ns,0.04513
+dholak_od,synth_cells,39191
+dholak_od,timed_endpoints,44798
+dholak_od,wire_length_um,328205
 dholak_od_1125,bench_active_from_ns,91740.3
 dholak_od_1125,bench_active_to_ns,98642.7
 dholak_od_1125,bench_blank_from_ns,63922.2
 dholak_od_1125,bench_blank_to_ns,72922.2
 dholak_od_1125,bench_mpix_per_s,1125.1
-dholak_od_1125,cell_area_um2,7578.47
+dholak_od_1125,cell_area_um2,7546.49
 dholak_od_1125,core_area_um2,29191.7
 dholak_od_1125,die_area_um2,34012.2
 dholak_od_1125,excepted_endpoints,880
 dholak_od_1125,exceptions,36
-dholak_od_1125,hold_slack_ns,0.017949
+dholak_od_1125,hold_slack_ns,0.017249
 dholak_od_1125,max_delays_ns,0.7
 dholak_od_1125,period_ns,0.8888
-dholak_od_1125,power_mw,80.5828
-dholak_od_1125,setup_slack_ns,0.130901
-dholak_od_1125,synth_cells,39223
-dholak_od_1125,timed_endpoints,44794
-dholak_od_1125,wire_length_um,339307
+dholak_od_1125,power_mw,80.5362
+dholak_od_1125,setup_slack_ns,0.128653
+dholak_od_1125,synth_cells,39191
+dholak_od_1125,timed_endpoints,44798
+dholak_od_1125,wire_length_um,328205
 dholak_od_2_1,bench_active_from_ns,91740.3
 dholak_od_2_1,bench_active_to_ns,98642.7
 dholak_od_2_1,bench_blank_from_ns,63922.2
@@ -58,19 +58,19 @@ dholak_od_compact,bench_active_to_ns,98642.7
 dholak_od_compact,bench_blank_from_ns,63922.2
 dholak_od_compact,bench_blank_to_ns,72922.2
 dholak_od_compact,bench_mpix_per_s,1125.1
-dholak_od_compact,cell_area_um2,7584.68
+dholak_od_compact,cell_area_um2,7622.31
 dholak_od_compact,core_area_um2,24252.7
 dholak_od_compact,die_area_um2,28948.2
 dholak_od_compact,excepted_endpoints,880
 dholak_od_compact,exceptions,36
-dholak_od_compact,hold_slack_ns,0.013574
+dholak_od_compact,hold_slack_ns,0.016124
 dholak_od_compact,max_delays_ns,0.7
 dholak_od_compact,period_ns,0.8888
-dholak_od_compact,power_mw,80.5464
-dholak_od_compact,setup_slack_ns,0.04911
-dholak_od_compact,synth_cells,39223
-dholak_od_compact,timed_endpoints,44794
-dholak_od_compact,wire_length_um,338979
+dholak_od_compact,power_mw,80.7169
+dholak_od_compact,setup_slack_ns,0.041141
+dholak_od_compact,synth_cells,39191
+dholak_od_compact,timed_endpoints,44798
+dholak_od_compact,wire_length_um,340575
 dholak_od_eco,bench_active_from_ns,91740.3
 dholak_od_eco,bench_active_to_ns,98642.7
 dholak_od_eco,bench_blank_from_ns,63922.2
