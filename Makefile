@@ -459,6 +459,8 @@ signoff:
 	$(MAKE) interp_equal_fault || status=1; \
 	$(MAKE) hold_level || status=1; \
 	$(MAKE) hold_level_fault || status=1; \
+	$(MAKE) start_kept || status=1; \
+	$(MAKE) start_kept_fault || status=1; \
 	$(MAKE) grade_tests || status=1; \
 	$(MAKE) grade_faults_3_0 || status=1; \
 	$(MAKE) fault_vout_aligned || status=1; \
@@ -767,7 +769,7 @@ status_meet_fault: $(STATUS_MEET_FILES) formal/config_passes_word.sed
 # Interpolator and output hold proofs
 # ============================================================================
 
-.PHONY: interp_equal interp_equal_fault hold_level hold_level_fault
+.PHONY: interp_equal interp_equal_fault hold_level hold_level_fault start_kept start_kept_fault
 
 # Release 3.0, whose interp_channel the carry-save one must match bit for bit
 INTERP_REFERENCE = 8872273
@@ -845,6 +847,36 @@ hold_level_fault: rtl/vout_fifo.sv formal/hold_level.sby formal/hold_level.sv
 	grep 'summary: \(engine_0\|  failed\)\|DONE' $(FORMAL_FAULT)/hold_level/logfile.txt
 	grep -q '^FAIL' $(FORMAL_FAULT)/hold_level/status
 	@echo "hold_level_fault: the proof fails with the hold pointer one word off, as it must"
+
+# A frame start that the output FIFO cannot store keeps the frame's later
+# data words out of the RAM up to the next start, from any state after the
+# write side is cleared
+start_kept: rtl/vout_fifo.sv formal/start_kept.sby formal/start_kept.sv
+	mkdir -p $(FORMAL)
+	cd formal && sby -f -d $(FORMAL)/start_kept start_kept.sby > /dev/null || true
+	grep 'summary: \(engine_0\|  failed\)\|DONE' $(FORMAL)/start_kept/logfile.txt
+	grep -q '^PASS' $(FORMAL)/start_kept/status
+
+# The same proof must fail on a copy that stores the frame's later words, and
+# on one that loses the start only when the FIFO is full, not when the start
+# meets the owed abort marker
+START_KEPT_FAULTS = no_skip no_marker
+
+start_kept_fault: rtl/vout_fifo.sv formal/start_kept.sby formal/start_kept.sv
+	mkdir -p $(FORMAL_FAULT)
+	sed -e 's/assign skip       = wr_valid \&\& frame_lost \&\& !wr_data\[60\];/assign skip       = 1'"'"'b0;/' \
+	  rtl/vout_fifo.sv > $(FORMAL_FAULT)/vout_fifo_no_skip.sv
+	sed -e 's/assign start_lost = start_in \&\& (write_full || marker_owed);/assign start_lost = start_in \&\& write_full;/' \
+	  rtl/vout_fifo.sv > $(FORMAL_FAULT)/vout_fifo_no_marker.sv
+	for fault in $(START_KEPT_FAULTS); do \
+	  ! cmp -s rtl/vout_fifo.sv $(FORMAL_FAULT)/vout_fifo_$$fault.sv || { echo "start_kept_fault: $$fault left the RTL unchanged"; exit 1; }; \
+	  sed -e "s,^\.\./rtl/vout_fifo\.sv,vout_fifo.sv $(FORMAL_FAULT)/vout_fifo_$$fault.sv," -e 's,^\.\./,$(CURDIR)/,' \
+	      -e 's,^start_kept\.sv,$(CURDIR)/formal/start_kept.sv,' formal/start_kept.sby > $(FORMAL_FAULT)/start_kept_$$fault.sby; \
+	  sby -f -d $(FORMAL_FAULT)/start_kept_$$fault $(FORMAL_FAULT)/start_kept_$$fault.sby > /dev/null || true; \
+	  grep 'summary: \(engine_0\|  failed\)\|DONE' $(FORMAL_FAULT)/start_kept_$$fault/logfile.txt; \
+	  grep -q '^FAIL' $(FORMAL_FAULT)/start_kept_$$fault/status || { echo "start_kept_fault: $$fault was not caught"; exit 1; }; \
+	done
+	@echo "start_kept_fault: the proof fails on both faults, as it must"
 
 # ============================================================================
 # Testbench at another core period
