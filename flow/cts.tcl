@@ -306,7 +306,20 @@ foreach name $trunk_nets {
 
 # The builder balances every gated branch, macro clock pins included, against
 # the ungated leaves below the branch point
-set_cts_config -skip_nets [concat [$clock_net getName] $trunk_nets]
+set skip_nets [concat [$clock_net getName] $trunk_nets]
+
+# A gate that drives one macro clock pin from beside it can be left without
+# a buffer. Where the rows around such gates are full, legalization pushed
+# their buffers up to 44 um away, and the wire out and back cost the LUT
+# banks up to 30 ps of insertion delay.
+if {!$single_pin_gate_buffered} {
+  foreach gate $macro_gates {
+    if {[llength [macro_sink_pins $gate]] == 1} {
+      lappend skip_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+  }
+}
+set_cts_config -skip_nets $skip_nets
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells {*}$cts_args

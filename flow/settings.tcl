@@ -282,6 +282,9 @@ set trunk_layers      M5-M7
 set trunk_ndr         {width {M5:M7 *2} spacing {M5:M7 *2}}
 set enable_gap        1.0
 
+# Whether the tree builder buffers a gate that drives a single macro pin
+set single_pin_gate_buffered 1
+
 # Targets of the core_clk tree, in ps and um
 set insertion_limit     350.0
 set skew_limit          80.0

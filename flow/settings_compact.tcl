@@ -56,3 +56,8 @@ set place_density     0.70
 # the third segment's buffer took the slow-corner insertion delay to 349.7 ps
 # of 350, so the derivative's trunk keeps two segments of about 60 um.
 set trunk_step        62.0
+
+# The LUT banks' rows are full, and the buffers behind their clock gates
+# were legalized up to 44 um away, which took the slow-corner insertion
+# delay to 353.1 ps. A gate beside its single macro pin drives it directly.
+set single_pin_gate_buffered 0
