@@ -58,19 +58,19 @@ dholak_od_compact,bench_active_to_ns,98642.7
 dholak_od_compact,bench_blank_from_ns,63922.2
 dholak_od_compact,bench_blank_to_ns,72922.2
 dholak_od_compact,bench_mpix_per_s,1125.1
-dholak_od_compact,cell_area_um2,7622.31
+dholak_od_compact,cell_area_um2,7563.77
 dholak_od_compact,core_area_um2,24252.7
 dholak_od_compact,die_area_um2,28948.2
 dholak_od_compact,excepted_endpoints,880
 dholak_od_compact,exceptions,36
-dholak_od_compact,hold_slack_ns,0.016124
+dholak_od_compact,hold_slack_ns,0.014742
 dholak_od_compact,max_delays_ns,0.7
 dholak_od_compact,period_ns,0.8888
-dholak_od_compact,power_mw,80.7169
-dholak_od_compact,setup_slack_ns,0.041141
+dholak_od_compact,power_mw,80.425
+dholak_od_compact,setup_slack_ns,0.041016
 dholak_od_compact,synth_cells,39191
 dholak_od_compact,timed_endpoints,44798
-dholak_od_compact,wire_length_um,340575
+dholak_od_compact,wire_length_um,336631
 dholak_od_eco,bench_active_from_ns,91740.3
 dholak_od_eco,bench_active_to_ns,98642.7
 dholak_od_eco,bench_blank_from_ns,63922.2
