@@ -75,6 +75,12 @@ R22    4bfa2b8    7.0 main line,   +53.8       0         +17.9        0         
 R22    4bfa2b8    7.0 compact,     +49.1       0         +13.6        0         0           7,585
                   888.8 ps,
                   record
+R23    a487b18    7.1 main line,   +45.1       0         +17.2        0         0           7,546
+                  both grades,
+                  record
+R23    a487b18    7.1 compact,     +41.0       0         +14.7        0         0           7,564
+                  888.8 ps,
+                  record
 =====  =========  ===============  ==========  ========  ===========  ========  ==========  ============
 
 Overflow is the global placement overflow for R01 and the global router's
@@ -146,3 +152,8 @@ The records of the runs are in this folder:
   trunk step found on the new layouts, the clock tree against 6.0, the
   sign-off figures and survivors, and the sign-off on a fresh checkout
   (R22).
+* ``r23_release_7_1.rst``: release 7.1, a frame start lost at the output
+  FIFO and its repair, the test with its failing runs on 7.0, the proof
+  of the case that no bench run reaches, the new layouts, the
+  derivative's tree change for its LUT bank gates, and the sign-off on a
+  fresh checkout (R23).
