@@ -1419,11 +1419,16 @@ floorplan and the ``frozen`` check have held since.
 
 The ``core_clk`` trunk runs from the pin over the LUT block's west column
 on M5 to M7, with its three buffers in the free rows west and south of
-it: at (66.6, 172.5), (75.4, 113.9) and (83.5, 53.5) um in run R22. Its
+it: at (66.6, 172.5), (75.4, 114.8) and (83.5, 55.4) um in run R23. Its
 step is 62 um, against the main line's 60 um, so that the 121 um from the
 pin to the gates' mean stay two segments: with three, the slow-corner
 insertion delay of the 7.0 netlist was 349.7 ps of the 350 ps limit. It
 branches to
 the five regional gates, each at the centre of its registers. The SRAM
 clock gates sit within 11.1 um of their pins (the AXI read FIFO's gates
-farthest), the LUT banks' gates in the row gap of the LUT block.
+farthest), the LUT banks' gates in the row gap of the LUT block. A gate
+that drives a single macro clock pin drives it directly, with no buffer
+below it (``single_pin_gate_buffered 0``). The rows around the LUT banks'
+gates are full, and legalization pushed those buffers up to 44 um away,
+which took the slow-corner insertion delay to 353.1 ps of the 350 ps
+limit. Without them it is 328.1 ps, with 27.6 ps of skew (run R23).
