@@ -9,7 +9,7 @@ Dholak-OD integration notes
 Dholak-OD is one flat hard block of 194.40 x 174.96 um, placed between the
 receiver's video pipeline (west) and the panel-link transmitter (east),
 with the NoC register slice against its south edge. These notes describe
-release 7.0. Coordinates in this document are in um from the lower-left
+release 7.1. Coordinates in this document are in um from the lower-left
 corner of the die. The core is inset 2.16 um from the die edge. The block
 uses M1 to M7, and the layers above M7 are the chip's.
 
@@ -90,7 +90,7 @@ pix_out_clk  east   M6     194.400, 67.344  597 MHz    1675.0  50.3   8
 mem_clk      south  M5     95.340, 0        800 MHz    1250.0  37.5   8
 ===========  =====  =====  ===============  =========  ======  =====  ====
 
-Release 7.0 is constrained for ``core_clk`` at 1.25 GHz, and the same
+Release 7.1 is constrained for ``core_clk`` at 1.25 GHz, and the same
 layout also runs at 1.125 GHz (888.8 ps), the grade of releases 1.0 to
 3.0. The chip may clock the block at either grade, and each grade has its
 own constraints (section 9). Only the ``core_clk`` period and the budgets
@@ -111,28 +111,28 @@ Port budgets count from each clock's mean arrival at the block's
 registers, so the chip's clock to a neighbouring register should be
 balanced to that arrival. The clock arrival from the pin at the block's
 registers and macros, from the earliest to the latest sink, is given in
-the following table for the 7.0 layout (run R22) and the layout of 5.0
-and 6.0 (run R20), both read by ``make clock_report`` as late-derated
+the following table for the 7.1 layout (run R23) and the 7.0 layout
+(run R22), both read by ``make clock_report`` as late-derated
 arrivals with the 5 % derates, one corner a session.
 
 =============  ==============  ==============  ==============  ==============
-Clock          Slow, 7.0 (ps)  Slow, 5.0 (ps)  Fast, 7.0 (ps)  Fast, 5.0 (ps)
+Clock          Slow, 7.1 (ps)  Slow, 7.0 (ps)  Fast, 7.1 (ps)  Fast, 7.0 (ps)
 =============  ==============  ==============  ==============  ==============
-core_clk       280.4 to 307.0  271.0 to 315.1  166.4 to 184.0  160.0 to 188.9
-pix_in_clk     146.2 to 153.8  122.2 to 127.1  83.8 to 86.8    68.7 to 73.0
-pix_out_clk    87.9 to 93.5    91.9 to 94.4    51.1 to 53.3    52.2 to 54.6
-mem_clk        121.4 to 129.4  121.5 to 129.5  67.3 to 74.3    68.1 to 74.3
+core_clk       282.7 to 310.0  280.4 to 307.0  168.4 to 185.6  166.4 to 184.0
+pix_in_clk     134.2 to 146.1  146.2 to 153.8  75.0 to 83.3    83.8 to 86.8
+pix_out_clk    89.0 to 91.9    87.9 to 93.5    51.0 to 52.9    51.1 to 53.3
+mem_clk        128.4 to 133.0  121.4 to 129.4  71.4 to 76.9    67.3 to 74.3
 =============  ==============  ==============  ==============  ==============
 
-The latest ``core_clk`` sink of 7.0 at the slow corner is the input
-FIFO's read clock pin, behind its own gate (section 2.1), and at the fast
-corner a codec flop. The ``core_clk`` flops alone lie between 280.4 ps
-and 304.4 ps at the slow corner and between 166.4 ps and 184.0 ps at the
-fast corner. At the slow corner the ``core_clk`` sinks of 7.0 span
-26.6 ps against 44.1 ps in 5.0, and ``pix_in_clk`` arrives 24 to 27 ps
-later than in 5.0. The other clocks lie within 4 ps of their 5.0
-arrivals, so a chip balanced to 5.0 must take the 7.0 arrivals when it
-takes 7.0.
+The latest ``core_clk`` sink of 7.1 is a LUT bank clock pin behind its
+own gate (section 2.1) at both corners. The ``core_clk`` flops alone lie
+between 285.0 ps and 308.7 ps at the slow corner and between 168.4 ps
+and 185.4 ps at the fast corner. At the slow corner the ``core_clk``
+sinks of 7.1 span 27.4 ps against 26.6 ps in 7.0 and arrive 2 to 3 ps
+later. There ``pix_in_clk`` arrives 8 to 12 ps earlier than in 7.0 and
+``mem_clk`` 4 to 7 ps later, while ``pix_out_clk`` lies within 2 ps of
+its 7.0 arrivals, so a chip balanced to 7.0 must take the 7.1 arrivals
+when it takes 7.1.
 
 2.1 SRAM clock gates
 --------------------
@@ -156,7 +156,7 @@ pix_out_clk    1      Output FIFO read                                      1
 
 A ``core_clk`` macro pin is behind its region's gate and its own, two
 gating levels, while a flop is behind one at most. The clock report of
-run R22 finds all 28 macro clock pins behind their gates, 22 of them at
+run R23 finds all 28 macro clock pins behind their gates, 22 of them at
 two levels. While ``scan_mode`` is high every gate passes the clock, so
 in test the macros are clocked as in release 4.1. On the sustained
 workload at 1.25 GHz no macro clock pin sees an edge in the vertical
@@ -226,19 +226,19 @@ each ordered by location. The following table gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 8      core_clk       737      Complemented
-9 to 12     core_clk       738      As shifted in
-13          pix_in_clk     115      Complemented
+0 to 6      core_clk       737      Complemented
+7 to 12     core_clk       738      As shifted in
+13          pix_in_clk     114      As shifted in
 14          pix_out_clk    140      As shifted in
 15          mem_clk        612      As shifted in
 ==========  =============  =======  ==============================
 
-The chains hold 10,452 flops, the 252 spare flops among them (section
-11), in release 7.0 (run R22). The scan flop has only an inverted output,
+The chains hold 10,453 flops, the 252 spare flops among them (section
+11), in release 7.1 (run R23). The scan flop has only an inverted output,
 so each flop's QN feeds the next flop's SI and the data inverts at every
 flop. A pattern therefore leaves a chain of odd length complemented.
-The chain lengths differ from release 5.0, and so does the polarity of
-several chains, so patterns made for 5.0 do not apply to 7.0.
+The chain lengths differ from release 7.0, and so does the polarity of
+chains 7, 8 and 13, so patterns made for 7.0 do not apply to 7.1.
 
 The test ports are used as follows:
 
@@ -295,14 +295,14 @@ The block's share of the chip's static IR drop is 2.5 % per rail, which is
 feed points to the cells and macros. The drop in the chip's mesh above the
 feed points adds to it and must fit within the rest of the chip's budget.
 With these feed points and the workload's activity, the sign-off IR check
-of release 7.0 (run R22) measures 0.69 % at 1.25 GHz and 0.69 % at
-1.125 GHz on the worse rail (VSS), against the 2.5 % limit (release 5.0:
-0.69 % and 0.69 % on the worse rail, run R20).
+of release 7.1 (run R23) measures 0.69 % at 1.25 GHz and 0.69 % at
+1.125 GHz on the worse rail (VSS), against the 2.5 % limit (release 7.0:
+0.69 % and 0.69 % on the worse rail, run R22).
 
 On the sustained workload the sign-off command reads the block's power at
-the typical corner as 81.74 mW at 1.25 GHz and 80.58 mW at
-1.125 GHz (run R22), against 81.55 mW and 80.44 mW for release 5.0
-(run R20). Power and IR drop rest in part on the SRAM macros' views and
+the typical corner as 81.69 mW at 1.25 GHz and 80.54 mW at
+1.125 GHz (run R23), against 81.74 mW and 80.58 mW for release 7.0
+(run R22). Power and IR drop rest in part on the SRAM macros' views and
 are estimates (section 8).
 
 6. Keep-out
@@ -434,26 +434,30 @@ macro and 1.5 mW for each two-clock macro, 41 mW for the 22 macros.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 7.0 into ``build/handoff/``
+``make handoff`` writes the views of release 7.1 into ``build/handoff/``
 and reads the SDCs, the LEF and both Liberty models back against the
-netlist's ports. In run R22 the read-back finds all 50 ports in the
+netlist's ports. In run R23 the read-back finds all 50 ports in the
 netlist, the LEF and both models, every SDC constraining them as the
 source constraints do, with the period of its grade, and the keep-out
 open on M1 to M4.
 
-Release 7.0 is a new layout of the 7.0 RTL, closed with ``core_clk`` at
-800 ps. Its function is that of 6.0 with six repairs to the RTL. The SRAM
-clock gates (section 2.1) and the LUT read reuse, which leaves a LUT bank
-unread while its address repeats (Dholak-OD specification, section 5.4),
-change when the macros are clocked and not what the block computes. Its
-outline, pins, pin shapes, pin order, keep-out, macro places and grid are
-those of 1.1 and of every release since, as the sign-off command's
-``frozen`` check shows against the frame of 1.1 (run R22), so a chip
-floorplan made for 1.1 or any later release takes it in that release's
-place. Its standard cells, clock tree and routing are new, so its timing
-views replace those of 5.0 and 6.0. The views of earlier releases are
-built at their commits (README.rst). The views are listed in the
-following table.
+Release 7.1 is a new layout of the 7.1 RTL, closed with ``core_clk`` at
+800 ps. Its function is that of 7.0 with one repair to the RTL. A frame
+whose start word the full output FIFO drops, or whose start word meets the
+owed abort marker, is now discarded up to the next word that carries a
+frame start, so no frame leaves the block without ``vout_sof`` (Dholak-OD
+interface, section 5). In 7.0 the later lines of such a frame left as
+lines of the frame before. The SRAM clock gates (section 2.1) and the LUT
+read reuse, which leaves a LUT bank unread while its address repeats
+(Dholak-OD specification, section 5.4), change when the macros are clocked
+and not what the block computes. Its outline, pins, pin shapes, pin order,
+keep-out, macro places and grid are those of 1.1 and of every release
+since, as the sign-off command's ``frozen`` check shows against the frame
+of 1.1 (run R23), so a chip floorplan made for 1.1 or any later release
+takes it in that release's place. Its standard cells, clock tree and
+routing are new, so its timing views replace those of 7.0. The views of
+earlier releases are built at their commits (README.rst). The views are
+listed in the following table.
 
 =====================  =======================================================
 View                   Content
@@ -505,9 +509,9 @@ so that each corner takes the cell from its own library.
 One pair of models serves both grades. ``make handoff`` writes each
 corner's model at 800 ps and at 888.8 ps, each in its own session, and
 compares them value by value. The 1.25 GHz pair is shipped only if
-every value of the other pair is within 0.001 ps of it. In run R22 the
-largest difference is 0.00018 ps, in the ``core_clk`` minimum period of
-the slow model. The models take nothing from the period. Each clock pin
+every value of the other pair is within 0.001 ps of it. In run R23 the
+largest difference is 0.00006 ps, in the ``core_clk`` minimum period of
+each model. The models take nothing from the period. Each clock pin
 carries a minimum period, computed from the worst setup path of its clock
 on this layout, and a chip that clocks the block faster than that fails
 setup inside it. The following table gives the minimum periods against
@@ -516,10 +520,10 @@ the clock periods.
 =============  ===========  ===================  ===================
 Clock          Period (ps)  Slow model (ps)      Fast model (ps)
 =============  ===========  ===================  ===================
-core_clk       800.0        754.88               547.90
-pix_in_clk     1683.5       698.49               365.81
-pix_out_clk    1675.0       1098.33              555.63
-mem_clk        1250.0       1002.24              516.00
+core_clk       800.0        760.27               540.18
+pix_in_clk     1683.5       783.46               404.12
+pix_out_clk    1675.0       1077.89              579.68
+mem_clk        1250.0       1001.25              518.54
 =============  ===========  ===================  ===================
 
 The Liberty models are written from the functional constraints without
@@ -560,7 +564,7 @@ its synchronizers itself, so the chip bounds only its own reset tree.
 ---------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 7.0 layout (run R22). It is read by
+fast corner of the 7.1 layout (run R23). It is read by
 ``make port_hold`` on the extracted layout, first with the source
 constraints as sign-off reads them and then with the hand-off SDCs: the
 clocks propagated, a ``BUFx4_ASAP7_75t_R`` driving every input, 5 fF on
@@ -573,21 +577,21 @@ Ports                 Source,     Source,     Hand-off     Worst path (source, f
                       functional  shift       SDC, both
                       (ps)        (ps)        modes (ps)
 ====================  ==========  ==========  ===========  ====================================================
-``vin_*`` inputs      18.90       18.90       19.50        ``vin_data[47]`` to ``u_vin_fifo.capture_word[47]``
-``m_axi_*`` inputs    20.31       20.31       20.03        ``m_axi_awready`` to ``u_stream_region.u_axi.aw_outstanding[0]``
-``scan_in``           22.04       22.04       22.63        ``scan_in[13]`` to the SI pin of spare flop ``spare_g18_sdfhx1_0``
-``scan_out``          43.45       43.45       43.24        ``u_lut_region.u_banks.corners[36]`` to ``scan_out[11]``
-``stat_*``            46.51       46.51       46.30        The ``stat_cfg_error`` flop to its port
-``vout_*``            50.65       50.65       50.79        The ``vout_valid`` flop to its port
-``m_axi_*`` outputs   49.75       49.75       50.15        The ``m_axi_awaddr[0]`` flop to its port
+``vin_*`` inputs      19.34       19.34       19.07        ``vin_data[2]`` to ``u_vin_fifo.capture_word[2]``
+``m_axi_*`` inputs    19.67       19.67       19.51        ``m_axi_rdata[26]`` to ``u_stream_region.u_axi.r_data_q[26]``
+``scan_in``           22.18       22.18       22.62        ``scan_in[8]`` to the SI pin of ``u_lut_region.g_channel[1].u_interp.product_n_sum[44]``
+``scan_out``          38.79       38.79       39.26        Spare flop ``spare_g32_sdfhx1_6`` to ``scan_out[12]``
+``stat_*``            29.69       29.69       30.16        The ``stat_in_stall`` flop to its port
+``vout_*``            50.92       50.92       52.78        The ``vout_data[37]`` flop to its port
+``m_axi_*`` outputs   50.64       50.64       50.36        The ``m_axi_araddr[24]`` flop to its port
 ====================  ==========  ==========  ===========  ====================================================
 
 The figures are the same at 800 ps and at 888.8 ps, as a hold check
 compares an edge with itself, and they are the same in both modes. The
-worst hold slack of the whole block is 18.90 ps with the source
-constraints and 19.06 ps with the hand-off SDCs, in both modes (run R22).
+worst hold slack of the whole block is 19.09 ps with the source
+constraints and 19.07 ps with the hand-off SDCs, in both modes (run R23).
 With the ideal input edge of the models, the fast model's session of
-run R22 reads 9.71 ps for the whole block at both grades, so the chip
+run R23 reads 12.31 ps for the whole block at both grades, so the chip
 should time hold at the inputs with its own drivers.
 
 A port budget refers to the clock pin of the register nearest the mean
@@ -599,8 +603,8 @@ corners loaded, so their reference register can differ from the one that
 the source constraints take at the fast corner alone. The chip should
 count on the smaller figure of each group.
 
-The sign-off runs of release 7.0 (run R22), on their own extraction, read
-17.95 ps of hold slack for the whole block at both grades.
+The sign-off runs of release 7.1 (run R23), on their own extraction, read
+17.25 ps of hold slack for the whole block at both grades.
 
 10. Bring-up and status
 =======================
@@ -671,17 +675,17 @@ The block carries 36 groups of spare cells for metal-only changes
 in the netlist and the layout: their outputs are open, their inputs are
 tied low through tie cells, and the spare flops sit in the scan chains of
 section 4. A later metal-only release of the block keeps every base layer
-of 7.0, so the chip's masks below the block's metal change only in the
+of 7.1, so the chip's masks below the block's metal change only in the
 block's metal and via layers.
 
 Every logic cell of the block lies within 25 um (Manhattan, cell centre to
 group centre) of a whole group, and every flop within 25 um of a spare
 flop on its own clock branch: one of the five regional gates, the ungated
 ``core_clk``, ``pix_in_clk``, ``pix_out_clk`` or ``mem_clk``. The SRAM
-clock gates drive macro pins only and take no spare flop. In run R22 the
-1,260 spare cells take 2.63 % of the 47,871 standard cells by count and
-2.38 % by area (180.03 um2), and raise the rows' utilization from
-52.75 % to 54.03 %. Each group holds seven spare flops, 252 in all. The
+clock gates drive macro pins only and take no spare flop. In run R23 the
+1,260 spare cells take 2.63 % of the 47,891 standard cells by count and
+2.39 % by area (180.03 um2), and raise the rows' utilization from
+52.52 % to 53.80 %. Each group holds seven spare flops, 252 in all. The
 groups are named ``spare_g00`` to ``spare_g35``, south to north. The map
 below gives their centres, the clock branches of their seven flops, and
 the number of logic cells that have the group as their nearest. The
@@ -702,7 +706,7 @@ configuration is ``signoff/dholak_od_compact.toml`` and its layout
 settings stand in ``flow/settings_compact.tcl``, which the flow reads
 after ``flow/settings.tcl`` when ``LAYOUT_SETTINGS`` names it. The layout
 is built in ``build/dholak_od_compact``. The figures of this section are
-from run R22 where no other run is named, and in run R22 the sign-off
+from run R23 where no other run is named, and in run R23 the sign-off
 command passes every check on the derivative.
 
 Scan chains, resets, the register slice, tie-offs, traffic limits and
@@ -715,7 +719,7 @@ differ (section 12.4).
 
 The core is inset 2.16 um from the die edge, as in the main line, and
 measures 161.136 x 170.640 um, so the aspect ratio is 1.057. The
-utilization at floorplan is 64.3 % (5,989 um2 of cells and 11,329 um2 of
+utilization at floorplan is 64.3 % (5,987 um2 of cells and 11,329 um2 of
 macros). It departs from the sheet's 53 % by design, since the outline is
 the derivative's own requirement. The following table gives the macro
 places, all in R0 or MY orientation.
@@ -815,22 +819,25 @@ read by ``make clock_report`` as in section 2.
 =============  ==============  ==============
 Clock          Slow (ps)       Fast (ps)
 =============  ==============  ==============
-core_clk       292.8 to 324.2  173.6 to 195.7
-pix_in_clk     124.5 to 131.5  70.4 to 79.6
-pix_out_clk    95.6 to 105.3   54.1 to 59.0
-mem_clk        119.7 to 128.6  67.8 to 74.8
+core_clk       300.5 to 328.1  172.6 to 196.1
+pix_in_clk     132.6 to 138.6  70.1 to 76.9
+pix_out_clk    118.8 to 126.3  64.0 to 72.5
+mem_clk        120.7 to 127.7  66.0 to 73.3
 =============  ==============  ==============
 
-The ``core_clk`` insertion delay is 324.2 ps at the slow corner and
-195.7 ps at the fast corner (limit 350 ps), and the skew over flops and
-SRAM clock pins is 31.4 ps and 22.0 ps (limit 80 ps). At the slow corner
-the 22 ``core_clk`` SRAM pins lie between 301.2 ps and 324.2 ps, and the
-LUT bank clock pins, the latest of them, arrive at most 24.4 ps after
-their bank's earliest corner register (13.6 ps at the fast corner). The
-SRAM clock gates are those of section 2.1.
+The ``core_clk`` insertion delay is 328.1 ps at the slow corner and
+196.1 ps at the fast corner (limit 350 ps), and the skew over flops and
+SRAM clock pins is 27.6 ps and 23.5 ps (limit 80 ps). At the slow corner
+the 22 ``core_clk`` SRAM pins lie between 305.5 ps and 328.1 ps, the
+latest of them a LUT bank clock pin, and every LUT bank clock pin arrives
+at most 16.8 ps after its bank's earliest corner register (6.4 ps at the
+fast corner). The SRAM clock gates are those of section 2.1. In the
+derivative the 20 gates that drive a single macro clock pin drive it
+without a clock buffer, since the rows beside the LUT banks are full and
+a buffer there is legalized far from its gate.
 
 The 16 chains are stitched on the derivative's own placement and hold the
-same 10,452 flops as the main line's, with different lengths. A pattern
+same 10,453 flops as the main line's, with different lengths. A pattern
 leaves a chain of odd length complemented (section 4), so patterns made
 for the main line do not apply to the derivative. The following table
 gives the chains.
@@ -838,18 +845,18 @@ gives the chains.
 ==========  =============  =======  ==============================
 Chains      Clock          Flops    Pattern at ``scan_out``
 ==========  =============  =======  ==============================
-0 to 11     core_clk       738      As shifted in
-12          core_clk       739      Complemented
-13          pix_in_clk     106      As shifted in
-14          pix_out_clk    139      Complemented
-15          mem_clk        612      As shifted in
+0 to 10     core_clk       737      Complemented
+11 to 12    core_clk       738      As shifted in
+13          pix_in_clk     113      Complemented
+14          pix_out_clk    141      Complemented
+15          mem_clk        616      As shifted in
 ==========  =============  =======  ==============================
 
 12.5 Hold at the ports
 ----------------------
 
 The following table gives the worst hold slack of each port group at the
-fast corner of the 7.0 derivative (run R22), read by ``make port_hold`` as
+fast corner of the 7.1 derivative (run R23), read by ``make port_hold`` as
 in section 9.3, with the source constraints and with the hand-off SDCs.
 The figures are the same in both modes.
 
@@ -857,17 +864,17 @@ The figures are the same in both modes.
 Ports                 Source      Hand-off    Worst path (source)
                       (ps)        SDC (ps)
 ====================  ==========  ==========  ===============================================
-``vin_*`` inputs      16.47       16.13       ``vin_data[51]`` to ``u_vin_fifo.capture_word[51]``
-``m_axi_*`` inputs    16.80       16.95       ``m_axi_rdata[60]`` to ``u_stream_region.u_axi.r_data_q[60]``
-``scan_in``           18.06       17.99       ``scan_in[8]`` to the SI pin of ``u_codec_region.u_encoder.queue_lo[2][1][0]``
-``scan_out``          58.64       58.54       ``u_lut_region.g_channel[0].u_interp.product_n_sum[50]`` to ``scan_out[11]``
-``stat_*``            83.52       83.43       The ``stat_in_stall`` flop to its port
-``vout_*``            55.83       51.60       The ``vout_data[39]`` flop to its port
-``m_axi_*`` outputs   52.10       52.44       The ``m_axi_araddr[5]`` flop to its port
+``vin_*`` inputs      16.05       16.34       ``vin_data[31]`` to ``u_vin_fifo.capture_word[31]``
+``m_axi_*`` inputs    18.03       18.24       ``m_axi_rdata[5]`` to ``u_stream_region.u_axi.r_data_q[5]``
+``scan_in``           22.33       22.63       ``scan_in[13]`` to the SI pin of spare flop ``spare_g22_sdfhx1_0``
+``scan_out``          56.71       56.82       ``u_codec_region.u_decoder_2.s1_block[6]`` to ``scan_out[12]``
+``stat_*``            60.91       61.02       The ``stat_vout_overflow`` flop to its port
+``vout_*``            52.36       50.31       The ``vout_data[25]`` flop to its port
+``m_axi_*`` outputs   53.73       52.98       The ``m_axi_araddr[20]`` flop to its port
 ====================  ==========  ==========  ===============================================
 
-The worst hold slack of the whole block is 15.17 ps with either set of
-constraints (run R22).
+The worst hold slack of the whole block is 15.19 ps with either set of
+constraints (run R23).
 
 12.6 Power
 ----------
@@ -877,20 +884,20 @@ section 5, with VDD centred at x = 4.832 + 10.8 k um and VSS at
 x = 4.160 + 10.8 k um (k = 0 to 14), from y = 2.151 um to 172.809 um. The
 IR drop is judged with feed points at y = 10.8 + 21.6 k um (k = 0 to 7) on
 each strap, 120 for each net. On the sustained workload the sign-off
-command reads the block's power as 80.55 mW at the typical corner (limit
+command reads the block's power as 80.42 mW at the typical corner (limit
 97 mW), and the static IR drop as 0.71 % on VDD and 0.78 % on VSS
-(4.96 mV and 5.47 mV, both at the output FIFO macro) against the 2.5 %
+(4.94 mV and 5.45 mV, both at the output FIFO macro) against the 2.5 %
 limit. Both rest on the SRAM views and are estimates (section 8).
 
 The following table gives the power in the sustained workload's active
-and vertical blank windows. The standard cells draw 8.71 % of their
+and vertical blank windows. The standard cells draw 8.68 % of their
 active power in blank, against the 15 % limit.
 
 ======  ==========  ===========  ==========
 Window  Cells (mW)  Macros (mW)  Block (mW)
 ======  ==========  ===========  ==========
-Active  20.87       33.69        54.56
-Blank   1.82        2.84         4.65
+Active  20.76       33.67        54.43
+Blank   1.80        2.84         4.64
 ======  ==========  ===========  ==========
 
 12.7 Hand-off views
@@ -903,7 +910,7 @@ and ``dholak_od_fast.lib``, ``dholak_od_spares.txt``, and the SDCs of the
 1.125 GHz grade only, ``dholak_od_func_1125mhz.sdc`` and
 ``dholak_od_shift_1125mhz.sdc``. The 1.25 GHz SDCs of section 9.1 do not
 apply to the derivative. The file names are the main line's, so the chip
-must keep the two sets apart. In run R22 the read-back finds all 50 ports
+must keep the two sets apart. In run R23 the read-back finds all 50 ports
 in the netlist, the LEF and both models, both SDCs constraining them as
 the source constraints do, a LEF outline of 165.456 x 174.960 um with
 530 signal pins, and the keep-out open on M1 to M4.
@@ -912,11 +919,11 @@ the source constraints do, a LEF outline of 165.456 x 174.960 um with
 ----------------
 
 The derivative carries the main line's 36 groups of spare cells, placed
-for its own layout by the rules of section 11. In run R22 the 1,260 spare
-cells take 2.60 % of the 48,444 standard cells by count and 2.37 % by
-area (180.03 um2), and raise the rows' utilization from 69.93 % to
-71.63 %. Every logic cell lies within 22.49 um of a whole group, and
-every flop within 22.95 um of a spare flop on its own clock branch. The
+for its own layout by the rules of section 11. In run R23 the 1,260 spare
+cells take 2.62 % of the 48,156 standard cells by count and 2.38 % by
+area (180.03 um2), and raise the rows' utilization from 69.73 % to
+71.43 %. Every logic cell lies within 22.52 um of a whole group, and
+every flop within 22.82 um of a spare flop on its own clock branch. The
 map below gives the groups of the derivative, and the hand-off map
 ``dholak_od_spares.txt`` lists every cell.
 
