@@ -154,7 +154,7 @@ Setup, slow corner, 888.8 ps          +128.7 ps             +130.9 ps           
 Hold, fast corner                     +17.2 ps              +17.9 ps              +14.7 ps              +13.6 ps
 Worst bounded crossing                571.3 ps              569.1 ps              552.1 ps              546.0 ps
 Power at 1.25 GHz                     81.69 mW              81.74 mW              \-                    \-
-Power at 1.125 GHz                    80.54 mW              80.58 mW              80.43 mW              80.55 mW
+Power at 1.125 GHz                    80.54 mW              80.58 mW              80.42 mW              80.55 mW
 Static IR drop, VDD / VSS             0.68 % / 0.69 %       0.68 % / 0.69 %       0.71 % / 0.78 %       0.71 % / 0.78 %
 Wire length                           328,205 um            339,307 um            336,631 um            338,979 um
 Cell area                             7,546.5 um2           7,579 um2             7,563.8 um2           7,585 um2
