@@ -155,5 +155,5 @@ The records of the runs are in this folder:
 * ``r23_release_7_1.rst``: release 7.1, a frame start lost at the output
   FIFO and its repair, the test with its failing runs on 7.0, the proof
   of the case that no bench run reaches, the new layouts, the
-  derivative's tree change for its LUT bank gates, and the sign-off on a
-  fresh checkout (R23).
+  derivative's tree change for its LUT bank gates, and the sign-off and
+  release bars on a fresh checkout (R23).

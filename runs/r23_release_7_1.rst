@@ -163,8 +163,9 @@ Router and DRC violations             0                     0                   
 
 Line coverage is 99.7 % and branch coverage 99.5 % in every
 configuration. With the extra benches the mutants read 28 of 30 and 18
-of 20, and the design's own bench alone 26 of 30 and 16 of 20, as in 7.0.
-The survivors are the four of 7.0, in logic that 7.1 did not change:
+of 20, as in 7.0, and the design's own bench alone 26 of 30 and 17 of 20
+(7.0: 16 of 20). The survivors with the extra benches are the four of
+7.0, in logic that 7.1 did not change:
 
 ::
 
@@ -256,9 +257,35 @@ derivative differs from the first from the tree stage on, and its
 figures are those of sections 3 to 5. The main line was byte-identical
 in both runs.
 
-The release bars (``signoff run ... --release``) were not run for 7.1.
-They count the design's own bench, which catches 26 of 30 and 16 of 20
-mutants, at the bars.
+The release bars were then applied to all three configurations side by
+side in the same clone (``signoff run -j 4 ... --release``, 79 minutes,
+each exit 0):
+
+::
+
+    SIGNOFF PASS dholak_od: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dholak_od_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the bars the design's own bench counts, and in every configuration
+it catches 26 of 30 mutants (86.7 %, bar 85 %) and 17 of 20 control
+mutants (85 %, bar 70 %), with line and branch coverage of 99.7 % and
+99.5 %. The release draw left these survivors:
+
+::
+
+    survivor 3 (all): rtl/stream_writer.sv:545: the value after 'if (!run) begin' stuck at 1, in the logic of u_stream_region.u_writer.older_owed
+    survivor 16 (all): rtl/beat_fifo.sv:150: u_stream_region.u_read_fifo.read_rst_n stuck at 1 in '!read_rst_n', in the logic of u_stream_region.u_read_fifo.read_pointer
+    survivor 18 (all): rtl/dholak_od.sv:127: output_ctrl_busy inverted in 'output_ctrl_busy | vout_busy', in the logic of u_clock_ctrl.output_busy
+    survivor 30 (all): rtl/clock_gate.sv:12: u_stream_region.u_reader.g_frame[0].u_even.u_clock_gate.clk inverted at pin CLK of u_stream_region.u_reader.g_frame[1].u_odd.u_clock_gate.u_icg
+    survivor 96 (control): rtl/stream_writer.sv:227: u_stream_region.u_writer.line_closed stuck at 0 in 'end else if (abort_now) begin', in the logic of u_stream_region.u_writer.line_closed
+    survivor 104 (control): rtl/lut_address.sv:81: u_lut_region.u_address.skip[1] stuck at 0 in '!skip[BANK]', in the logic of u_lut_region.u_address.bank_ce
+    survivor 109 (control): rtl/cfg_decoder.sv:241: bit 0 of a constant inverted in 'if (take_header) begin', in the logic of u_input_region.u_cfg_decoder.payload
+
+Survivors 18, 30 and 104 change when the blocks and macros are clocked,
+not what the block computes, and the extra benches of the macro and blank
+clock checks catch them in the sign-off of section 4, which the release
+draw leaves out.
 
 CI (``.ci/run`` on a clean checkout of a487b18, with an empty HOME)
 passed in 18.4 minutes.
@@ -282,4 +309,3 @@ passed in 18.4 minutes.
 * The derivative's tree change was judged on its own clock report, its
   route and its sign-off. The first layout of a847465 was not signed off
   apart from the first release run of section 6.
-* The release bars were not run (section 6).
